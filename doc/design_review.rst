@@ -1,0 +1,186 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets. Every finding
+below has its failing case, its severity, the fix now in *ESPOO-TEX design
+specification*, and the test or run that covers it. Rows R15 to R17 cover the
+later change of the return path from credits to slots and the top's power
+check, reviewed the same way.
+
+Bench runs are named by their ``+test=`` argument. ``lock_messages`` and
+``bank_pipeline`` are the protocol models. The lock counter assertions
+(no decrement from 0, no increment from 63) are active in every bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - A fill wakes many pending requests and their returns, which had
+       priority, hold the single reorder buffer write port for tens of
+       cycles. L0 hits taken meanwhile overrun the 8-entry L0 hit FIFO while
+       ``req_ready`` is still high. One hit is lost and the reorder buffer
+       head never completes.
+     - serious
+     - Closed by construction by the return slots. An L0 hit passes a
+       6-stage delay line into its own slot, which nothing else may use, so
+       it can neither wait nor be lost.
+     - ``+test=limits`` (fill burst under a sustained L0 hit stream, no loss,
+       order kept)
+   * - R2
+     - A request on a filling line is looked up in the cycle in which the
+       last beat is written. It reads the old state and enters the pending
+       queue at the edge at which the match wakes only the older entries, so
+       it is never woken and returns stop. With readiness by sector, the
+       allocating plain request gives back the only lock after beat 0 and the
+       way is reallocated while beats 1 to 3 still arrive.
+     - serious
+     - Readiness is by line, at the last beat. A lookup on that line in that
+       cycle is written ready by a bypass from the fill input register.
+       Every request on a filling line keeps its lock until the last beat.
+     - ``bank_pipeline``, ``+test=fills`` (a lookup at every cycle offset of
+       a fill, last beat included), ``+test=cases``
+   * - R3
+     - Two quads of one line miss L0 back to back and get two entries. Both
+       returns carry the same set, way and half, so the merge cannot tell
+       which entry each belongs to, and one quad's texels are later returned
+       as L0 hits for the other.
+     - serious
+     - Installing requests carry their 4-bit L0 entry number out and back,
+       and a return is installed only into that entry.
+     - ``+test=hitmix`` (neighbouring quads of one line missing L0 back to
+       back, then L0 hits on each)
+   * - R4
+     - With 12 L0 misses to new lines every entry is pending, and a 13th
+       miss evicts one of them. A release built from its fields lowers a
+       counter twice, or without a release a lock leaks, and the old return
+       is installed into an entry that now belongs to the 13th request.
+     - serious
+     - Victims are chosen only among invalid and valid entries. With all 12
+       pending the request goes plain.
+     - ``lock_messages``, ``+test=limits`` (12 outstanding L0 misses, then a
+       13th)
+   * - R5
+     - The kit's simulation models of both SRAM types OR new data into old,
+       so refilled ways and reused reorder buffer entries read back mixed
+       data. The register file's model also has single-port pins, so a
+       netlist cannot bind to it.
+     - serious
+     - The project has its own behavioural models with overwrite writes and
+       exactly the Liberty's pins. Read data is registered.
+     - ``+test=workload`` on the RTL and on the netlists, past 64 requests
+       and over refilled ways
+   * - R6
+     - A core reset alone in mid-traffic. The handshake outputs are still
+       high at the first edge after ``rst_n`` falls and a transfer is taken
+       in reset. A fill for a miss sent before the reset arrives after it and
+       is written into a way that a new line has taken under the same id.
+       A line cut by the reset shifts every later line's beats.
+     - serious
+     - ``req_ready``, ``ret_valid``, ``miss_valid`` and ``fill_ready`` are
+       gated by the raw ``rst_n``. A core reset belongs to the whole texture
+       path, which the integration notes require and the bench's L2 model
+       obeys.
+     - ``+test=reset_core`` (reset in every cycle of a miss and of a fill
+       burst, then a request in the first cycle after it)
+   * - R7
+     - The fabric releases ``hresetn`` synchronously and the master starts
+       a transfer in the next cycle. A release synchronizer keeps the slave
+       in reset one cycle longer, and the write is lost with OKAY.
+     - serious
+     - The AHB slave uses ``hresetn`` directly as its synchronous reset,
+       timed as an input. A synchronized copy only informs the core side.
+     - ``+test=reset_fabric`` (write and read in the first cycle after
+       ``hresetn`` rises)
+   * - R8
+     - A core reset alone with valid L0 entries. Their group sits behind a
+       clock gate enabled only by writes, gets no edge in reset and stays
+       valid while the bank counters clear. Later releases wrap counters to
+       63 and lock ways for good.
+     - serious
+     - Every clock gate's enable is ORed with its domain's reset.
+     - ``+test=reset_core`` and ``+test=reset_both`` with L0 full and queues
+       busy, from a random start state
+   * - R9
+     - A core reset clears the counter snapshot just before the ``hclk``
+       edge that loads ``ahb_hrdata``, before the reset flag reaches the AHB
+       side, and the read ends OKAY with wrong data.
+     - minor
+     - The snapshot register has no reset.
+     - ``+test=reset_core`` (reset in every cycle of a counter read)
+   * - R10
+     - An invalidate clears every lock counter while L0 still sends up to 12
+       releases. Those that arrive after the clear wrap counters to 63.
+     - minor
+     - L0 is cleared without sending releases.
+     - ``+test=invalidate`` with L0 full
+   * - R11
+     - The west block planned at 20 x 114 um holds about 2,730 flops, the
+       reorder buffer SRAMs and the AHB slave at about 83%, and the L0 hit
+       FIFO and return merge do not fit. The 52% held only as a strip
+       average.
+     - serious
+     - The west block is sized from its own units and holds the return merge
+       and the L0 hit delay line. Its own utilization is checked.
+     - floorplan check script (west block utilization)
+   * - R12
+     - The 18 SRAMs at 4 mW each give about 1.4 W/mm2 over the strip, about
+       2 W/mm2 with logic. Single bump feed points would read about 3% of
+       drop, over the top's 2.5% share.
+     - serious
+     - 16 um bump pads, 50 um apart on each rail, with 1.6 um M8 and M9
+       straps under every pad and feed points along the M9 straps.
+     - sign-off ``ir`` at both levels
+   * - R13
+     - The top's port registers were to be clock-gated. A gate's delay and a
+       hand-built trunk leave them outside the 30 ps window around the mean
+       clock arrival, and the clock check fails.
+     - serious
+     - Port registers use data enables. The trunk ends at taps, the tree
+       builder works below them with every gated net listed, and the SRAM
+       clock pins hang on the register tree.
+     - sign-off ``clocks`` at both levels, the skew script
+   * - R14
+     - A bank height of 53 um is not on the grid of two rows and the M2 and
+       M4 pitches, so the MX copy lands off the rail and track grid.
+     - minor
+     - Height a multiple of 2.16 um, width a multiple of 0.432 um, origin on
+       that grid.
+     - floorplan check script, both orientations
+   * - R15
+     - With return credits, each bank of a pair had its own credits, so both
+       banks could return in the same cycle onto their one pair bus, which
+       had no arbitration. The merge ORs the two returns and both are
+       corrupted.
+     - serious
+     - Return slots. Each dispatch cycle owns the return merge register six
+       cycles later and only its owner returns in it, so no two returns meet
+       anywhere on the return path.
+     - ``bank_pipeline`` (returns only in own slots), the merge assertion
+       (at most one valid), ``+test=hitmix`` and ``+test=workload`` with all
+       banks mixed
+   * - R16
+     - The top's IR check sees the four banks as abstracts with no current,
+       so its drop is computed without the banks' power and passes falsely.
+     - serious
+     - The top's check adds each bank instance's power from the bank's own
+       run, the sign-off default for a hardened block, so the top's total
+       includes all four banks.
+     - the top's ``ir`` run, whose report must show the banks' power
+   * - R17
+     - With slots, a hit stream to three banks fills every dispatch cycle.
+       The fourth bank's quads that waited for a fill get no grant, the
+       reorder buffer head waits on them, and the stream stalls until 64
+       requests are outstanding.
+     - minor
+     - After 8 cycles of a bank's want bit without a grant, the dispatcher
+       holds one request and grants that slot.
+     - ``+test=hitmix`` (hit stream to three banks while the fourth has
+       returns waiting)

@@ -1,6 +1,6 @@
 // One L1 bank with its tags, line locks, pending and miss queues and four SRAM slices.
 module l1_bank #(
-  parameter int PQ_DEPTH = 16,
+  parameter int PQ_DEPTH = 24,
   parameter int IB_DEPTH = 8
 ) (
   input  logic         clk,

@@ -23,6 +23,10 @@ set_keep_registers
 # CONSTRAINTS
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# Synthesis aims 100 ps inside the core clock, because scan flops, OCV, the clock tree and wires take about that
+# much after the floorplan, and synthesis otherwise spends all the slack it has on area.
+set_clock_uncertainty -setup [expr {27 + 100}] [get_clocks clk]
+
 # BUILD
 synthesize -stages $out/stages
 

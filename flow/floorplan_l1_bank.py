@@ -3,8 +3,8 @@ import argparse
 import math
 import re
 
-# Standard-cell area of the first synthesis of the bank (um2, Liberty areas, before scan)
-FIRST_SYNTHESIS_CELL_AREA = 2539.834
+# Standard-cell area of the sizing synthesis of the bank at PQ_DEPTH 24 (um2, Liberty areas, before scan)
+FIRST_SYNTHESIS_CELL_AREA = 2766.1
 
 SRAM_WIDTH = 16.72
 SRAM_HEIGHT = 42.0

@@ -13,7 +13,7 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 RTL_l1_bank ?= $(call design_files,designs/l1_bank.json)
 RTL_espoo_tex ?= $(call design_files,design.json)
 
-.PHONY: FORCE synth-l1_bank synth-espoo_tex floorplan-l1_bank place-l1_bank eqcheck-l1_bank
+.PHONY: FORCE synth-l1_bank synth-espoo_tex floorplan-l1_bank place-l1_bank equiv-l1_bank
 FORCE:
 
 # A stage is redone when the content of its inputs changes: each stage has an inputs.sha that is rewritten only
@@ -127,7 +127,7 @@ EQCHECK_LIBS = $(foreach vt,RVT LVT SLVT, \
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) $(MACRO_LIBS_l1_bank)
 
-eqcheck-l1_bank: $(BUILD)/l1_bank/place/l1_bank.def
+equiv-l1_bank: $(BUILD)/l1_bank/place/l1_bank.def
 	rm -rf $(EQCHECK_DIR) && mkdir -p $(EQCHECK_DIR)/in
 	cp -r $(BUILD)/l1_bank/synth/stages $(EQCHECK_DIR)/in/stages
 	ODB_FILE=$(RESULTS_l1_bank)/3_place.odb NETLIST_FILE=$(EQCHECK_DIR)/in/l1_bank.v \

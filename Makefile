@@ -8,6 +8,10 @@ BUILD := build
 all: place
 
 include tools/tools.mk
+-include tools/top.mk
+-include tools/sim.mk
+-include tools/checks.mk
+-include flow/ci.mk
 -include flow/flow.mk
 -include model/model.mk
 -include tb/tb.mk

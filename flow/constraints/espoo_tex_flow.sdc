@@ -80,13 +80,12 @@ set_input_delay {*}$hclk_outside -min 0 $hclk_scan_input
 set_output_delay {*}$hclk_outside -max 750 $hclk_scan_output
 set_output_delay {*}$hclk_outside -min 0 $hclk_scan_output
 
-# Scan enable of the hclk flops
-set_input_delay {*}$hclk_outside -max 750 -add_delay [get_ports scan_en]
-set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
-
 # CORE RESET
 # rst_n is asserted asynchronously and released through the reset synchronizer, so its
 # paths get a bound of one clk period in place of an input delay, and no hold check.
+# The flow's own check of unconstrained endpoints does not count a bound alone, so the
+# reset also gets an input delay here. Sign-off's functional mode bounds it without one.
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -185,7 +185,9 @@ def box_of(component, master):
 
 
 def overlap(one, other):
-    return one[0] < other[2] and other[0] < one[2] and one[1] < other[3] and other[1] < one[3]
+    # Shapes that only abut read as overlapping by a rounding error of the DEF's database units.
+    gap = 0.001
+    return one[0] < other[2] - gap and other[0] < one[2] - gap and one[1] < other[3] - gap and other[1] < one[3] - gap
 
 
 def inside(point, box):
@@ -213,8 +215,18 @@ def physical(master):
     return bool(re.match(r"(TAPCELL|FILLER|DECAP)", master["name"]) or re.search(r"WELLTAP|SPACER|ENDCAP", master["class"]))
 
 
-def check_utilization(design, masters, target):
-    """Cells and SRAMs over the core, leaving out the hardened blocks, which are sized at their own level."""
+def content(design, masters):
+    """Cell and SRAM area of a placed design, fill, taps and decaps aside."""
+    area = defaultdict(float)
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        if not physical(master):
+            area["macros" if master["class"].startswith("BLOCK") else "cells"] += master["size"][0] * master["size"][1]
+    return area
+
+
+def check_utilization(design, masters, target, blocks):
+    """Cells and SRAMs over the core, a hardened block counted by its own content, as the strip was sized."""
     rows = [(x, y, x + width, y + stacked + masters[site]["size"][1]) for site, x, y, width, stacked in design["rows"]]
     rows = rows or [design["die"]]
     core = (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows),
@@ -223,14 +235,14 @@ def check_utilization(design, masters, target):
     for component in design["components"].values():
         master = masters[component["master"]]
         if master["name"] in target["hardened"]:
-            area["hardened"] += master["size"][0] * master["size"][1]
+            area["hardened"] += blocks[master["name"]]
         elif not physical(master):
             area["macros" if master["class"].startswith("BLOCK") else "cells"] += master["size"][0] * master["size"][1]
-    free = (core[2] - core[0]) * (core[3] - core[1]) - area["hardened"]
-    utilization = 100 * (area["cells"] + area["macros"]) / free
-    where = "outside the hardened blocks" if area["hardened"] else "of the core"
-    summary = (f"{utilization:.1f}% of {free:.0f} um2 {where} (cells {area['cells']:.0f} um2, SRAMs "
-               f"{area['macros']:.0f} um2), window {UTILIZATION[0]:g}% to {UTILIZATION[1]:g}%")
+    total = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100 * (area["cells"] + area["macros"] + area["hardened"]) / total
+    summary = (f"{utilization:.1f}% of {total:.0f} um2 (cells {area['cells']:.0f} um2, SRAMs {area['macros']:.0f} um2, "
+               f"hardened blocks by their content {area['hardened']:.0f} um2), window {UTILIZATION[0]:g}% to "
+               f"{UTILIZATION[1]:g}%")
     item("utilization", [] if UTILIZATION[0] <= utilization <= UTILIZATION[1] else [summary], summary)
 
 
@@ -364,7 +376,7 @@ def check_scan(design, masters, target):
             for instance, pin in loads[current]:
                 if wanted(instance, pin):
                     found.append((instance, pin))
-                elif instance != "PIN" and re.match(r"(BUF|INV|HB)", master(instance)["name"]):
+                elif instance != "PIN" and re.match(r"(BUF|INV|HB|CKINV|CKBUF)", master(instance)["name"]):
                     pending.append(output_net(instance))
         return found
 
@@ -453,6 +465,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--config", required=True, help="the level's flow settings (config.mk)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--block", nargs="*", default=[], metavar="NAME=DEF",
+                        help="placed DEF of each hardened block, whose content counts in the utilization")
     args = parser.parse_args()
     target = LEVELS[args.level]
 
@@ -464,6 +478,13 @@ def main():
                           | {row[0] for row in design["rows"]}) - masters.keys())
         if missing:
             raise ValueError(f"no LEF gives {', '.join(missing[:5])}")
+        blocks = {}
+        for pair in args.block:
+            name, _, path = pair.partition("=")
+            blocks[name] = sum(content(read_def(path), masters).values())
+        missing = sorted(set(target["hardened"]) - blocks.keys())
+        if missing:
+            raise ValueError(f"no placed DEF given for {', '.join(missing)}")
         halo = [float(value) for value in settings.get("MACRO_PLACE_HALO", "").split()]
         if len(halo) != 2 or min(halo) <= 0:
             raise ValueError(f"MACRO_PLACE_HALO is '{settings.get('MACRO_PLACE_HALO', '')}', not two widths")
@@ -471,7 +492,7 @@ def main():
         print(f"FLOORPLAN ERROR {args.level}: {error}")
         return 2
 
-    check_utilization(design, masters, target)
+    check_utilization(design, masters, target, blocks)
     check_macros(design, masters, target, halo)
     check_pins(design, target)
     check_scan(design, masters, target)

@@ -10,7 +10,7 @@ CHECK_FLOORPLAN = python3 flow/check_floorplan.py
   check-floorplan-l1_bank check-floorplan-espoo_tex check-floorplan-selftest
 
 ci: ci-lock check-floorplan-selftest ci-sources-l1_bank ci-sources-espoo_tex place-l1_bank equiv-l1_bank \
-  ci-early-l1_bank ci-early-espoo_tex check-floorplan-l1_bank
+  ci-early-l1_bank ci-early-espoo_tex check-floorplan-l1_bank check-floorplan-espoo_tex
 
 ci-lock:
 	signoff lock
@@ -23,17 +23,18 @@ ci-sources-l1_bank ci-sources-espoo_tex: ci-sources-%:
 ci-early-l1_bank: place-l1_bank
 	signoff run signoff/l1_bank.toml --early $(BUILD)/l1_bank/place/l1_bank.def --out $(CI_OUT)/l1_bank.early -j $(THREADS)
 
-ci-early-espoo_tex: synth-espoo_tex
-	signoff run signoff/espoo_tex.toml --early $(BUILD)/espoo_tex/synth/espoo_tex.v --out $(CI_OUT)/espoo_tex.early -j $(THREADS)
+ci-early-espoo_tex: place-espoo_tex
+	signoff run signoff/espoo_tex.toml --early $(BUILD)/espoo_tex/place/espoo_tex.def --out $(CI_OUT)/espoo_tex.early -j $(THREADS)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan-l1_bank: place-l1_bank
 	$(CHECK_FLOORPLAN) --level l1_bank --def $(BUILD)/l1_bank/place/l1_bank.def --config flow/l1_bank/config.mk \
 	  --lef $(CELL_LEFS) $(PLATFORM_LEF)/fakeram_256x64.lef
 
-check-floorplan-espoo_tex:
+check-floorplan-espoo_tex: place-espoo_tex
 	$(CHECK_FLOORPLAN) --level espoo_tex --def $(BUILD)/espoo_tex/place/espoo_tex.def --config flow/espoo_tex/config.mk \
-	  --lef $(CELL_LEFS) $(PLATFORM_LEF)/fakeregfile_64x64.lef $(BUILD)/l1_bank/views/l1_bank.lef
+	  --lef $(CELL_LEFS) $(PLATFORM_LEF)/fakeregfile_64x64.lef $(PLATFORM_LEF)/fakeram_256x64.lef \
+	  $(BUILD)/l1_bank/views/l1_bank.lef --block l1_bank=$(BUILD)/l1_bank/place/l1_bank.def
 
 # The bad floorplan plants one fault for each of these checks, and each must fail (exit status 1, not an error).
 FLOORPLAN_FAULTS = utilization macros/count macros/orientation macros/keepout pins scan/flops scan/chains \

@@ -1,0 +1,173 @@
+proc fail {message} {
+  puts "FAIL clock report: $message"
+  exit 1
+}
+
+proc line {text} {
+  puts $::summary $text
+  puts $text
+}
+
+# Latency of a register clock pin, midway between its early and late rising arrival
+proc latency {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+# INPUTS
+foreach name {LEF_FILES LIB_FILES DEF_FILE SDC_FILE CORNER LIMIT SUMMARY} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+set spef [expr {[info exists ::env(SPEF_FILE)] ? $::env(SPEF_FILE) : ""}]
+set rc [expr {[info exists ::env(RC_FILE)] ? $::env(RC_FILE) : ""}]
+if {$spef eq "" && $rc eq ""} {
+  fail "neither SPEF_FILE nor RC_FILE is set"
+}
+foreach file [concat $::env(LEF_FILES) $::env(LIB_FILES) $::env(DEF_FILE) $::env(SDC_FILE) $spef $rc] {
+  if {![file readable $file]} {
+    fail "missing input $file"
+  }
+}
+set excluded [expr {[info exists ::env(EXCLUDE_PORTS)] ? $::env(EXCLUDE_PORTS) : ""}]
+
+# DESIGN
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_def $::env(DEF_FILE)
+set block [ord::get_db_block]
+
+if {$spef ne ""} {
+  read_spef $spef
+  set source "parasitics of [file tail $spef]"
+} else {
+  source $rc
+  estimate_parasitics -placement
+  set source "ESTIMATE of parasitics from placement"
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set summary [open $::env(SUMMARY) w]
+line "clock report of [$block getName] at $::env(CORNER) with $source, times in ps"
+
+# UTILIZATION
+# Fill and decap cells are left out, so the figure stays that of the placement.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+line [format "utilization %.1f %% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+
+# CLOCK TREES
+set registers {}
+line ""
+line [format "%-8s %8s %8s %8s %8s %8s" clock sinks minimum mean maximum skew]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set times {}
+  set macros {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+      lappend macros [format "%-8s %8s %8.1f  macro pin %s" "" "" [latency $pin] [get_full_name $pin]]
+      continue
+    }
+    set time [latency $pin]
+    dict set registers [get_full_name $inst] [list $name $time]
+    lappend times $time
+  }
+  if {![llength $times]} {
+    fail "clock $name reaches no register"
+  }
+  set minimum [tcl::mathfunc::min {*}$times]
+  set maximum [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  dict set means $name $mean
+  line [format "%-8s %8d %8.1f %8.1f %8.1f %8.1f" $name [llength $times] $minimum $mean $maximum \
+    [expr {$maximum - $minimum}]]
+  foreach macro $macros {
+    line $macro
+  }
+}
+
+# PORT REGISTERS
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni $excluded} {
+    lappend inputs $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {[get_name $port] ni $excluded} {
+    lappend outputs $port
+  }
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set inst [get_full_name [$pin instance]]
+  if {[dict exists $registers $inst]} {
+    dict set port_registers $inst [dict get $registers $inst]
+  }
+}
+if {![dict size $port_registers]} {
+  fail "no register on a port path"
+}
+
+line ""
+line [format "%-8s %10s %12s  %s" clock registers "worst off" register]
+set worst 0.0
+foreach clock [dict keys $means] {
+  set count 0
+  set off -1.0
+  dict for {inst entry} $port_registers {
+    lassign $entry name time
+    if {$name ne $clock} {
+      continue
+    }
+    incr count
+    set gap [expr {$time - [dict get $means $clock]}]
+    if {abs($gap) > $off} {
+      set off [expr {abs($gap)}]
+      set farthest [format "%s (%+.1f)" $inst $gap]
+    }
+  }
+  if {$count} {
+    line [format "%-8s %10d %12.1f  %s" $clock $count $off $farthest]
+    set worst [expr {max($worst, $off)}]
+  }
+}
+
+# RESULT
+line ""
+if {$worst > $::env(LIMIT)} {
+  line [format "FAIL clock report: a port register is %.1f ps from the mean arrival, limit %s ps" $worst $::env(LIMIT)]
+  close $summary
+  exit 1
+}
+line [format "PASS clock report: port registers within %.1f ps of the mean arrival, limit %s ps" $worst $::env(LIMIT)]
+close $summary
+exit 0

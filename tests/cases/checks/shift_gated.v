@@ -1,0 +1,26 @@
+module shift_bank (clk, rst_n, scan_en, d, q, scan_in, scan_out);
+ input clk;
+ input rst_n;
+ input scan_en;
+ input d;
+ output q;
+ input [1:0] scan_in;
+ output [1:0] scan_out;
+ wire gclk;
+ wire n0, n1, n2, n3, n4, n5, n6, b0, i0;
+ wire se_buf;
+ BUFx2_ASAP7_75t_R se_buffer (.A(scan_en), .Y(se_buf));
+ ICGx1_ASAP7_75t_R \u_gate.u_icg  (.ENA(1'b0), .SE(1'b0), .CLK(clk), .GCLK(gclk));
+ SDFHx1_ASAP7_75t_R \f[0]$_DFF_P_  (.CLK(clk), .D(d), .SE(se_buf), .SI(scan_in[0]), .QN(n0));
+ SDFHx1_ASAP7_75t_L \f[1]$_DFF_P_  (.CLK(gclk), .D(n0), .SE(se_buf), .SI(n0), .QN(n1));
+ BUFx2_ASAP7_75t_SL hold0 (.A(n1), .Y(b0));
+ SDFHx1_ASAP7_75t_R \f[2]$_DFF_P_  (.CLK(gclk), .D(n1), .SE(scan_en), .SI(b0), .QN(n2));
+ INVx1_ASAP7_75t_R inv0 (.A(n2), .Y(i0));
+ BUFx2_ASAP7_75t_R out0 (.A(i0), .Y(scan_out[0]));
+ SDFHx1_ASAP7_75t_R \g[0]$_DFF_P_  (.CLK(clk), .D(n2), .SE(scan_en), .SI(scan_in[1]), .QN(n3));
+ SDFHx1_ASAP7_75t_SL \g[1]$_DFF_P_  (.CLK(gclk), .D(n3), .SE(scan_en), .SI(n3), .QN(n4));
+ SDFHx1_ASAP7_75t_R \g[2]$_DFF_P_  (.CLK(clk), .D(n4), .SE(scan_en), .SI(n4), .QN(n5));
+ SDFHx1_ASAP7_75t_R \g[3]$_DFF_P_  (.CLK(clk), .D(n5), .SE(scan_en), .SI(n5), .QN(n6));
+ BUFx2_ASAP7_75t_R out1 (.A(n6), .Y(scan_out[1]));
+ INVx1_ASAP7_75t_R func (.A(n6), .Y(q));
+endmodule

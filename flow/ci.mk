@@ -10,14 +10,15 @@ CHECK_FLOORPLAN = python3 flow/check_floorplan.py
   check-floorplan-l1_bank check-floorplan-espoo_tex check-floorplan-selftest
 
 ci: ci-lock check-floorplan-selftest ci-sources-l1_bank ci-sources-espoo_tex place-l1_bank equiv-l1_bank \
-  ci-early-l1_bank ci-early-espoo_tex check-floorplan-l1_bank check-floorplan-espoo_tex
+  ci-early-l1_bank ci-early-espoo_tex check-floorplan-l1_bank check-floorplan-espoo_tex checks-selftest \
+  check-xprop check-slvt check-shift
 
 ci-lock:
 	signoff lock
 
-# Sources and bench
+# Sources, bench and mutants
 ci-sources-l1_bank ci-sources-espoo_tex: ci-sources-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(CI_OUT)/$* -j $(THREADS)
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$* -j $(THREADS)
 
 # Constraints on the placed bank and on the top's netlist
 ci-early-l1_bank: place-l1_bank

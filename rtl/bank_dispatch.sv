@@ -142,10 +142,10 @@ module bank_dispatch #(
 
   // CHECKS
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) credit_count[bank] <= 4'(CREDITS));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_count[bank] <= 4'(CREDITS));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(credit_count[bank] == 4'(CREDITS) && credit_return[bank] && !send_select[bank]));
-    assert property (@(posedge clk) disable iff (!rst_n) !(credit_count[bank] == '0 && send_select[bank]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_count[bank] == '0 && send_select[bank]));
   end
 
 endmodule

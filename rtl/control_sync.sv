@@ -158,7 +158,7 @@ module control_sync (
     end
   end
 
-  invalidate_done_in_request: assert property (@(posedge clk) disable iff (!core_rst_n)
+  invalidate_done_in_request: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     inv_done |-> inv_request);
 
   // COUNTERS

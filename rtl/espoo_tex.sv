@@ -799,7 +799,7 @@ module espoo_tex (
 
   // CHECKS
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair_check
-    assert property (@(posedge clk) disable iff (!core_rst_n)
+    assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
       !(bank_rsp_valid[2 * pair] && bank_rsp_valid[2 * pair + 1]));
   end
 

@@ -64,9 +64,9 @@ module lock_counters (
     end
 
     // CHECKS
-    counter_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+    counter_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !invalidate |-> count[line] >= 6'(release_hit) + 6'(drop_hit));
-    counter_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    counter_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(count[line] == 6'd63 && take_hit && !release_hit && !drop_hit));
   end
 

@@ -69,7 +69,7 @@ module miss_arbiter #(
     assign waiting[bank] = write_pointer[bank] != read_pointer[bank];
     assign head[bank] = entry[bank][read_pointer[bank][POINTER_WIDTH-1:0]];
 
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(mreq_valid[bank] && (write_pointer[bank] - read_pointer[bank]) == (POINTER_WIDTH + 1)'(DEPTH)));
   end
 

@@ -185,8 +185,8 @@ module reorder_buffer (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(accept && count[6]));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({read_valid, hit_select, merge_select}));
-  assert property (@(posedge clk) disable iff (!rst_n) !(merge_valid && ready[merge_index]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accept && count[6]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({read_valid, hit_select, merge_select}));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(merge_valid && ready[merge_index]));
 
 endmodule

@@ -81,6 +81,6 @@ module return_merge (
   assign install_valid = merge_valid & merge_install;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0({pair_valid, delay_valid}));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({pair_valid, delay_valid}));
 
 endmodule

@@ -41,12 +41,14 @@ bench-sim: $(BENCH_DIR)/files.f
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The reset runs again, each from random starting values in the design.
+# The reset runs again, each from random starting values in the design. The design's own assertions are left to
+# the four-state runs: from a random start the banks' two reset stages hold random values for two edges, so a
+# range assertion can fire before any reset has reached it.
 bench-random: $(BENCH_DIR)/files.f
 	@passed=0; failed=0; \
 	for start in $(BENCH_STARTS); do \
 	  for test in $(BENCH_RESET_TESTS); do \
-	    $(call bench_run,$$test,$$test.random$$start,--two-state=random:$$start --two-state-module espoo_tex); \
+	    $(call bench_run,$$test,$$test.random$$start,--two-state=random:$$start --two-state-module espoo_tex --two-state-no-assert); \
 	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

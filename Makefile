@@ -18,3 +18,18 @@ include tools/tools.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# PICTURES FOR THE README
+# The committed pictures are made by this target from the newest layout of each level.
+DOC_LEF = $(FLOW_HOME)/platforms/asap7/lef
+DOC_CELL_LEFS = $(DOC_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(DOC_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+doc_layout = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/place/$(1).def))
+
+.PHONY: doc-images
+doc-images:
+	LEF_FILES="$(DOC_CELL_LEFS) $(DOC_LEF)/fakeram_256x64.lef" DEF_FILE=$(call doc_layout,l1_bank) \
+	IMAGE_FILE=doc/images/l1_bank.png RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/doc_image.tcl
+	LEF_FILES="$(DOC_CELL_LEFS) $(DOC_LEF)/fakeregfile_64x64.lef $(BUILD)/l1_bank/views/l1_bank.lef" \
+	DEF_FILE=$(call doc_layout,espoo_tex) IMAGE_FILE=doc/images/espoo_tex.png RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/doc_image.tcl

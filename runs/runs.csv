@@ -1,0 +1,7 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+synth1,l1_bank,synthesis,2,0,,,,5348.8,"PQ_DEPTH 16, 16,066 cells, 4,528 flops; slack by the synthesis estimate; cell area 2,539.8 um2 plus 2,809.0 um2 of SRAM"
+synth2-pq24,l1_bank,synthesis,-16,,,,,5575.1,"PQ_DEPTH 24 with a 100 ps synthesis margin, 17,612 cells, 4,860 flops; slack against the tightened clock (+84 ps at 909 ps)"
+place1,l1_bank,global placement,42.3,0,,,,10286.0,"PQ_DEPTH 16 in the first outline 200.88 x 51.84 um; 17,621 cells, utilization 56.9%, SLVT 12.6%"
+place2,l1_bank,global placement,54.2,0,,,,10726.2,"PQ_DEPTH 24, outline 209.088 x 51.84 um; 18,957 cells, utilization 56.8%, SLVT 11.5%; core area in area_um2"
+synth1,espoo_tex,synthesis,-117,,,,,2978.1,"13,975 cells, 5,575 flops, banks as black boxes; slack against the tightened clock (about -17 ps at 909 ps), ret_ready to the ROB count"
+place1,espoo_tex,global placement,19.2,0,,,,54648.0,"on the placed bank's views; 23,216 cells, utilization 52.2% with the banks by content, SLVT 8.9%; worst path scan_en to the bank pins"

@@ -5,13 +5,17 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it and recomputing its budgets. Every finding
 below has its failing case, its severity, the fix now in *ESPOO-TEX design
-specification*, and the test or run that covers it. Rows R15 to R17 cover the
-later change of the return path from credits to slots and the top's power
-check, reviewed the same way.
+specification*, and the test or run that covers it. Rows R15 and R16 come
+from the same kind of review of the later change of the return path from
+credits to slots, and R17 from a second review of the plan.
 
-Bench runs are named by their ``+test=`` argument. ``lock_messages`` and
-``bank_pipeline`` are the protocol models. The lock counter assertions
-(no decrement from 0, no increment from 63) are active in every bench run.
+Bench runs are named by their ``+test=`` argument. The three reset runs are
+repeated from random start states. ``lock_messages`` and ``bank_pipeline``
+are the protocol models (see *Protocol models*). Where a model only follows a
+rule by construction, the row names the RTL assertion or the bench run that
+checks it instead. The design's assertions, among them the lock counter
+checks (no decrement from 0, no increment from 63), are active in every bench
+run except those from random start states.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +36,9 @@ Bench runs are named by their ``+test=`` argument. ``lock_messages`` and
      - Closed by construction by the return slots. An L0 hit passes a
        6-stage delay line into its own slot, which nothing else may use, so
        it can neither wait nor be lost.
-     - ``+test=limits`` (fill burst under a sustained L0 hit stream, no loss,
-       order kept)
+     - ``+test=fills`` (a burst of woken returns under a sustained L0 hit
+       stream, no loss, order kept), the merge assertion (at most one input
+       valid)
    * - R2
      - A request on a filling line is looked up in the cycle in which the
        last beat is written. It reads the old state and enters the pending
@@ -45,8 +50,9 @@ Bench runs are named by their ``+test=`` argument. ``lock_messages`` and
      - Readiness is by line, at the last beat. A lookup on that line in that
        cycle is written ready by a bypass from the fill input register.
        Every request on a filling line keeps its lock until the last beat.
-     - ``bank_pipeline``, ``+test=fills`` (a lookup at every cycle offset of
-       a fill, last beat included), ``+test=cases``
+     - ``bank_pipeline`` (liveness and the read-before-last-beat assertion,
+       each shown by a seeded fault), ``+test=fills`` (a lookup at every
+       cycle offset of a fill, last beat included)
    * - R3
      - Two quads of one line miss L0 back to back and get two entries. Both
        returns carry the same set, way and half, so the merge cannot tell
@@ -55,7 +61,7 @@ Bench runs are named by their ``+test=`` argument. ``lock_messages`` and
      - serious
      - Installing requests carry their 4-bit L0 entry number out and back,
        and a return is installed only into that entry.
-     - ``+test=hitmix`` (neighbouring quads of one line missing L0 back to
+     - ``+test=fills`` (neighbouring quads of one line missing L0 back to
        back, then L0 hits on each)
    * - R4
      - With 12 L0 misses to new lines every entry is pending, and a 13th
@@ -65,8 +71,9 @@ Bench runs are named by their ``+test=`` argument. ``lock_messages`` and
      - serious
      - Victims are chosen only among invalid and valid entries. With all 12
        pending the request goes plain.
-     - ``lock_messages``, ``+test=limits`` (12 outstanding L0 misses, then a
-       13th)
+     - ``+test=limits`` (12 outstanding L0 misses, then a 13th). In
+       ``lock_messages`` the rule is part of the model, and a seeded fault
+       that breaks it is caught.
    * - R5
      - The kit's simulation models of both SRAM types OR new data into old,
        so refilled ways and reused reorder buffer entries read back mixed
@@ -75,8 +82,9 @@ Bench runs are named by their ``+test=`` argument. ``lock_messages`` and
      - serious
      - The project has its own behavioural models with overwrite writes and
        exactly the Liberty's pins. Read data is registered.
-     - ``+test=workload`` on the RTL and on the netlists, past 64 requests
-       and over refilled ways
+     - every bench run on the RTL and, in sign-off ``gatesim``, on the
+       netlists, with ``+test=workload`` past 64 requests and
+       ``+test=limits`` over refilled ways of one set
    * - R6
      - A core reset alone in mid-traffic. The handshake outputs are still
        high at the first edge after ``rst_n`` falls and a transfer is taken
@@ -86,10 +94,10 @@ Bench runs are named by their ``+test=`` argument. ``lock_messages`` and
      - serious
      - ``req_ready``, ``ret_valid``, ``miss_valid`` and ``fill_ready`` are
        gated by the raw ``rst_n``. A core reset belongs to the whole texture
-       path, which the integration notes require and the bench's L2 model
-       obeys.
-     - ``+test=reset_core`` (reset in every cycle of a miss and of a fill
-       burst, then a request in the first cycle after it)
+       path, which *ESPOO-TEX integration notes* require and the bench's L2
+       model obeys.
+     - ``+test=reset_core`` (reset in every cycle of a miss and its fill,
+       then requests at once)
    * - R7
      - The fabric releases ``hresetn`` synchronously and the master starts
        a transfer in the next cycle. A release synchronizer keeps the slave
@@ -106,21 +114,23 @@ Bench runs are named by their ``+test=`` argument. ``lock_messages`` and
        63 and lock ways for good.
      - serious
      - Every clock gate's enable is ORed with its domain's reset.
-     - ``+test=reset_core`` and ``+test=reset_both`` with L0 full and queues
-       busy, from a random start state
+     - ``+test=reset_core`` (L0 full and every queue busy) and
+       ``+test=reset_both``, both also from random start states, and the
+       four-state reset simulation ``tb/reset_xcheck_tb.sv``
    * - R9
      - A core reset clears the counter snapshot just before the ``hclk``
        edge that loads ``ahb_hrdata``, before the reset flag reaches the AHB
        side, and the read ends OKAY with wrong data.
      - minor
      - The snapshot register has no reset.
-     - ``+test=reset_core`` (reset in every cycle of a counter read)
+     - ``+test=reset_core`` (reset in every cycle of a counter read),
+       ``+test=reset_both``
    * - R10
      - An invalidate clears every lock counter while L0 still sends up to 12
        releases. Those that arrive after the clear wrap counters to 63.
      - minor
      - L0 is cleared without sending releases.
-     - ``+test=invalidate`` with L0 full
+     - ``+test=invalidate`` (L0 full of valid entries)
    * - R11
      - The west block planned at 20 x 114 um holds about 2,730 flops, the
        reorder buffer SRAMs and the AHB slave at about 83%, and the L0 hit
@@ -129,7 +139,9 @@ Bench runs are named by their ``+test=`` argument. ``lock_messages`` and
      - serious
      - The west block is sized from its own units and holds the return merge
        and the L0 hit delay line. Its own utilization is checked.
-     - floorplan check script (west block utilization)
+     - the top's floorplan script, which sizes the west block from its own
+       content and prints its own utilization, and
+       ``flow/check_floorplan.py`` (utilization of the placed strip)
    * - R12
      - The 18 SRAMs at 4 mW each give about 1.4 W/mm2 over the strip, about
        2 W/mm2 with logic. Single bump feed points would read about 3% of
@@ -146,14 +158,17 @@ Bench runs are named by their ``+test=`` argument. ``lock_messages`` and
      - Port registers use data enables. The trunk ends at taps, the tree
        builder works below them with every gated net listed, and the SRAM
        clock pins hang on the register tree.
-     - sign-off ``clocks`` at both levels, the skew script
+     - sign-off ``clocks`` at both levels, ``flow/checks/clock_report.tcl``
+       (port registers against the mean arrival)
    * - R14
      - A bank height of 53 um is not on the grid of two rows and the M2 and
        M4 pitches, so the MX copy lands off the rail and track grid.
      - minor
      - Height a multiple of 2.16 um, width a multiple of 0.432 um, origin on
        that grid.
-     - floorplan check script, both orientations
+     - ``flow/check_floorplan.py`` (banks in R0 above and MX below the
+       spine, pins facing it), and the top's floorplan script, which refuses
+       a bank outline off the grid
    * - R15
      - With return credits, each bank of a pair had its own credits, so both
        banks could return in the same cycle onto their one pair bus, which
@@ -163,18 +178,11 @@ Bench runs are named by their ``+test=`` argument. ``lock_messages`` and
      - Return slots. Each dispatch cycle owns the return merge register six
        cycles later and only its owner returns in it, so no two returns meet
        anywhere on the return path.
-     - ``bank_pipeline`` (returns only in own slots), the merge assertion
-       (at most one valid), ``+test=hitmix`` and ``+test=workload`` with all
+     - RTL assertions (a bank reads only in a slot it owns, no fill write and
+       read in one cycle, one bank of a pair returning at a time, at most one
+       merge input valid), ``+test=hitmix`` and ``+test=workload`` with all
        banks mixed
    * - R16
-     - The top's IR check sees the four banks as abstracts with no current,
-       so its drop is computed without the banks' power and passes falsely.
-     - serious
-     - The top's check adds each bank instance's power from the bank's own
-       run, the sign-off default for a hardened block, so the top's total
-       includes all four banks.
-     - the top's ``ir`` run, whose report must show the banks' power
-   * - R17
      - With slots, a hit stream to three banks fills every dispatch cycle.
        The fourth bank's quads that waited for a fill get no grant, the
        reorder buffer head waits on them, and the stream stalls until 64
@@ -182,5 +190,16 @@ Bench runs are named by their ``+test=`` argument. ``lock_messages`` and
      - minor
      - After 8 cycles of a bank's want bit without a grant, the dispatcher
        holds one request and grants that slot.
-     - ``+test=hitmix`` (hit stream to three banks while the fourth has
+     - ``+test=hitmix`` (a hit stream that never addresses a bank with
        returns waiting)
+   * - R17
+     - The top's IR limits give a current only to the two reorder buffer
+       SRAMs. The four banks, with 16 SRAMs, are hardened blocks, and if
+       they drew no current the top's drop would be computed without them
+       and pass falsely.
+     - serious
+     - No change. For a hardened block the sign-off command adds each
+       instance's power from the block's own sign-off run by default, so the
+       top's total includes all four banks.
+     - the top's sign-off ``ir``, whose power report must show the four
+       banks (to be confirmed at the first whole run of the top)

@@ -44,8 +44,8 @@ Placement and pins
 ==================
 
 The block is a strip of about 4:1, placed with its long side east to west,
-the register file to the north and the load-store unit to the south. The
-outline comes from the layout run.
+the register file to the north and the load-store unit to the south. Its
+outline is given in *ESPOO-TEX design specification*, section Floorplan.
 
 .. list-table::
    :header-rows: 1

@@ -247,13 +247,20 @@ of ``clk`` at which both are sampled high.
   ``rst_n``, and never depend on ``req_valid`` or ``fill_valid`` in the same
   cycle.
 - The unit does not rely on ``req_valid`` being held until it is taken.
-- ``req_ready`` is low during core reset, while ``CTRL.enable`` is 0, while 64
-  requests are outstanding, during an invalidate, and in a cycle in which the
-  request's bank has no free input buffer entry. It can also fall for single
-  cycles while banks return quads that waited for a fill (see Throughput).
+
+``req_ready`` is low during a core reset and for a few cycles after it (see
+Resets), while ``CTRL.enable`` is 0 in the core, while the limit of
+outstanding requests is reached (see Requests and returns), and during an
+invalidate. It also falls when the request behind the
+port has to wait, because its bank has no free input buffer entry or because
+of the fairness hold (see Throughput). Since ``req_ready`` is registered, it
+falls one cycle after such a wait starts, and a request taken in that cycle is
+held inside the unit and handled normally. Each cycle of waiting costs one
+accepted request.
 
 The AHB slave follows AHB-Lite. Transfers with ``ahb_hsel`` low, and IDLE or
-BUSY transfers, get a zero-wait OKAY and have no effect.
+BUSY transfers, get a zero-wait OKAY and have no effect. A SEQ transfer is
+handled like a NONSEQ one.
 
 
 Requests and returns
@@ -262,7 +269,11 @@ Requests and returns
 Every accepted request gets exactly one return, with the quad of its line and
 position and with its ``req_tag``. Returns leave in the order in which the
 requests were accepted, whatever their banks and whether they hit L0 or L1 or
-missed. At most 64 requests are outstanding (accepted and not yet returned).
+missed.
+
+A request is outstanding from the edge at which it is taken until the edge
+at which its quad is taken on the return port, so a quad that waits on
+``ret_valid`` still counts. At most 64 requests are outstanding.
 
 A request hits L0 when ``CTRL.l0_enable`` is 1 and a valid L0 entry holds its
 line and quad. It then uses no bank. Every other request goes to its bank,
@@ -282,22 +293,49 @@ entry is allocated when all of these hold:
    never chosen. The victim is an invalid entry if there is one, else the
    least recently used valid entry.
 3. Among the pending or valid entries other than the victim, at most two have
-   the same bank and set (``req_line[5:0]``) and a different line. So L0 holds
-   entries of at most three lines of one L1 set.
+   the same bank and set (``req_line[5:0]``) and a different line. Entries
+   are counted, not lines, so two quads of one other line count as two. L0
+   therefore holds entries of at most three lines of one L1 set.
 4. ``CTRL.l0_enable`` is 1.
 
 The new entry is pending until its request's quad returns, which makes it
-valid. A valid victim that is replaced gives its lock on the L1 line back. LRU
-order over the 12 entries is updated on every L0 hit and every allocation.
+valid. LRU order over all entries is updated on every L0 hit and every
+allocation.
+
+
+Line locks and L1 allocation
+----------------------------
+
+Every L1 line has a lock count. A request takes a lock on its line when its
+bank looks it up. A plain request gives its lock back when its quad is read
+from the bank. An installing request passes its lock to its L0 entry, which
+gives it back when the entry is replaced. A line that is being filled stays
+locked at least until its last beat is written, because its allocating
+request keeps its lock until it reads after that beat.
+
+A request whose line is neither valid nor being filled allocates a way of its
+set among its unlocked ways (count zero):
+
+- The victim is the lowest-numbered unlocked invalid way, if there is one.
+- Otherwise the victim follows the pseudo-LRU bits of the set. Bit 0 selects
+  the pair (1 for ways 2 and 3), bit 1 the way within ways 0 and 1, and bit 2
+  the way within ways 2 and 3 (1 for the higher way). Where the pair or way
+  that a bit selects has no unlocked way, its sibling is taken instead.
+- Every completed lookup that hits or allocates points the bits of its set
+  away from its way. A reset or an invalidate clears them.
+- A miss to a set whose four ways are all locked waits in its bank until one
+  is unlocked.
+
+When L0 replaces a valid entry for a request, the lock given back is removed
+before that request is looked up in the bank, so the request itself and every
+later one can allocate that way.
 
 
 Miss and fill protocol
 ======================
 
-A request whose line is neither valid nor being filled in its bank allocates a
-way among the unlocked ways of its set (an invalid way first, else by
-pseudo-LRU) and causes exactly one miss. Later requests to that line while it
-is being filled wait for the same fill and cause no miss.
+A request that allocates a way causes exactly one miss. Later requests to that
+line while it is being filled wait for the same fill and cause no miss.
 
 - ``miss_line`` is the full line address and ``miss_id`` names the allocated
   way as {way, set, bank}.
@@ -305,8 +343,8 @@ is being filled wait for the same fill and cause no miss.
   ``miss_id`` is never outstanding twice.
 - ``miss_ready`` may stay low for any time. Misses then wait in the unit and
   the banks stall, which in turn lowers ``req_ready``.
-- Misses from different banks reach the port in round-robin order. Misses of
-  one bank keep their order.
+- Misses of one bank reach the port in their order. The order between banks
+  is free.
 
 The L2 answers every miss with exactly one fill of four beats.
 
@@ -319,6 +357,10 @@ The L2 answers every miss with exactly one fill of four beats.
   miss transfer.
 - ``fill_ready`` is high outside core reset, so every beat offered is taken.
   The L2 port only has to honour ``fill_ready`` in reset.
+
+Banks 0 and 1 lie behind banks 2 and 3 as seen from the miss and fill port.
+Their misses reach the port one cycle later, and their fill beats are written
+one cycle later. Hits do not see this difference.
 
 A fill for an id with no outstanding miss, a fifth beat, or interleaved beats
 break the protocol, and the result is not defined. Every request on a missing
@@ -335,11 +377,11 @@ Latency is counted in ``clk`` edges from the edge at which
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 40 20 40
 
    * - Case
      - Limit
-     - Design
+     - Measured (testbench run ``latency``)
    * - L1 hit, any bank
      - 12
      - 10
@@ -351,20 +393,23 @@ Both are uncontended figures. That means ``ret_ready`` is high, every older
 request has already returned or returns within its own figure, and an L1 hit
 does not wait in its bank (its input buffer holds nothing older, the lookup
 does not stall, and no fill beat is written in the bank in its read cycle).
-All four banks have the same latency.
 
 Throughput:
 
 - A stream of hits from any mix of banks and of L0 and L1 hits keeps one
   request accepted and one quad returned every cycle while ``ret_ready`` is
   high.
+- After back-pressure on ``ret_ready`` or after misses, one cycle without a
+  return can occur when the quads held in the reorder buffer run out and
+  newly arriving quads take over.
 - The fill port takes one beat a cycle and the miss port sends at most one
   miss a cycle.
 - A fill beat written in a bank takes that bank's SRAM for the cycle. A return
   that wanted it waits for a later free cycle.
 - Quads that waited for a fill go out in cycles in which no request is
-  dispatched. When a bank has had such a quad waiting for 8 cycles,
-  ``req_ready`` falls for one cycle to make room for it.
+  dispatched. When a bank has had such a quad waiting for 8 cycles without
+  being given one, the unit holds one request for a cycle to make room for it
+  (the fairness hold).
 
 
 Registers
@@ -419,30 +464,41 @@ listed read as 0 and are ignored on writes.
      - 0
      - Requests accepted.
 
-CTRL, CMD and STATUS answer with zero wait states. Counter reads and writes
-cross to ``clk`` and insert wait states until the crossing completes, then end
-OKAY.
+CTRL is reset only by ``hresetn`` and keeps its value over a core reset.
 
-- A write to CTRL takes effect in the core two to three ``clk`` cycles later.
-- STATUS.busy is set by the CMD write itself, so a STATUS read right after it
-  sees 1. It stays high until the command is done. It is also high while a
-  counter access crosses, and can stay high for a few ``hclk`` cycles after
-  the access ends while the handshake returns to idle.
+- CTRL, CMD and STATUS answer with zero wait states.
+- A counter read or write crosses to ``clk`` and inserts wait states until
+  the crossing is complete and back to idle, then ends OKAY. The number is
+  not fixed. The testbench run ``ahb`` saw 8 to 10 wait states, and up to 13
+  for an access behind a clear.
+- A write to CTRL takes effect in the core two to three ``clk`` cycles later
+  (the CTRL window).
+- STATUS.busy is high from a CMD write that sets a bit until that command is
+  done in the core, so a STATUS read right after the CMD write sees 1.
 - STATUS.core_reset is high while the AHB side sees the core in reset.
 - CMD bits written 0 do nothing. A write with both bits set runs both
   commands, in an order that is free.
 
-The counters are 32 bits on ``clk``. They count only while count_enable is 1
-in the core, wrap at 2^32, and are cleared by CMD clear and by a core reset.
-An invalidate and a fabric reset leave them alone. L1_HITS and L1_MISSES can
-add up to four in one cycle, one for each bank. A bank counts each request
-once, when its lookup completes. So with count_enable held at 1 and the unit
-idle, REQUESTS equals L0_HITS + L1_HITS + L1_MISSES counted over the same
-requests.
 
-A counter read returns one snapshot of the count, taken in one ``clk`` cycle
-between the address phase and the end of the access. A counter write loads
-the written value, so that a wrap can be tested.
+Counters
+--------
+
+The counters are 32 bits on ``clk`` and wrap at 2^32. They are cleared by CMD
+clear and by a core reset. An invalidate and a fabric reset leave them alone.
+
+- Every event is registered once before it is added, so it is counted one
+  cycle after it happens, and only if count_enable is 1 in the core at that
+  point.
+- L1_HITS and L1_MISSES can add up to four in one cycle, one for each bank.
+  A bank counts each request once, when its lookup completes.
+- A counter write loads the written value, so that a wrap can be tested. A
+  load, or a clear, replaces the count at one ``clk`` edge, and the events
+  that would have been added to that counter at that edge are dropped.
+- A counter read returns one snapshot of the count, taken at one ``clk``
+  edge between the address phase and the end of the access.
+
+With count_enable held at 1, the counters cleared together and the unit idle,
+REQUESTS equals L0_HITS + L1_HITS + L1_MISSES.
 
 
 AHB errors
@@ -455,11 +511,16 @@ start no command:
   not zero,
 - an access to an unmapped offset (0x0C, or 0x20 and above),
 - a write to STATUS,
-- a CMD write while STATUS.busy is high,
-- a counter read or write while the core is in reset, including an access
-  that is still waiting when the core reset reaches the AHB side.
+- a CMD write while STATUS.busy is high, or with its address phase in the
+  data phase of a CMD write that sets a bit, whatever the data,
+- a counter read or write whose address phase comes while STATUS.core_reset
+  is high,
+- a counter read or write that is still waiting when the core reset reaches
+  the AHB side, if the core has not yet acknowledged it.
 
-A read of CMD is legal and returns 0.
+A counter access that the core has acknowledged before the reset reaches the
+AHB side ends OKAY. A read then returns the snapshot taken before the reset. A
+read of CMD is legal and returns 0.
 
 
 Where requests meet
@@ -490,32 +551,32 @@ fill and the acceptance order of the returns.
        its own entry.
    * - A fill beat and a read in one bank in one cycle
      - The fill beat is written and the read waits for a later free cycle.
-   * - A release and an allocation in one set
-     - A way whose last lock is released at edge n can be allocated by a
-       lookup sampled at edge n+1. A lookup sampled at edge n still sees it
-       locked.
-   * - A release and a new lock on one line in one cycle
+   * - A lock given back and an allocation in one set
+     - A lock given back by L0 is removed before the lookup of the request
+       that caused it (see Line locks and L1 allocation). A plain request's
+       lock is removed at its read, and a lookup one cycle later can take
+       the way.
+   * - A lock given back and a new lock on one line in one cycle
      - Both count.
    * - Two returns at the reorder buffer's write port
      - Cannot happen. Each write cycle of the port belongs to one dispatch
        cycle and only its owner returns in it.
    * - Misses of two banks in one cycle
-     - Both are sent, one after the other. The order between banks is free.
+     - Both are sent, one after the other, in an order that is free.
    * - An invalidate against traffic
-     - Acceptance stops. Requests already accepted return normally and their
-       fills are taken. Once no request is outstanding, L0 is cleared without
-       giving locks back, and every L1 line state, lock counter, locked flag
-       and pseudo-LRU is cleared in one cycle. Then acceptance resumes and
-       STATUS.busy falls. Every later request misses both levels.
+     - Acceptance stops. Requests already accepted return normally, their
+       fills are taken, and the last quad must be taken on the return port.
+       Then L0 is cleared without giving locks back, and every L1 line state,
+       lock count and pseudo-LRU is cleared in one cycle. Acceptance resumes
+       and STATUS.busy falls. Every later request misses both levels.
    * - A CTRL write against traffic
-     - Each changed bit takes effect at one ``clk`` edge in the window given
-       above. Requests accepted before that edge follow the old value. No
-       accepted request is dropped. With l0_enable at 0, L0 neither hits nor
+     - Each changed bit takes effect at one ``clk`` edge in the CTRL window.
+       Requests accepted before that edge follow the old value. No accepted
+       request is dropped. With l0_enable at 0, L0 neither hits nor
        allocates, but pending entries are still installed and valid entries
        stay. They hit again once l0_enable returns to 1.
    * - A counter write or clear against counting
-     - An event in the cycle of the load is either counted or lost. This
-       order is free.
+     - The events of that edge are dropped (see Counters).
    * - Two L0 allocations for one line and quad
      - Cannot happen (allocation rule 1).
 
@@ -540,33 +601,33 @@ behind it is in reset.
    * - ``rst_n``
      - 16 ``clk`` cycles
      - L0, the reorder buffer, the dispatch credits, every pipeline stage,
-       every bank (tags, line states, lock counters, locked flags, pseudo-LRU,
-       input buffer, pending queue, miss queue), the miss FIFOs, the fill beat
-       counter, the counters, and the core side of the crossings.
+       every bank (tags, line states, lock counts, pseudo-LRU, input buffer,
+       pending queue, miss queue), the miss FIFOs, the fill beat counter, the
+       counters, and the core side of the crossings.
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - The AHB slave, CTRL (to 0x7), STATUS.busy and the fabric side of the
-       crossings.
+     - The AHB slave, CTRL (to its reset value), STATUS.busy and the fabric
+       side of the crossings.
 
-The core reset must cover its release synchronizer (two ``clk`` cycles), the
-extra reset stage of the banks (one cycle), and three ``hclk`` cycles in which
-the AHB side learns of it and ends its half of any handshake. That is
-3 + 3 x 2.5 ns / 0.909 ns, about 11.3 cycles, and 16 leaves margin. The fabric
-reset covers the two to three ``clk`` cycles in which the core side learns of
-it and ends its half.
+The core reset must reach the banks through their two extra register stages,
+and must last until the AHB side has seen it and ended its half of any
+handshake, which takes at most 4 ``hclk`` cycles (10 ns). 16 ``clk`` cycles
+are 14.5 ns. The fabric reset must last until the core side has seen it and
+ended its half, about one ``hclk`` cycle and three ``clk`` cycles (5.2 ns).
 
 Core reset alone:
 
 - ``req_ready``, ``ret_valid``, ``miss_valid`` and ``fill_ready`` fall as
-  ``rst_n`` falls, without waiting for a clock edge, and stay low until the
-  whole core, banks included, is out of reset. A request offered at the first
+  ``rst_n`` falls, without waiting for a clock edge.
+- ``req_ready`` rises only once the banks are out of reset and CTRL has
+  been synchronized into the core again, which takes the CTRL window after
+  the release synchronizer lets the core go. A request offered at the first
   edge with ``req_ready`` high is taken and handled normally.
 - CTRL keeps its value, and the AHB side keeps working. STATUS.core_reset
-  shows the reset. Counter accesses end in ERROR while it lasts.
-- A counter read that meets the reset ends either OKAY with a count from
-  before the reset, or in ERROR. It never returns another value.
-- A CMD write during the core reset ends OKAY. The command is either dropped
-  or carried out after the reset, which is free. Both leave L0 and L1 empty.
+  shows the reset, and counter accesses end as listed in AHB errors.
+- A CMD write while STATUS.core_reset is high ends OKAY and the command is
+  dropped. A command still running in the core when the reset starts ends
+  with it. The reset leaves L0, L1 and the counters cleared in any case.
 
 A core reset belongs to the whole texture path. The texture address and
 filter unit and this unit's L2 crossbar port are reset with it, so no return
@@ -577,11 +638,14 @@ Fabric reset alone:
 
 - While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
   OKAY, and no transfer is taken.
-- The core keeps serving requests. A command or counter access that had
-  already reached the core is either completed there or dropped, which is
-  free. CTRL returns to 0x7 and the core follows it within the CTRL window.
+- The core keeps serving requests. CTRL returns to its reset value and the
+  core follows it within the CTRL window.
+- An invalidate that has reached the core runs to its end. A counter access
+  or clear that has reached the core is either done or dropped, which is
+  free.
 - A transfer whose address phase is sampled at the first ``hclk`` edge with
-  ``hresetn`` high is taken and handled normally.
+  ``hresetn`` high is taken and handled normally, and STATUS.core_reset is
+  correct from that edge.
 
 Both resets together clear all of the above. When ``hresetn`` ends first, the
 AHB side takes transfers at once, and counter accesses end in ERROR until

@@ -35,25 +35,33 @@ Top units
 
 - ``l0_buffer`` keeps 12 entries of {line, quad, way, state, data}, with
   states invalid, pending and valid. It finds L0 hits and allocates entries by
-  the rules of the interface note, and sends a release {bank, set, way} when
-  it replaces a valid entry. The return of an installing request writes the
-  data and way into its own entry and makes it valid.
+  the rules of *ESPOO-TEX ports and registers*, and sends a release
+  {bank, set, way} when it replaces a valid entry. The return of an
+  installing request writes the data and way into its own entry and makes it
+  valid.
 - ``reorder_buffer`` gives a 64-entry index at acceptance. Data is held in two
   ``fakeregfile_64x64`` behind ``rob_ram`` (quad bits [63:0] and [127:64]),
   tags and ready bits in flops. A quad for the head goes straight to the
-  output register when that register is free or being emptied. Reads from the
-  SRAM take a cycle, so the buffer reads one quad ahead to keep one a cycle
-  after back-pressure ends.
+  output register when that register is free or being emptied, and every
+  quad is written to the SRAMs as well. Reads from the SRAM take a cycle, so
+  the buffer reads one quad ahead to keep one a cycle after back-pressure
+  ends. A request counts against the 64 entries until the return port takes
+  its quad, so the output register holds one of them.
 - ``bank_dispatch`` loads the dispatch register each cycle with a request for
   one bank, an L0 hit, or a grant of the free cycle to a bank that wants one
   (round robin over the banks' want bits). A request needs a credit for its
-  bank's input buffer. Without one the L0 lookup stage holds and
-  ``req_ready`` falls.
+  bank's input buffer. Without one the L0 lookup stage holds. ``req_ready``
+  is registered, so a skid register behind the request register takes the
+  request accepted in the cycle in which the hold starts, and each cycle of
+  hold costs one accept.
 - ``spine_station`` is a plain register stage of a given width, without
   ready. Every spine bus uses them.
 - ``return_merge`` ORs the two pair return buses and the L0 hit delay line
   into the return merge register, selects the half, writes the reorder buffer
   and installs into L0. An assertion checks that at most one input is valid.
+  An L0 hit whose quad can go straight to the output register does so at the
+  dispatch edge, and otherwise enters the delay line, which carries only its
+  ROB index and L0 entry. The quad is read from L0 again as the hit leaves.
 - ``miss_arbiter`` at the east end keeps a 4-entry FIFO for each bank, fed with
   credits, and sends round robin onto the miss port.
 - ``fill_entry`` at the east end holds the fill input register and drives the
@@ -172,8 +180,8 @@ Why slots replace the return credits
 ------------------------------------
 
 The first version of the design gave each bank a return queue,
-credit-controlled towards the spine, and the merge gave L1 returns priority over L0 hits, which waited in an
-8-entry FIFO. Two faults follow from that.
+credit-controlled towards the spine, and the merge gave L1 returns priority
+over L0 hits, which waited in an 8-entry FIFO. Two faults follow from that.
 
 - The credits counted buffer space but not cycles of the pair bus. The two
   banks of a pair could both return in one cycle onto their one pair bus,
@@ -229,8 +237,9 @@ No deadlock on locked sets
 L0 locks last until eviction, and evictions need new allocations, which can
 be stalled behind a locked set. L0 therefore never allocates an entry that
 would make it hold entries of four different lines in one L1 set (allocation
-rule 3 of the interface note). In every set at least one way is then locked
-only by pending-queue entries, and these drain without new traffic:
+rule 3 of *ESPOO-TEX ports and registers*). In every set at least one way is
+then locked only by pending-queue entries, and these drain without new
+traffic:
 
 - A pending entry on a filling line becomes ready at the last beat. Fills are
   always taken, because ``fill_ready`` is high outside reset and a fill write
@@ -243,18 +252,24 @@ only by pending-queue entries, and these drain without new traffic:
 
 So the stalled set gets an unlocked way and the stalled request proceeds. A
 pending victim is never chosen in L0 (rule 2), so a release is never built
-from an entry whose request is still in flight. The protocol models listed
-below check both rules.
+from an entry whose request is still in flight. The message model follows
+both rules and checks for deadlock, and seeded faults that break either rule
+are caught (see Protocol models).
 
 Invalidate
 ----------
 
-An invalidate stops acceptance and waits until the reorder buffer is empty
-and the pipeline idle. No fill can then be in flight, because every miss has a request waiting for
-it. L0 is cleared without sending releases, because the banks clear every
-counter in the same operation and a late release would wrap one. Then
-``inv_valid`` clears every line state, counter, locked flag and pseudo-LRU in
-all banks in one cycle, and acceptance resumes.
+An invalidate stops acceptance and waits until the reorder buffer count is
+zero, which includes the quad in the output register. No fill can then be in
+flight, because every miss has a request waiting for it. No release can be in
+flight either, because a release leaves L0 at the allocation of a request
+that is still outstanding and reaches its bank in fewer edges than the
+shortest L1 return (10). L0 is cleared without sending releases, because the
+banks clear every counter in the same operation and a late release would
+wrap one. L0 is cleared and the ``inv_valid`` pulse is registered at the same
+edge, and the pulse passes the request stations to clear every line state,
+counter, locked flag and pseudo-LRU in all banks in one cycle. Then acceptance
+resumes.
 
 
 Sizes and margins
@@ -278,6 +293,11 @@ D and must reach the merge register at the edge D+6 that its slot owns. It is
 loaded at D and moves one stage a cycle, so the delay line has exactly 6
 stages, with at most one hit in each.
 
+Each stage holds the ROB index and the L0 entry (10 bits), not the quad, and
+the quad is read from the entry as the hit leaves. This is safe because only
+a younger request can put a new line into that entry, and its data reaches L0
+at least 8 edges after its dispatch, after the hit has left at D+6.
+
 Lock counter width
 ------------------
 
@@ -298,8 +318,7 @@ Pending queue
 
 ``PQ_DEPTH`` is a sizing parameter with a range of 8 to 24, planned at 16. It
 sets how many misses a bank hides, not the peak rate, and it moves the bank's
-size more than anything else. It is set from the first synthesis (see Sizing
-from the first synthesis).
+size more than anything else. It is set to 24 (see Sizing).
 
 
 Floorplan
@@ -316,9 +335,9 @@ The block is a strip of about 4:1 between the shader core's register file
 - the east block of the top (miss arbiter and fill entry).
 
 In each pair one bank sits above the spine in R0 and the other below it in
-MX. The spine is a channel of about 10 um of rows along the middle, inside the
-banks' halos, holding the stations, repeaters and each pair's return merge.
-Plain channels between partitions are at most 10 um wide. Starting
+MX. The spine is a band of rows along the middle, inside the banks' halos,
+holding the stations, repeaters and each pair's return merge. Plain channels
+between partitions are at most 10 um wide. Starting
 utilization is 52%, counting standard cells and SRAMs over the core area, for
 the strip and for each block on its own.
 
@@ -335,6 +354,17 @@ Bank
 
 The four SRAMs of a bank take 4 x 16.72 x 42 um = 2,809 um2. The bank's core
 area is (2,809 um2 + cell area) / 0.52, with the cell area from synthesis.
+With the 2,766 um2 of cells of the sizing synthesis (before scan) this gives
+10,721 um2.
+
+- The height is the multiple of 2.16 um nearest to the height of a 4:1
+  core plus one free row at the south and north edges, which keep the outer
+  rails and strap ends inside the outline. That is 51.84 um, with 51.30 um of
+  rows.
+- The width is the core area over the rows, rounded up to 0.432 um, which is
+  209.088 um.
+
+The outline is 209.088 x 51.84 um, aspect 4.03.
 
 The SRAMs stand as columns against the outer edge, 42 um tall, in two pairs
 whose pins (all on M4, on one side) face the logic between them. Nothing
@@ -356,10 +386,68 @@ Top
 ---
 
 The west block is sized from its own units, not from the strip average.
-The two reorder buffer SRAMs take 2 x 8.36 x 28 um = 468 um2. The floorplan
-script reports the west block's own utilization. The east block holds only
-the miss arbiter and the fill entry and is narrow. Partitions use M1 to M5,
-the top routes up to M7, and M8 and M9 carry power.
+The two reorder buffer SRAMs take 2 x 8.36 x 28 um = 468 um2 and stand at the
+east side of the west block, one on either side of the spine, with their pins
+facing the logic. The east block holds only the miss arbiter and the fill
+entry. Partitions use M1 to M5, the top routes up to M7, and M8 and M9 carry
+power.
+
+The floorplan script derives the strip from the top's synthesis and the bank
+outline. These are its figures in the first placement of the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Size
+   * - core height
+     - 2 x 51.84 um of banks and a 10.8 um spine, 114.48 um
+   * - spine
+     - 10.8 um from bank to bank, 9.72 um of rows inside the halos
+   * - west block
+     - 2,491 um2 of cells, with flops counted as scan flops, and SRAMs at
+       52% over 114.48 um, 41.904 um wide (own utilization 51.9%)
+   * - east block
+     - 8.64 um wide, the least width that gives the east edge's pins room
+       for their buffers (own utilization 44.5%)
+   * - channels
+     - 2.16 um between each block and its pair, 4.32 um between the pairs
+       for the clock trunk from the north edge
+   * - core
+     - 477.36 x 114.48 um at (2.16, 2.16)
+   * - die
+     - 481.68 x 118.80 um, a 2.16 um margin on every side, aspect 4.05
+   * - pads
+     - 18 for VDD and 18 for VSS
+
+The banks and the reorder buffer SRAMs stand at these origins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+   * - ``u_bank0``
+     - (46.224, 64.800)
+     - R0
+   * - ``u_bank1``
+     - (46.224, 2.160)
+     - MX
+   * - ``u_bank2``
+     - (259.632, 64.800)
+     - R0
+   * - ``u_bank3``
+     - (259.632, 2.160)
+     - MX
+   * - reorder buffer SRAM, high half
+     - (35.694, 66.960)
+     - R0
+   * - reorder buffer SRAM, low half
+     - (35.694, 23.760)
+     - R0
 
 
 Spine buses
@@ -367,6 +455,8 @@ Spine buses
 
 The spine buses run east and west on M6 over the partitions, with M7 for the
 short runs down to stations and bank pins. Widths follow from the bank ports.
+As built, both pairs have a request station and a return station, and only
+the west pair has a fill station and a miss station.
 
 .. list-table::
    :header-rows: 1
@@ -377,63 +467,58 @@ short runs down to stations and bank pins. Widths follow from the bank ports.
      - Width
      - Contents
      - Stations
-   * - request
+   * - request, one per pair
      - W to E
-     - 60
+     - 65
      - tag 34, set 4, sector 2, half 1, ROB index 6, installing 1, L0 entry
-       4, and a valid and a grant for each bank
-     - one between the dispatch register and every bank
-   * - release
-     - W to E
-     - 9
-     - bank 2, set 4, way 2, valid 1
-     - a hop a cycle
-   * - invalidate
-     - W to E
-     - 1
-     -
-     - a hop a cycle
+       4, release set 4 and way 2, and for each bank of the pair a valid, a
+       grant and a release valid, and the invalidate
+     - request station of each pair (A+3)
    * - return, one per pair
      - E to W
-     - 271
-     - data 256, ROB index 6, half 1, installing 1, L0 entry 4, way 2,
-       valid 1
-     - the pair merge (A+7)
+     - 270 and a valid
+     - data 256, ROB index 6, L0 entry 4, installing 1, half 1, way 2, merged
+       from the pair's two banks
+     - return station of each pair (A+7)
+   * - bank status, one per pair
+     - E to W
+     - 8
+     - want bit, dispatch credit, L1 hit pulse and L1 miss pulse for each
+       bank of the pair
+     - in the pair's return station
    * - fill
      - E to W
-     - 268
+     - 264 and 4 valids
      - data 256, set 4, way 2, sector 2, and a valid for each bank
-     - a hop a cycle from the fill input register
+     - fill station for the west pair, which also carries that pair's miss
+       credits
    * - miss, one per bank
      - W to E
-     - 41
-     - valid 1, tag 34, set 4, way 2
-     - a hop a cycle
-   * - credits
-     - both
-     - 1 each
-     - dispatch credit per bank (to the west), miss credit per bank (from
-       the east)
-     - a hop a cycle
-   * - want and counts
+     - 40 and a valid
+     - tag 34, set 4, way 2
+     - miss station for the west pair (82 bits), none for the east pair
+   * - miss credits
      - E to W
-     - 3 per bank
-     - want bit, L1 hit pulse, L1 miss pulse
-     - a hop a cycle
+     - 1 per bank
+     - one pulse per east FIFO entry freed
+     - in the fill station for the west pair
 
-The east pair's return bus crosses the west pair, the west pair's miss buses
-cross the east pair, and the fill bus crosses the east pair. About 695 wires
-pass the middle of the strip: the request bus without the west pair's valids
-and grants (56), release (9), invalidate (1), the east pair's return (271),
-the fill bus without the east pair's valids (266), the west pair's misses
-(82), and 10 single wires (west pair's miss credits, east pair's dispatch
-credits, want bits and counts). At the M6 pitch of 64 nm they need 44.5 um
-of the strip's height, so M6 stays under half used while the strip is taller
-than 89 um.
+Every bank gets its requests through one station and its returns through one
+station, so the hit latency is the same in all four banks. The fill and miss
+paths of the west pair have one station more than those of the east pair, so
+fills and misses of banks 0 and 1 are one cycle later than those of banks 2
+and 3. Hits do not see this.
+
+Four buses pass the middle of the strip: the east pair's request bus (65),
+its return bus with its bank status (279), the fill bus to the west station
+with the west pair's miss credits (268) and the west pair's misses (82).
+These 694 wires need 44.4 um at the M6 pitch of 64 nm, 39% of the core
+height.
 
 The bus plan adds, for each bus, its repeaters and the worst slack from flat
 timing with extracted parasitics across both levels. Those columns come from
-the flat timing run.
+the flat timing check (``flow/checks/flat_timing.tcl``), which has not run on
+a routed design yet.
 
 
 Bank port budgets
@@ -564,25 +649,44 @@ and a script holds them to at most 28% of the cells at each level and
 overall.
 
 
-Sizing from the first synthesis
-===============================
+Sizing
+======
 
-The first synthesis of the bank runs at ``PQ_DEPTH`` = 16. We take the
-pending queue's own cell count divided by 16 as the cost of one entry, and
-set ``PQ_DEPTH`` to the value in 8 to 24 that brings the bank nearest 21,000
+The first synthesis of the bank runs at ``PQ_DEPTH`` = 16, and we set
+``PQ_DEPTH`` to the value in 8 to 24 that brings the bank nearest 21,000
 cells. The lock counters and the deadlock argument hold over that whole
 range.
 
-From the same run:
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
 
-- the bank's core area follows from its cell area and the SRAM area at 52%,
-  rounded up to the outline grid, keeping the strip near 4:1,
-- the west block's width follows from its own units at the same
-  utilization,
-- the strip outline is the sum.
+   * - Run
+     - ``PQ_DEPTH``
+     - Bank cells
+   * - first synthesis
+     - 16
+     - about 16,200
+   * - sizing synthesis
+     - 24
+     - about 17,600, with the synthesis margin
 
-The chosen depth, the cell counts and the outline go into the run record of
-that synthesis.
+Even the deepest queue leaves the bank about 3,400 cells short of 21,000, so
+the target is out of reach within 8 to 24 and ``PQ_DEPTH`` is set to 24, the
+nearest value. A deeper queue also hides more misses in each bank. The bank
+outline follows from the sizing synthesis (see Floorplan).
+
+Synthesis aims 100 ps inside the core clock (setup uncertainty 127 ps in
+place of 27 ps). Scan flops, OCV, the clock tree and wires take about that
+much after the floorplan, and without the margin synthesis spends the whole
+slack on area. With it, the bank's first placement has 54 ps of setup slack
+at the slow corner.
+
+The top has about 14,000 cells of its own in the synthesis of its first
+placement, about 1,300 of them in the control path (AHB slave, crossings and
+counters). That is below the estimate of 18,000 for two reasons. The L0 hit
+delay line carries ROB indices and L0 entries rather than quads, and the
+return slots leave the top without return buffers.
 
 
 Protocol models
@@ -595,16 +699,22 @@ two models, run by ``make model`` outside CI.
 - ``lock_messages`` covers the messages between L0 and the banks (requests
   with their installing flag and entry, returns, releases, fill beats and
   invalidate). A message that a state does not expect is an error. It checks
-  that every lock is given back exactly once, that a return is installed only
-  into its own entry, that L0 never chooses a pending victim or holds four
-  lines of one set, that every request returns with the right line's data in
-  order, and that no state deadlocks.
+  that every lock is given back exactly once, that a return is installed
+  only into its own entry, that L0 never holds four lines of one set, that
+  every read returns its own line's data, and that no state deadlocks. That
+  L0 never chooses a pending victim is a rule of the model, and a seeded
+  fault that breaks it is caught.
 - ``bank_pipeline`` follows one bank cycle by cycle with its tables (tags,
   line states, counters, pending queue, fill input register and slots) and
   only the stalls and bypasses stated here. It checks the fill bypass at the
-  last beat, that no entry waits forever, that a fill write and a read never
-  share the port, that a released way can be allocated at the next edge, and
-  that a bank returns only in its own slots.
+  last beat, that no read comes before the last beat of its line, that no
+  entry waits forever, and that no victim is locked or filling. That a fill
+  write and a read never share the port, and that a bank returns only in its
+  own slots, are rules the model follows by construction. RTL assertions
+  check both.
+
+Neither model checks the order of returns. That is the reorder buffer's job,
+and the testbench checks it.
 
 Their sizes, what they leave out, what they found and every counterexample
 turned into a test are in *Protocol models*.

@@ -13,7 +13,8 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 RTL_l1_bank ?= $(call design_files,designs/l1_bank.json)
 RTL_espoo_tex ?= $(call design_files,design.json)
 
-.PHONY: FORCE synth-l1_bank synth-espoo_tex floorplan-l1_bank place-l1_bank equiv-l1_bank
+.PHONY: FORCE synth-l1_bank synth-espoo_tex floorplan-l1_bank place-l1_bank equiv-l1_bank cts-l1_bank route-l1_bank \
+  final-l1_bank views-l1_bank signoff-l1_bank
 FORCE:
 
 # A stage is redone when the content of its inputs changes: each stage has an inputs.sha that is rewritten only
@@ -115,6 +116,112 @@ $(BUILD)/l1_bank/place/l1_bank.def: $(BUILD)/l1_bank/place/inputs.sha
 
 floorplan-l1_bank: $(BUILD)/l1_bank/floorplan/l1_bank.def
 place-l1_bank: $(BUILD)/l1_bank/place/l1_bank.def
+
+# CLOCK TREE, ROUTING AND FINISH
+# The later stages read route.mk, which includes config.mk and adds the settings from the clock tree on. ORFS
+# keeps SDC_FILE for its first stage alone, so the constraints that the clock tree stage sources again reach it
+# as BANK_SDC_FILE.
+ORFS_ROUTE_l1_bank = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/l1_bank/route.mk) WORK_HOME=$(abspath $(BUILD)/l1_bank) FLOW_HOME=$(FLOW_HOME) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) BANK_SDC_FILE=$(abspath $(SDC_l1_bank))
+write_def_l1_bank = ODB_FILE=$(RESULTS_l1_bank)/$(1) DEF_FILE=$(2) $(LAYPNR) -exit -no_init -threads $(THREADS) \
+  $(FLOW_HOME)/scripts/write_def.tcl
+LEFS_l1_bank = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7_LEF)/fakeram_256x64.lef
+
+CTS_INPUTS_l1_bank = flow/l1_bank/route.mk flow/l1_bank/cts.tcl flow/l1_bank/post_cts.tcl flow/l1_bank/report_timing.tcl
+GRT_INPUTS_l1_bank = flow/l1_bank/route_blockages.tcl flow/l1_bank/global_route.tcl
+ROUTE_INPUTS_l1_bank = flow/l1_bank/detail_route.tcl flow/l1_bank/fill.tcl
+FINAL_INPUTS_l1_bank = flow/l1_bank/final_report.tcl flow/l1_bank/image.tcl
+
+$(BUILD)/l1_bank/cts/inputs.sha: $(BUILD)/l1_bank/place/l1_bank.def FORCE
+	$(call content_stamp,cat $(BUILD)/l1_bank/place/inputs.sha; sha256sum $(CTS_INPUTS_l1_bank))
+
+$(BUILD)/l1_bank/cts/l1_bank.def: $(BUILD)/l1_bank/cts/inputs.sha
+	$(ORFS_ROUTE_l1_bank) do-cts
+	$(call write_def_l1_bank,4_cts.odb,$@)
+	cp $(REPORTS_l1_bank)/l1_bank_cts_*.rpt $(@D)/
+
+$(BUILD)/l1_bank/grt/inputs.sha: $(BUILD)/l1_bank/cts/l1_bank.def FORCE
+	$(call content_stamp,cat $(BUILD)/l1_bank/cts/inputs.sha; sha256sum $(GRT_INPUTS_l1_bank))
+
+# laypnr ends a route that overfills the derated capacity with GRT-9010 and one that fits with none, so the
+# overflow is read from what follows the stage's last incremental route. Detailed routing starts only from none.
+GRT_LOG_l1_bank = $(BUILD)/l1_bank/logs/asap7/l1_bank/base/5_1_grt.log
+
+$(BUILD)/l1_bank/grt/l1_bank.def: $(BUILD)/l1_bank/grt/inputs.sha
+	$(ORFS_ROUTE_l1_bank) do-5_1_grt
+	cp $(REPORTS_l1_bank)/l1_bank_grt_*.rpt $(@D)/
+	overflow=$$(sed -n '/^global_route -end_incremental/h; /^global_route -end_incremental/!H; $${x;p;}' \
+	  $(GRT_LOG_l1_bank) | sed -n 's/.*GRT-9010\] [0-9]* gcell edges exceed the adjusted capacity by \([0-9]*\) tracks.*/\1/p' \
+	  | tail -1); \
+	echo "overflow     $${overflow:-0}" >> $(@D)/l1_bank_grt_summary.rpt; \
+	if [ -n "$$overflow" ]; then echo "the global route of l1_bank ends with an overflow of $$overflow"; exit 1; fi
+	$(call write_def_l1_bank,5_1_grt.odb,$@)
+
+# detail_route.tcl stops before detailed routing unless setup at global route is nearly met.
+$(BUILD)/l1_bank/route/inputs.sha: $(BUILD)/l1_bank/grt/l1_bank.def FORCE
+	$(call content_stamp,cat $(BUILD)/l1_bank/grt/inputs.sha; sha256sum $(ROUTE_INPUTS_l1_bank))
+
+$(BUILD)/l1_bank/route/l1_bank.def: $(BUILD)/l1_bank/route/inputs.sha
+	$(ORFS_ROUTE_l1_bank) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def_l1_bank,5_route.odb,$@)
+	cp $(REPORTS_l1_bank)/5_route_drc.rpt $(@D)/ 2>/dev/null || true
+
+$(BUILD)/l1_bank/final/inputs.sha: $(BUILD)/l1_bank/route/l1_bank.def FORCE
+	$(call content_stamp,cat $(BUILD)/l1_bank/route/inputs.sha; sha256sum $(FINAL_INPUTS_l1_bank))
+
+# The GDS is the flow's merge of the final DEF with the cells' GDS. The SRAMs have no layout and stay empty.
+$(BUILD)/l1_bank/final/l1_bank.def: $(BUILD)/l1_bank/final/inputs.sha
+	$(ORFS_ROUTE_l1_bank) do-finish
+	$(ORFS_ROUTE_l1_bank) do-gds
+	cp $(RESULTS_l1_bank)/6_final.gds $(@D)/l1_bank.gds
+	cp $(RESULTS_l1_bank)/6_final.v $(@D)/l1_bank.v
+	cp $(REPORTS_l1_bank)/l1_bank_final_*.rpt $(@D)/
+	cp $(RESULTS_l1_bank)/6_final.def $@
+	DEF_FILE=$(abspath $@) IMAGE_FILE=$(abspath $(@D)/l1_bank.png) LEF_FILES="$(LEFS_l1_bank)" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) flow/l1_bank/image.tcl
+
+cts-l1_bank: $(BUILD)/l1_bank/cts/l1_bank.def
+route-l1_bank: $(BUILD)/l1_bank/route/l1_bank.def
+final-l1_bank: $(BUILD)/l1_bank/final/l1_bank.def
+
+# VIEWS
+# The top reads the routed bank from these: an abstract, a timing view for each corner written in a session of
+# its own from the constraints without their driving cells, the netlist, the extracted parasitics and the
+# constraints as the layout was closed with them.
+VIEWS_DIR_l1_bank = $(BUILD)/l1_bank/views
+view_libs_l1_bank = $(foreach vt,RVT LVT SLVT, \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) $(MACRO_LIBS_l1_bank)
+VIEW_RUN_l1_bank = LEF_FILES="$(LEFS_l1_bank)" DEF_FILE=$(BUILD)/l1_bank/final/l1_bank.def \
+  SPEF_FILE=$(RESULTS_l1_bank)/6_final.spef SDC_FILE=$(VIEWS_DIR_l1_bank)/l1_bank_views.sdc \
+  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/l1_bank/views.tcl
+
+$(VIEWS_DIR_l1_bank)/views.done: $(BUILD)/l1_bank/final/l1_bank.def flow/l1_bank/views.tcl $(SDC_l1_bank)
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $(SDC_l1_bank) > $(@D)/l1_bank_views.sdc
+	VIEW_CORNER= VIEW_FILE=$(@D)/l1_bank.lef $(VIEW_RUN_l1_bank) > $(@D)/l1_bank_lef.log 2>&1 \
+	  || { tail -20 $(@D)/l1_bank_lef.log; exit 1; }
+	$(foreach corner,SS TT FF,VIEW_CORNER=$(corner) VIEW_FILE=$(@D)/l1_bank_$(corner).lib \
+	  VIEW_LIBS="$(call view_libs_l1_bank,$(corner))" $(VIEW_RUN_l1_bank) > $(@D)/l1_bank_$(corner).log 2>&1 \
+	  || { tail -20 $(@D)/l1_bank_$(corner).log; exit 1; };)
+	cp $(BUILD)/l1_bank/final/l1_bank.v $(@D)/l1_bank.v
+	cp $(RESULTS_l1_bank)/6_final.spef $(@D)/l1_bank.spef
+	cp $(RESULTS_l1_bank)/6_final.sdc $(@D)/l1_bank.sdc
+	touch $@
+
+views-l1_bank: $(VIEWS_DIR_l1_bank)/views.done
+
+# SIGN-OFF
+# A whole run of the bank takes 10 to 20 minutes. Only one may run on the machine at a time.
+SIGNOFF_JOBS ?= 4
+
+signoff-l1_bank: $(BUILD)/l1_bank/final/l1_bank.def
+	signoff run signoff/l1_bank.toml -j $(SIGNOFF_JOBS)
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder, so it runs in the real build folder

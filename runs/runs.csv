@@ -5,3 +5,7 @@ place1,l1_bank,global placement,42.3,0,,,,10286.0,"PQ_DEPTH 16 in the first outl
 place2,l1_bank,global placement,54.2,0,,,,10726.2,"PQ_DEPTH 24, outline 209.088 x 51.84 um; 18,957 cells, utilization 56.8%, SLVT 11.5%; core area in area_um2"
 synth1,espoo_tex,synthesis,-117,,,,,2978.1,"13,975 cells, 5,575 flops, banks as black boxes; slack against the tightened clock (about -17 ps at 909 ps), ret_ready to the ROB count"
 place1,espoo_tex,global placement,19.2,0,,,,54648.0,"on the placed bank's views; 23,216 cells, utilization 52.2% with the banks by content, SLVT 8.9%; worst path scan_en to the bank pins"
+cts1,l1_bank,clock tree,12.8,0,10.0,,,3492.4,"SS setup and FF hold after repair at both corners, placement parasitics; skew 15.1 ps at SS, port registers within 8.5 ps of the mean, SRAMs within 7 ps; SLVT 3.3%; cell area with taps"
+grt1,l1_bank,global route,26.9,0,10.2,0,,3553.1,"route draw 5 with the strips above the SRAMs closed; the default draw ended one track over in the corridor below SRAM 1; cell area with taps"
+route1,l1_bank,detailed route,34.2,0,9.8,0,0,3553.1,"extracted, read for each corner; skew 16.1 ps at SS, port registers within 7.7 ps of the mean; utilization 59.3%, SLVT 2.9%; cell area with taps"
+route1,l1_bank,sign-off,38.0,0,9.1,0,0,3512.6,"SIGNOFF FAIL on mutants (76.7%) and the missing recorded figures, all else passes; IR drop 0.20%, clock slew 32.8 ps at TT, port skew 8.2 ps; cell area without taps"

@@ -33,3 +33,16 @@ doc-images:
 	LEF_FILES="$(DOC_CELL_LEFS) $(DOC_LEF)/fakeregfile_64x64.lef $(BUILD)/l1_bank/views/l1_bank.lef" \
 	DEF_FILE=$(call doc_layout,espoo_tex) IMAGE_FILE=doc/images/espoo_tex.png RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/doc_image.tcl
+
+# SIGN-OFF
+# Every level is rebuilt from its sources to GDS, the sign-off command runs on each, the bank first because the
+# top's run reads the bank's, and then the project's own checks. Each step runs even when an earlier one failed,
+# so that one pass shows every failure, and the target fails at the end.
+SIGNOFF_STEPS = signoff-l1_bank signoff-espoo_tex checks
+
+signoff:
+	@status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status

@@ -152,6 +152,8 @@ module espoo_tex_tb;
   int unsigned last_latency = 0;
   logic [127:0] last_ret_data = '0;
   int unsigned accept_cycle_log [0:255];
+  int unsigned return_cycle_log [0:255];
+  int unsigned last_accepted_serial = 0;
   int unsigned base_accepted = 0;
   int unsigned base_misses = 0;
   int unsigned outstanding_peak = 0;
@@ -174,6 +176,10 @@ module espoo_tex_tb;
   int          fill_gap_percent = 0;
   int          fill_gap_max = 1;
   int          fill_gap_fixed = -1;
+  int          fill_last_gap = -1;         // idle cycles before beat 3, when set
+  logic [39:0] last_filled_line = '0;
+  int unsigned last_filled_cycle = 0;
+  int unsigned fills_done = 0;
   int          miss_ready_mode = READY_ALWAYS;
   int          miss_ready_percent = 100;
   int unsigned miss_total = 0;
@@ -246,6 +252,14 @@ module espoo_tex_tb;
     return 1'b0;
   endfunction
 
+  function automatic void release_line(logic [39:0] line);
+    foreach (l2_held_lines[index])
+      if (l2_held_lines[index] == line) begin
+        l2_held_lines.delete(index);
+        return;
+      end
+  endfunction
+
   function automatic bit line_held(logic [39:0] line);
     foreach (l2_held_lines[index])
       if (l2_held_lines[index] == line)
@@ -276,6 +290,7 @@ module espoo_tex_tb;
     outstanding.push_back(item);
     accepted_total++;
     accept_cycle_log[item.serial % 256] = cycle;
+    last_accepted_serial = item.serial;
     if (outstanding.size() > ROB_ENTRIES)
       fail($sformatf("%0d requests outstanding, more than the reorder buffer holds", outstanding.size()));
     if (outstanding.size() > outstanding_peak)
@@ -303,6 +318,7 @@ module espoo_tex_tb;
                      expected.serial, expected.line, expected.quad));
     last_ret_data = ret_data;
     last_latency = cycle - expected.cycle;
+    return_cycle_log[expected.serial % 256] = cycle;
     last_returned_serial = expected.serial;
     if (measure_on && expected.serial >= measure_first && expected.serial <= measure_last) begin
       if (measure_returns == 0)
@@ -340,6 +356,8 @@ module espoo_tex_tb;
   endfunction
 
   function automatic int next_fill_gap();
+    if (fill_beat == 3 && fill_last_gap >= 0)
+      return fill_last_gap;
     if (fill_gap_fixed >= 0)
       return fill_gap_fixed;
     if (random_percent(l2_random, fill_gap_percent))
@@ -391,6 +409,9 @@ module espoo_tex_tb;
       fill_beat++;
       if (fill_beat == 4) begin
         fill_active = 1'b0;
+        last_filled_line = fill_current.line;
+        last_filled_cycle = cycle;
+        fills_done++;
       end else begin
         fill_gap_left = next_fill_gap();
       end
@@ -533,6 +554,37 @@ module espoo_tex_tb;
     @(negedge clk);
   endtask
 
+  task automatic wait_accepted(int unsigned serial, int limit, string what);
+    wait_what = what;
+    wait_deadline = cycle + limit;
+    wait (last_accepted_serial >= serial);
+    wait_deadline = 0;
+    @(negedge clk);
+  endtask
+
+  // Way that the first miss for a line since a given miss took, or -1.
+  function automatic int logged_way(logic [39:0] line, int unsigned first);
+    for (int unsigned index = first; index < miss_total; index++)
+      if (miss_log_line[index % 256] == line)
+        return int'(miss_log_id[index % 256][7:6]);
+    return -1;
+  endfunction
+
+  function automatic int unsigned logged_miss_cycle(logic [39:0] line, int unsigned first);
+    for (int unsigned index = first; index < miss_total; index++)
+      if (miss_log_line[index % 256] == line)
+        return miss_log_cycle[index % 256];
+    return 0;
+  endfunction
+
+  task automatic wait_fills(int unsigned target, int limit, string what);
+    wait_what = what;
+    wait_deadline = cycle + limit;
+    wait (fills_done >= target);
+    wait_deadline = 0;
+    @(negedge clk);
+  endtask
+
   task automatic wait_misses(int unsigned target, int limit, string what);
     wait_what = what;
     wait_deadline = cycle + limit;
@@ -553,6 +605,7 @@ module espoo_tex_tb;
     l2_latency_max = 4;
     fill_gap_percent = 0;
     fill_gap_fixed = -1;
+    fill_last_gap = -1;
   endtask
 
   task automatic traffic_random();
@@ -568,6 +621,7 @@ module espoo_tex_tb;
     fill_gap_percent = 30;
     fill_gap_max = 3;
     fill_gap_fixed = -1;
+    fill_last_gap = -1;
   endtask
 
   // Requests from a pool of lines with texture-like reuse, mixing repeats of
@@ -1162,6 +1216,287 @@ module espoo_tex_tb;
       fail($sformatf("L0 hit latency %0d cycles, limit %0d", l0_worst, L0_HIT_LIMIT));
   endtask
 
+  // VICTIM ORDER
+  // From a cleared set, four allocations leave every pseudo-LRU bit pointing at
+  // way 0. Two hits and five more misses then step the victim through
+  // ways 0, 0, 3, 1 and 2.
+  task automatic victim_order(int set);
+    logic [39:0] lines [0:3][0:3];
+    logic [39:0] line;
+    int          expected [0:4];
+    int unsigned misses_before;
+    expected = '{0, 0, 3, 1, 2};
+    command(CMD_INVALIDATE);
+    ctrl_write(CTRL_ENABLE | CTRL_COUNT_ENABLE);
+    @(negedge clk);
+    for (int way = 0; way < 4; way++)
+      for (int bank = 0; bank < 4; bank++) begin
+        lines[bank][way] = fresh_line(bank, set);
+        void'(push_request(lines[bank][way], 0));
+      end
+    wait_idle(600, "victim order: set load");
+    for (int step = 0; step < 5; step++) begin
+      if (step == 1) begin
+        @(negedge clk);
+        for (int bank = 0; bank < 4; bank++) begin
+          void'(push_request(lines[bank][1], 1));
+          void'(push_request(lines[bank][2], 1));
+        end
+        wait_idle(600, "victim order: hits");
+      end
+      misses_before = miss_total;
+      @(negedge clk);
+      for (int bank = 0; bank < 4; bank++) begin
+        line = fresh_line(bank, set);
+        void'(push_request(line, 0));
+      end
+      wait_idle(600, "victim order: miss");
+      for (int index = misses_before; index < miss_total; index++)
+        if (miss_log_id[index % 256][7:6] != 2'(expected[step]))
+          fail($sformatf("victim order: miss %0d in bank %0d took way %0d, expected %0d", step,
+                         miss_log_id[index % 256][1:0], miss_log_id[index % 256][7:6], expected[step]));
+    end
+    ctrl_write(CTRL_RESET_VALUE);
+  endtask
+
+  // INSTALLED HITS
+  // L0 installs from L1 hits keep their locks as installs from misses do. Three
+  // such lines and a held fill lock a set, so a fifth line waits. Entries of
+  // other sets are least recently used, so the waiting requests go plain.
+  task automatic installed_hits_hold(int set, int first_bank, int banks);
+    logic [39:0] lines [0:3][0:4];
+    int unsigned misses_before;
+    command(CMD_INVALIDATE);
+    ctrl_write(CTRL_ENABLE | CTRL_COUNT_ENABLE);
+    @(negedge clk);
+    for (int bank = first_bank; bank < first_bank + banks; bank++)
+      for (int index = 0; index < 3; index++) begin
+        lines[bank][index] = fresh_line(bank, set);
+        void'(push_request(lines[bank][index], 0));
+      end
+    wait_idle(600, "installed hits: L1 load");
+    ctrl_write(CTRL_RESET_VALUE);
+    @(negedge clk);
+    for (int index = 0; index < L0_ENTRIES - 3 * banks; index++)
+      void'(push_request(fresh_line(index % 4, (set + 8 + index / 4) % 16), 0));
+    for (int bank = first_bank; bank < first_bank + banks; bank++)
+      for (int index = 0; index < 3; index++)
+        void'(push_request(lines[bank][index], 1));
+    wait_idle(600, "installed hits: L0 load");
+    misses_before = miss_total;
+    @(negedge clk);
+    for (int bank = first_bank; bank < first_bank + banks; bank++) begin
+      lines[bank][3] = fresh_line(bank, set);
+      l2_held_lines.push_back(lines[bank][3]);
+      void'(push_request(lines[bank][3], 0));
+    end
+    wait_misses(misses_before + banks, 100, "installed hits: fourth lines");
+    for (int bank = first_bank; bank < first_bank + banks; bank++)
+      void'(push_request(fresh_line(bank, set), 0));
+    clk_cycles(30);
+    if (miss_total != misses_before + banks)
+      fail($sformatf("installed hits: line %h took a way that an L0 install from an L1 hit holds", last_miss_line));
+    for (int index = 0; index < L0_ENTRIES; index++)
+      void'(push_request(fresh_line(index % 4, (set + 4 + index / 4) % 16), 0));
+    l2_held_lines.delete();
+    wait_idle(1000, "installed hits");
+  endtask
+
+  // LOCK LADDER
+  // Lines with held fills lock every way of a set with a given count each while
+  // a fifth line waits. A way unlocked early lets the fifth miss out, and a count
+  // left above zero stops a miss in the next turn. The way of a line is known
+  // only from its miss, so the requests that add its locks follow the miss.
+  task automatic ladder_step(int turn, int set, int first_bank, int banks, input int counts [0:3]);
+    logic [39:0] lines [0:3][0:3];
+    string       what;
+    int unsigned misses_before;
+    int unsigned last_serial;
+    int          way;
+    what = $sformatf("lock ladder: turn %0d, set %0d, banks %0d to %0d", turn, set, first_bank, first_bank + banks - 1);
+    @(negedge clk);
+    misses_before = miss_total;
+    for (int bank = first_bank; bank < first_bank + banks; bank++)
+      for (int order = 0; order < 4; order++) begin
+        lines[bank][order] = fresh_line(bank, set);
+        l2_held_lines.push_back(lines[bank][order]);
+      end
+    for (int order = 0; order < 4; order++) begin
+      for (int bank = first_bank; bank < first_bank + banks; bank++)
+        void'(push_request(lines[bank][order], 0));
+      wait_misses(misses_before + banks * (order + 1), 300, $sformatf("%s, line %0d", what, order));
+      for (int bank = first_bank; bank < first_bank + banks; bank++) begin
+        way = logged_way(lines[bank][order], misses_before);
+        if (way < 0)
+          fail($sformatf("%s: no miss for line %h", what, lines[bank][order]));
+        for (int extra = 1; extra < counts[(way + turn + bank) % 4]; extra++)
+          void'(push_request(lines[bank][order], 3'(extra)));
+      end
+    end
+    for (int bank = first_bank; bank < first_bank + banks; bank++)
+      last_serial = push_request(fresh_line(bank, set), 0);
+    wait_accepted(last_serial, 300, $sformatf("%s, fifth lines", what));
+    clk_cycles(16);
+    if (miss_total != misses_before + 4 * banks)
+      fail($sformatf("%s: a fifth line missed while its set was locked (%h)", what, last_miss_line));
+    l2_held_lines.delete();
+    wait_idle(2000, what);
+  endtask
+
+  // L0 entries hold locks, so L0 is cleared first. Sixteen locks on a way go two
+  // banks at a time, since the reorder buffer holds 64 requests.
+  task automatic lock_ladder();
+    int counts [0:3];
+    command(CMD_INVALIDATE);
+    ctrl_write(CTRL_ENABLE | CTRL_COUNT_ENABLE);
+    counts = '{1, 2, 4, 8};
+    for (int turn = 0; turn < 4; turn++)
+      for (int set = 0; set < 16; set++)
+        ladder_step(turn, set, 0, 4, counts);
+    counts = '{16, 1, 2, 4};
+    for (int set = 0; set < 16; set++)
+      for (int half = 0; half < 2; half++)
+        ladder_step(set, set, 2 * half, 2, counts);
+    ctrl_write(CTRL_RESET_VALUE);
+  endtask
+
+  // L0 holds at most three lines of a set, so the fourth goes plain and its way
+  // is the only one that a fifth line can take. Staggered, the fourth line
+  // arrives while the second and third are still pending in L0.
+  task automatic four_lines_of_a_set(int bank, int set, bit staggered);
+    logic [39:0] lines [0:4];
+    int unsigned first;
+    int unsigned misses_before;
+    int          latency;
+    int          misses;
+    int          plain_way;
+    string       what;
+    what = staggered ? "four lines, staggered" : "four lines";
+    flush_l0();
+    for (int index = 0; index < 5; index++)
+      lines[index] = fresh_line(bank, set);
+    misses_before = miss_total;
+    if (staggered) begin
+      @(negedge clk);
+      l2_held_lines.push_back(lines[1]);
+      l2_held_lines.push_back(lines[2]);
+      first = push_request(lines[0], 0);
+      void'(push_request(lines[1], 0));
+      void'(push_request(lines[2], 0));
+      wait_returned(first, 200, $sformatf("%s: first line", what));
+      void'(push_request(lines[3], 0));
+      wait_misses(misses_before + 4, 200, $sformatf("%s: fourth line", what));
+      l2_held_lines.delete();
+      wait_idle(600, what);
+    end else begin
+      for (int index = 0; index < 4; index++)
+        request_wait(lines[index], 0, latency, misses);
+    end
+    plain_way = logged_way(lines[3], misses_before);
+    request_wait(lines[3], 0, latency, misses);
+    if (misses != 0 || latency <= L0_HIT_LIMIT)
+      fail($sformatf("%s: the fourth line of a set was installed (latency %0d, %0d misses)", what, latency, misses));
+    misses_before = miss_total;
+    request_wait(lines[4], 0, latency, misses);
+    if (misses != 1 || logged_way(lines[4], misses_before) != plain_way)
+      fail($sformatf("%s: the fifth line took way %0d, the fourth line's plain way is %0d", what,
+                     logged_way(lines[4], misses_before), plain_way));
+    for (int index = 0; index < 3; index++) begin
+      request_wait(lines[index], 0, latency, misses);
+      if (latency > L0_HIT_LIMIT)
+        fail($sformatf("%s: line %0d of three is no L0 hit (latency %0d)", what, index, latency));
+    end
+  endtask
+
+  // Two misses to a full set in consecutive cycles, in every bank. The second
+  // must see the way that the first one locked.
+  task automatic back_to_back_misses(int set);
+    logic [39:0] pair [0:3][0:1];
+    int unsigned misses_before;
+    int          ways [0:1];
+    ctrl_write(CTRL_ENABLE | CTRL_COUNT_ENABLE);
+    @(negedge clk);
+    for (int bank = 0; bank < 4; bank++)
+      for (int index = 0; index < 4; index++)
+        void'(push_request(fresh_line(bank, set), 3'(index)));
+    wait_idle(600, "back-to-back misses: set load");
+    misses_before = miss_total;
+    @(negedge clk);
+    for (int bank = 0; bank < 4; bank++)
+      for (int index = 0; index < 2; index++) begin
+        pair[bank][index] = fresh_line(bank, set);
+        void'(push_request(pair[bank][index], 3'(index)));
+      end
+    wait_idle(600, "back-to-back misses");
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 2; index++)
+        ways[index] = logged_way(pair[bank][index], misses_before);
+      if (ways[0] < 0 || ways[1] < 0 || ways[0] == ways[1])
+        fail($sformatf("back-to-back misses in bank %0d: ways %0d and %0d", bank, ways[0], ways[1]));
+    end
+    ctrl_write(CTRL_RESET_VALUE);
+  endtask
+
+  // A stalled miss takes a released way at the edge after the release arrives,
+  // and a later one leaves as an uncontended miss. The least recently used L0
+  // entry is of another set, so that a miss ahead of the evicting requests goes
+  // plain and releases no way itself.
+  task automatic release_offsets();
+    logic [39:0] held [0:4];
+    logic [39:0] filler [0:8];
+    int unsigned misses_before;
+    int unsigned fourth;
+    int unsigned evicting;
+    int unsigned stalled;
+    int unsigned start;
+    int          normal_delay;
+    int          seen;
+    flush_l0();
+    for (int offset = -4; offset <= 2; offset++) begin
+      for (int index = 0; index < 5; index++)
+        held[index] = fresh_line(2, offset + 4);
+      filler[0] = fresh_line(1, 9);
+      for (int index = 1; index < 9; index++)
+        filler[index] = fresh_line(index % 2, index);
+      @(negedge clk);
+      void'(push_request(filler[0], 0));
+      for (int index = 0; index < 3; index++)
+        void'(push_request(held[index], 0));
+      for (int index = 1; index < 9; index++)
+        void'(push_request(filler[index], 0));
+      wait_idle(600, "release offsets: L0 load");
+      @(negedge clk);
+      l2_held_lines.push_back(held[3]);
+      misses_before = miss_total;
+      fourth = push_request(held[3], 0);
+      wait_misses(misses_before + 1, 60, "release offsets: fourth line");
+      normal_delay = last_miss_cycle - accept_cycle_log[fourth % 256];
+      if (offset < 0) begin
+        stalled = push_request(held[4], 0);
+        clk_cycles(-offset);
+        void'(push_request(filler[1], 1));
+        evicting = push_request(filler[2], 1);
+      end else begin
+        void'(push_request(filler[1], 1));
+        evicting = push_request(filler[2], 1);
+        clk_cycles(offset + 2);
+        stalled = push_request(held[4], 0);
+      end
+      wait_misses(misses_before + 2, 100, "release offsets: stalled miss");
+      start = accept_cycle_log[stalled % 256];
+      if (accept_cycle_log[evicting % 256] > start)
+        start = accept_cycle_log[evicting % 256];
+      seen = logged_miss_cycle(held[4], misses_before);
+      if (seen != start + normal_delay)
+        fail($sformatf("release offsets: miss accepted %0d cycles after the evicting request left in cycle %0d, expected %0d",
+                       int'(accept_cycle_log[stalled % 256]) - int'(accept_cycle_log[evicting % 256]), seen,
+                       start + normal_delay));
+      @(negedge clk);
+      l2_held_lines.delete();
+      wait_idle(600, "release offsets");
+    end
+  endtask
+
   // LOCKS
   task automatic test_locks();
     logic [39:0] held [0:4];
@@ -1275,12 +1610,25 @@ module espoo_tex_tb;
     l2_held_lines.delete();
     wait_idle(600, "locks: plain read");
 
+    // allocation order and L0 locks from hits
+    victim_order(13);
+    installed_hits_hold(14, 0, 3);
+    installed_hits_hold(14, 3, 1);
+
+    // protocol model sequences
+    four_lines_of_a_set(1, 3, 1'b0);
+    four_lines_of_a_set(0, 6, 1'b1);
+    back_to_back_misses(11);
+    release_offsets();
+
     // stalled set in a random stream
     traffic_random();
     make_pool(48, 6, 2);
     push_pool_traffic(400, 30, 30);
     wait_idle(8000, "locks: random stream");
     traffic_defaults();
+
+    lock_ladder();
   endtask
 
   // HIT MIX
@@ -1371,6 +1719,74 @@ module espoo_tex_tb;
     $display("hitmix fairness: at most %0d requests outstanding behind a woken bank", outstanding_peak);
     if (outstanding_peak >= ROB_ENTRIES)
       fail("hitmix: the woken entries of bank 0 waited until the hit stream filled the reorder buffer");
+  endtask
+
+  // INSTALLING READS
+  // Installing requests are read from every pending queue entry: in the second
+  // round, plain requests on a held line take the lower twelve entries first.
+  // Each install must leave a valid L0 entry.
+  task automatic installs_from_every_entry(int bank);
+    logic [39:0] plain;
+    logic [39:0] installs [0:1];
+    int unsigned last;
+    int          latency;
+    int          misses;
+    for (int round = 0; round < 2; round++) begin
+      plain = fresh_line(bank, 0);
+      installs[0] = fresh_line(bank, 4 * round + 1);
+      installs[1] = fresh_line(bank, 4 * round + 2);
+      @(negedge clk);
+      l2_held_lines.push_back(plain);
+      l2_held_lines.push_back(installs[0]);
+      l2_held_lines.push_back(installs[1]);
+      if (round == 1) begin
+        ctrl_write(CTRL_ENABLE | CTRL_COUNT_ENABLE);
+        for (int index = 0; index < L0_ENTRIES; index++)
+          last = push_request(plain, 3'(index));
+        wait_accepted(last, 100, "installing reads: plain requests");
+        ctrl_write(CTRL_RESET_VALUE);
+      end
+      for (int quad = 0; quad < 8; quad++)
+        void'(push_request(installs[0], 3'(quad)));
+      for (int quad = 0; quad < 4; quad++)
+        last = push_request(installs[1], 3'(quad));
+      wait_accepted(last, 100, "installing reads: installing requests");
+      clk_cycles(10);
+      l2_held_lines.delete();
+      wait_idle(600, "installing reads");
+      for (int index = 0; index < L0_ENTRIES; index++) begin
+        request_wait(installs[index / 8], 3'(index % 8), latency, misses);
+        if (latency > L0_HIT_LIMIT)
+          fail($sformatf("installing reads: bank %0d round %0d, request %0d is no L0 hit (latency %0d)", bank, round,
+                         index, latency));
+      end
+    end
+  endtask
+
+  // PENDING AGES
+  // The oldest ready entry is read first whatever its index. Entries are
+  // refilled one at a time from the top, so that age runs against index, and
+  // all become ready behind the bank's own fill beats, which hold the port.
+  task automatic reversed_pending_ages(int bank);
+    logic [39:0] lines [0:23];
+    int unsigned misses_before;
+    misses_before = miss_total;
+    @(negedge clk);
+    for (int index = 0; index < 24; index++) begin
+      lines[index] = fresh_line(bank, index % 16);
+      l2_held_lines.push_back(lines[index]);
+      void'(push_request(lines[index], 0));
+    end
+    wait_misses(misses_before + 24, 300, "pending ages: first lines");
+    for (int index = 22; index >= 0; index--) begin
+      release_line(lines[index]);
+      lines[index] = fresh_line(bank, index % 16);
+      l2_held_lines.push_back(lines[index]);
+      void'(push_request(lines[index], 0));
+      wait_misses(misses_before + 47 - index, 200, $sformatf("pending ages: entry %0d", index));
+    end
+    l2_held_lines.delete();
+    wait_idle(1000, "pending ages");
   endtask
 
   // LIMITS
@@ -1513,6 +1929,16 @@ module espoo_tex_tb;
       fail("limits: the thirteenth request, sent plain, hits L0");
     expect_counters(12, 1, 0, 13, "limits: twelve L0 misses then a thirteenth");
 
+    // pending queue entries
+    command(CMD_INVALIDATE);
+    for (int bank = 0; bank < 4; bank++)
+      installs_from_every_entry(bank);
+    ctrl_write(CTRL_ENABLE | CTRL_COUNT_ENABLE);
+    command(CMD_INVALIDATE);
+    for (int bank = 0; bank < 4; bank++)
+      reversed_pending_ages(bank);
+    ctrl_write(CTRL_RESET_VALUE);
+
     // nine lines through one set twice, refilling its ways
     for (int index = 0; index < 9; index++)
       lines[index] = fresh_line(0, 9);
@@ -1553,37 +1979,135 @@ module espoo_tex_tb;
     expect_counters(2, 3, 1, 6, "limits: count_enable high again");
   endtask
 
+  // FILL ISOLATION
+  // A fill makes only its own way valid. The four ways of a set fill one at a
+  // time, upwards and then downwards, and the lines still filling are looked up
+  // again after each fill. The first pass leaves every pseudo-LRU bit at 0, so
+  // the second takes ways 0, 2, 1 and 3. In between, L0 installs a quad of every
+  // line from an L1 hit, way by way, so each install is replaced and gives its
+  // lock back before the second pass needs the set.
+  task automatic fill_isolation();
+    logic [39:0] lines [0:3][0:3];
+    logic [39:0] by_way [0:3][0:15][0:3];
+    int          second_ways [0:3];
+    int unsigned misses_before;
+    int unsigned fills_before;
+    int          way;
+    second_ways = '{0, 2, 1, 3};
+    command(CMD_INVALIDATE);
+    for (int pass = 0; pass < 2; pass++) begin
+      ctrl_write(pass == 0 ? CTRL_ENABLE | CTRL_COUNT_ENABLE : CTRL_RESET_VALUE);
+      for (int set = 0; set < 16; set++) begin
+        @(negedge clk);
+        misses_before = miss_total;
+        for (int order = 0; order < 4; order++)
+          for (int bank = 0; bank < 4; bank++) begin
+            lines[bank][order] = fresh_line(bank, set);
+            l2_held_lines.push_back(lines[bank][order]);
+            void'(push_request(lines[bank][order], 0));
+          end
+        wait_misses(misses_before + 16, 300, $sformatf("fill isolation: pass %0d, set %0d", pass, set));
+        for (int bank = 0; bank < 4; bank++)
+          for (int order = 0; order < 4; order++) begin
+            way = logged_way(lines[bank][order], misses_before);
+            if (way != (pass == 0 ? order : second_ways[order]))
+              fail($sformatf("fill isolation: pass %0d, line %0d of bank %0d set %0d took way %0d", pass, order, bank,
+                             set, way));
+            by_way[bank][set][way] = lines[bank][order];
+          end
+        for (int step = 0; step < 4; step++) begin
+          fills_before = fills_done;
+          way = pass == 0 ? step : 3 - step;
+          for (int bank = 0; bank < 4; bank++)
+            release_line(by_way[bank][set][way]);
+          wait_fills(fills_before + 4, 100, $sformatf("fill isolation: set %0d, way %0d", set, way));
+          clk_cycles(4);
+          for (int later = step + 1; later < 4; later++)
+            for (int bank = 0; bank < 4; bank++)
+              void'(push_request(by_way[bank][set][pass == 0 ? later : 3 - later], 3'(step + 1)));
+        end
+        wait_idle(600, $sformatf("fill isolation: set %0d", set));
+      end
+      if (pass == 0) begin
+        ctrl_write(CTRL_RESET_VALUE);
+        @(negedge clk);
+        for (int way = 0; way < 4; way++)
+          for (int set = 0; set < 16; set++)
+            for (int bank = 0; bank < 4; bank++)
+              void'(push_request(by_way[bank][set][way], 7));
+        wait_idle(2000, "fill isolation: installs from hits");
+      end
+    end
+    command(CMD_INVALIDATE);
+  endtask
+
   // FILLS
   task automatic test_fills();
     logic [39:0] line;
     logic [39:0] hot;
     int unsigned misses_before;
+    int unsigned first;
+    int unsigned last;
     int          latency;
     int          misses;
     traffic_defaults();
 
-    // a lookup on a filling line in every cycle offset of its fill, last beat included
+    // A lookup on a filling line at every cycle offset of its fill, in every
+    // bank, from before beat 0 reaches the bank to after beat 3 is written.
+    // The lookup meets beat 3 at offset 0 in the east pair and 1 in the west
+    // pair, 6 and 7 with two idle cycles between beats.
     for (int gap = 0; gap <= 2; gap += 2)
-      for (int offset = -10; offset <= 16; offset++) begin
-        line = fresh_line((offset + 10) % 4, 10);
-        @(negedge clk);
-        l2_hold_all = 1'b1;
-        fill_gap_fixed = gap;
-        misses_before = miss_total;
-        void'(push_request(line, 0));
-        wait_misses(misses_before + 1, 60, "fills: allocating miss");
-        clk_cycles(4);
-        if (offset < 0) begin
-          void'(push_request(line, 3'(1 + (offset & 3))));
-          clk_cycles(-offset);
-          l2_hold_all = 1'b0;
-        end else begin
-          l2_hold_all = 1'b0;
-          clk_cycles(offset);
-          void'(push_request(line, 3'(5 + (offset & 1))));
+      for (int offset = -4; offset <= 4 + 3 * gap; offset++)
+        for (int bank = 0; bank < 4; bank++) begin
+          line = fresh_line(bank, 10);
+          @(negedge clk);
+          l2_hold_all = 1'b1;
+          fill_gap_fixed = gap;
+          misses_before = miss_total;
+          void'(push_request(line, 0));
+          wait_misses(misses_before + 1, 60, "fills: allocating miss");
+          clk_cycles(4);
+          if (offset < 0) begin
+            void'(push_request(line, 3'(1 + (offset & 3))));
+            clk_cycles(-offset);
+            l2_hold_all = 1'b0;
+          end else begin
+            l2_hold_all = 1'b0;
+            clk_cycles(offset);
+            void'(push_request(line, 3'(5 + (offset & 1))));
+          end
+          wait_idle(300, $sformatf("fills: lookup in bank %0d at offset %0d of a fill with %0d-cycle beat gaps", bank,
+                                   offset, gap));
         end
-        wait_idle(300, $sformatf("fills: lookup at offset %0d of a fill with %0d-cycle beat gaps", offset, gap));
-      end
+
+    // Requests queued on a filling line, before and between its beats, wait
+    // for beat 3 however late it comes, sector 0 included.
+    for (int bank = 0; bank < 4; bank++) begin
+      line = fresh_line(bank, 9);
+      @(negedge clk);
+      l2_hold_all = 1'b1;
+      fill_last_gap = 30;
+      misses_before = miss_total;
+      first = push_request(line, 0);
+      wait_misses(misses_before + 1, 60, "fills: late last beat, allocating miss");
+      for (int quad = 1; quad < 8; quad++)
+        void'(push_request(line, 3'(quad)));
+      clk_cycles(12);
+      l2_hold_all = 1'b0;
+      clk_cycles(10);
+      for (int quad = 0; quad < 4; quad++)
+        last = push_request(line, 3'(quad));
+      wait_idle(400, "fills: late last beat");
+      if (last_filled_line != line)
+        fail($sformatf("fills: line %h was filled last, expected %h", last_filled_line, line));
+      for (int unsigned serial = first; serial <= last; serial++)
+        if (return_cycle_log[serial % 256] <= last_filled_cycle)
+          fail($sformatf("fills: request %0d returned in cycle %0d, before beat 3 of its line entered in cycle %0d",
+                         serial, return_cycle_log[serial % 256], last_filled_cycle));
+    end
+    fill_last_gap = -1;
+
+    fill_isolation();
 
     // a request every cycle across a fill
     for (int gap = 0; gap <= 1; gap++) begin
@@ -2399,6 +2923,8 @@ module espoo_tex_tb;
   initial begin : sequencer
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (test_name == "locks")
+      watchdog_cycles = 2 * watchdog_cycles;
     if ($value$plusargs("seed=%d", seed)) begin
       source_random = source_random ^ (seed * 32'h9E37_79B9);
       sink_random = sink_random ^ (seed * 32'h85EB_CA6B);

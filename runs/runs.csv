@@ -9,3 +9,4 @@ cts1,l1_bank,clock tree,12.8,0,10.0,,,3492.4,"SS setup and FF hold after repair 
 grt1,l1_bank,global route,26.9,0,10.2,0,,3553.1,"route draw 5 with the strips above the SRAMs closed; the default draw ended one track over in the corridor below SRAM 1; cell area with taps"
 route1,l1_bank,detailed route,34.2,0,9.8,0,0,3553.1,"extracted, read for each corner; skew 16.1 ps at SS, port registers within 7.7 ps of the mean; utilization 59.3%, SLVT 2.9%; cell area with taps"
 route1,l1_bank,sign-off,38.0,0,9.1,0,0,3512.6,"SIGNOFF FAIL on mutants (76.7%) and the missing recorded figures, all else passes; IR drop 0.20%, clock slew 32.8 ps at TT, port skew 8.2 ps; cell area without taps"
+signoff2,l1_bank,sign-off,38.0,0,9.1,0,0,3512.6,"SIGNOFF PASS; mutants 29 of 30 and 19 of 20 after the new bench cases; layout of route1"

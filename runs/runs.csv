@@ -10,3 +10,9 @@ grt1,l1_bank,global route,26.9,0,10.2,0,,3553.1,"route draw 5 with the strips ab
 route1,l1_bank,detailed route,34.2,0,9.8,0,0,3553.1,"extracted, read for each corner; skew 16.1 ps at SS, port registers within 7.7 ps of the mean; utilization 59.3%, SLVT 2.9%; cell area with taps"
 route1,l1_bank,sign-off,38.0,0,9.1,0,0,3512.6,"SIGNOFF FAIL on mutants (76.7%) and the missing recorded figures, all else passes; IR drop 0.20%, clock slew 32.8 ps at TT, port skew 8.2 ps; cell area without taps"
 signoff2,l1_bank,sign-off,38.0,0,9.1,0,0,3512.6,"SIGNOFF PASS; mutants 29 of 30 and 19 of 20 after the new bench cases; layout of route1"
+place2,espoo_tex,global placement,98.3,0,,,,4026.8,"on the routed bank's views, spine held at 30 % during global placement; 20,045 cells, west block 56.9 %, spine 15.6 %, SLVT 8.5 %; ideal clocks; top cells and SRAMs in area_um2"
+cts1,espoo_tex,clock tree,8.9,0,12.4,,,4287.1,"trunk to four bank and four region taps, gated trees first, 16 delay buffers; SS setup and FF hold, placement parasitics; skew 37.2 ps at SS, port registers within 12.2 ps of the mean; SLVT 7.6 %; cell area with taps"
+grt1,espoo_tex,global route,7.3,0,-5.1,0,,4512.7,"taps balanced again on a first route (8 more delay buffers); reserve 5 % a layer, full route after repair, seed 8 of 8 clean; skew 73.2 ps at SS, port registers within 13.0 ps; cell area with taps"
+route1,espoo_tex,detailed route,22.5,0,1.6,0,0,4512.7,"extracted, read for each corner; M6 supply pairs moved off the banks' pin edge (91 markers before); skew 45.9 ps at SS, port registers within 14.7 ps; 44.1 % outside the banks, SLVT 10.4 %; cell area with taps"
+signoff0,espoo_tex,sign-off,,,-1.9,0,,,"layout before the grid and pin-edge changes, stopped during the deck; IR 7.26 % VDD and 9.56 % VSS, hold at FF on two scan paths, scan_out[3] without a buffer"
+signoff1,espoo_tex,sign-off,24.5,0,2.0,0,0,4449.0,"SIGNOFF FAIL on gatesim, structure and record, all pending; IR 1.95 % VDD, 2.38 % VSS at 170.3 mW with four banks at 34.52 mW; port skew 18.4 ps; no marker beyond the stock rules"

@@ -105,3 +105,189 @@ reason = "counter snapshot, held by the core side while its acknowledge stands"
 [power]
 mode = "func"
 workload = "test=workload"
+# Feed points along the M9 strap under each bump pad, five a pad from one pad edge to the other, as
+# flow/bump_sources.py writes them from the floorplan.
+sources.VDD = [
+  ["M9", 28.340, 13.900],
+  ["M9", 28.340, 17.900],
+  ["M9", 28.340, 21.900],
+  ["M9", 28.340, 25.900],
+  ["M9", 28.340, 29.900],
+  ["M9", 28.340, 63.900],
+  ["M9", 28.340, 67.900],
+  ["M9", 28.340, 71.900],
+  ["M9", 28.340, 75.900],
+  ["M9", 28.340, 79.900],
+  ["M9", 78.340, 13.900],
+  ["M9", 78.340, 17.900],
+  ["M9", 78.340, 21.900],
+  ["M9", 78.340, 25.900],
+  ["M9", 78.340, 29.900],
+  ["M9", 78.340, 63.900],
+  ["M9", 78.340, 67.900],
+  ["M9", 78.340, 71.900],
+  ["M9", 78.340, 75.900],
+  ["M9", 78.340, 79.900],
+  ["M9", 128.340, 13.900],
+  ["M9", 128.340, 17.900],
+  ["M9", 128.340, 21.900],
+  ["M9", 128.340, 25.900],
+  ["M9", 128.340, 29.900],
+  ["M9", 128.340, 63.900],
+  ["M9", 128.340, 67.900],
+  ["M9", 128.340, 71.900],
+  ["M9", 128.340, 75.900],
+  ["M9", 128.340, 79.900],
+  ["M9", 178.340, 13.900],
+  ["M9", 178.340, 17.900],
+  ["M9", 178.340, 21.900],
+  ["M9", 178.340, 25.900],
+  ["M9", 178.340, 29.900],
+  ["M9", 178.340, 63.900],
+  ["M9", 178.340, 67.900],
+  ["M9", 178.340, 71.900],
+  ["M9", 178.340, 75.900],
+  ["M9", 178.340, 79.900],
+  ["M9", 228.340, 13.900],
+  ["M9", 228.340, 17.900],
+  ["M9", 228.340, 21.900],
+  ["M9", 228.340, 25.900],
+  ["M9", 228.340, 29.900],
+  ["M9", 228.340, 63.900],
+  ["M9", 228.340, 67.900],
+  ["M9", 228.340, 71.900],
+  ["M9", 228.340, 75.900],
+  ["M9", 228.340, 79.900],
+  ["M9", 278.340, 13.900],
+  ["M9", 278.340, 17.900],
+  ["M9", 278.340, 21.900],
+  ["M9", 278.340, 25.900],
+  ["M9", 278.340, 29.900],
+  ["M9", 278.340, 63.900],
+  ["M9", 278.340, 67.900],
+  ["M9", 278.340, 71.900],
+  ["M9", 278.340, 75.900],
+  ["M9", 278.340, 79.900],
+  ["M9", 328.340, 13.900],
+  ["M9", 328.340, 17.900],
+  ["M9", 328.340, 21.900],
+  ["M9", 328.340, 25.900],
+  ["M9", 328.340, 29.900],
+  ["M9", 328.340, 63.900],
+  ["M9", 328.340, 67.900],
+  ["M9", 328.340, 71.900],
+  ["M9", 328.340, 75.900],
+  ["M9", 328.340, 79.900],
+  ["M9", 378.340, 13.900],
+  ["M9", 378.340, 17.900],
+  ["M9", 378.340, 21.900],
+  ["M9", 378.340, 25.900],
+  ["M9", 378.340, 29.900],
+  ["M9", 378.340, 63.900],
+  ["M9", 378.340, 67.900],
+  ["M9", 378.340, 71.900],
+  ["M9", 378.340, 75.900],
+  ["M9", 378.340, 79.900],
+  ["M9", 428.340, 13.900],
+  ["M9", 428.340, 17.900],
+  ["M9", 428.340, 21.900],
+  ["M9", 428.340, 25.900],
+  ["M9", 428.340, 29.900],
+  ["M9", 428.340, 63.900],
+  ["M9", 428.340, 67.900],
+  ["M9", 428.340, 71.900],
+  ["M9", 428.340, 75.900],
+  ["M9", 428.340, 79.900],
+]
+sources.VSS = [
+  ["M9", 53.340, 38.900],
+  ["M9", 53.340, 42.900],
+  ["M9", 53.340, 46.900],
+  ["M9", 53.340, 50.900],
+  ["M9", 53.340, 54.900],
+  ["M9", 53.340, 88.900],
+  ["M9", 53.340, 92.900],
+  ["M9", 53.340, 96.900],
+  ["M9", 53.340, 100.900],
+  ["M9", 53.340, 104.900],
+  ["M9", 103.340, 38.900],
+  ["M9", 103.340, 42.900],
+  ["M9", 103.340, 46.900],
+  ["M9", 103.340, 50.900],
+  ["M9", 103.340, 54.900],
+  ["M9", 103.340, 88.900],
+  ["M9", 103.340, 92.900],
+  ["M9", 103.340, 96.900],
+  ["M9", 103.340, 100.900],
+  ["M9", 103.340, 104.900],
+  ["M9", 153.340, 38.900],
+  ["M9", 153.340, 42.900],
+  ["M9", 153.340, 46.900],
+  ["M9", 153.340, 50.900],
+  ["M9", 153.340, 54.900],
+  ["M9", 153.340, 88.900],
+  ["M9", 153.340, 92.900],
+  ["M9", 153.340, 96.900],
+  ["M9", 153.340, 100.900],
+  ["M9", 153.340, 104.900],
+  ["M9", 203.340, 38.900],
+  ["M9", 203.340, 42.900],
+  ["M9", 203.340, 46.900],
+  ["M9", 203.340, 50.900],
+  ["M9", 203.340, 54.900],
+  ["M9", 203.340, 88.900],
+  ["M9", 203.340, 92.900],
+  ["M9", 203.340, 96.900],
+  ["M9", 203.340, 100.900],
+  ["M9", 203.340, 104.900],
+  ["M9", 253.340, 38.900],
+  ["M9", 253.340, 42.900],
+  ["M9", 253.340, 46.900],
+  ["M9", 253.340, 50.900],
+  ["M9", 253.340, 54.900],
+  ["M9", 253.340, 88.900],
+  ["M9", 253.340, 92.900],
+  ["M9", 253.340, 96.900],
+  ["M9", 253.340, 100.900],
+  ["M9", 253.340, 104.900],
+  ["M9", 303.340, 38.900],
+  ["M9", 303.340, 42.900],
+  ["M9", 303.340, 46.900],
+  ["M9", 303.340, 50.900],
+  ["M9", 303.340, 54.900],
+  ["M9", 303.340, 88.900],
+  ["M9", 303.340, 92.900],
+  ["M9", 303.340, 96.900],
+  ["M9", 303.340, 100.900],
+  ["M9", 303.340, 104.900],
+  ["M9", 353.340, 38.900],
+  ["M9", 353.340, 42.900],
+  ["M9", 353.340, 46.900],
+  ["M9", 353.340, 50.900],
+  ["M9", 353.340, 54.900],
+  ["M9", 353.340, 88.900],
+  ["M9", 353.340, 92.900],
+  ["M9", 353.340, 96.900],
+  ["M9", 353.340, 100.900],
+  ["M9", 353.340, 104.900],
+  ["M9", 403.340, 38.900],
+  ["M9", 403.340, 42.900],
+  ["M9", 403.340, 46.900],
+  ["M9", 403.340, 50.900],
+  ["M9", 403.340, 54.900],
+  ["M9", 403.340, 88.900],
+  ["M9", 403.340, 92.900],
+  ["M9", 403.340, 96.900],
+  ["M9", 403.340, 100.900],
+  ["M9", 403.340, 104.900],
+  ["M9", 453.340, 38.900],
+  ["M9", 453.340, 42.900],
+  ["M9", 453.340, 46.900],
+  ["M9", 453.340, 50.900],
+  ["M9", 453.340, 54.900],
+  ["M9", 453.340, 88.900],
+  ["M9", 453.340, 92.900],
+  ["M9", 453.340, 96.900],
+  ["M9", 453.340, 100.900],
+  ["M9", 453.340, 104.900],
+]

@@ -1,5 +1,12 @@
 source $::env(FLOORPLAN_NUMBERS)
 
+# ROUTER SETTINGS
+# Settings of the router's own, beyond OpenROAD's commands, are kept with the tools. They stay in the database
+# for the later stages.
+if {[info exists ::env(ROUTER_SETTINGS_TCL)]} {
+  source $::env(ROUTER_SETTINGS_TCL)
+}
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 
@@ -39,3 +46,15 @@ foreach name $macros {
     [expr {min([$box yMax] + [to_dbu $halo_y], [$die yMax])}]
 }
 
+# SPINE DENSITY
+# The spine rows hold the stations and the repeaters of the buses. Left open, the placer spread the L0 and the
+# return merge along the west pair's spine segment, where they overfilled the horizontal tracks at global route
+# and stretched their gated clock trees over 250 um. A partial blockage keeps the spine between the blocks at
+# 30 % of cells, so that the west block's units stay in the west block. Fences would keep the port, repair and
+# clock buffers out of the blocks.
+lassign $west_block west_x0 west_y0 west_x1 west_y1
+lassign $east_block east_x0 east_y0 east_x1 east_y1
+lassign $spine spine_x0 spine_y0 spine_x1 spine_y1
+set spine_blockage [odb::dbBlockage_create $block [to_dbu $west_x1] [to_dbu $spine_y0] [to_dbu $east_x0] \
+  [to_dbu $spine_y1]]
+$spine_blockage setMaxDensity 30

@@ -20,6 +20,7 @@ foreach net {VDD VSS} {
 }
 
 # TIMING AT SS
+source [file join [file dirname [info script]] scan_enable.tcl]
 estimate_parasitics -placement
 set timing $reports/espoo_tex_place_timing.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \

@@ -39,7 +39,8 @@ proc distance {inst bterm} {
   expr {abs($x - $pin_x) + abs($y - $pin_y)}
 }
 
-# The scan output port leaves its tie cell and takes the chain's last net, through the port buffer if it has one.
+# The scan output port leaves its tie cell and takes the chain's last net, through the port buffer if it has one
+# and through a new one if not.
 proc end_chain {port net} {
   set block [ord::get_db_block]
   set scan_out [$block findBTerm $port]
@@ -52,9 +53,18 @@ proc end_chain {port net} {
     $input disconnect
     $input connect $net
   } else {
+    # A port without a buffer of its own gets one, so that no flop drives the pin directly.
     set tie_net $port_net
     $scan_out disconnect
-    $scan_out connect $net
+    regexp {\[([0-9]+)\]} $port -> bit
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$bit]
+    set out [odb::dbNet_create $block scan_out_port_$bit]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $scan_out connect $out
+    lassign [$scan_out getFirstPinLocation] found x y
+    $buffer setLocation $x [expr {min($y, [[$block getCoreArea] yMax] - 270)}]
+    $buffer setPlacementStatus PLACED
   }
   if {$tie_net ne "" && $tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     set loads [lmap iterm [$tie_net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]

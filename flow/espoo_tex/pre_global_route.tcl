@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] balance_clock.tcl]
+
+# LAYERS
+# Clock nets that reach no register or macro, the trunk and the upper levels of the tree, run on M6 and M7.
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# The spine buses, the trunk and the hold buffers of the spine hops crowd the horizontal tracks along the spine,
+# where the platform's reserve of a quarter of each layer left 50 to 200 gcell edges over capacity after repair,
+# and reserves of 10 to 15 % still left one to five. The reserve is 5 % on every layer.
+set_global_routing_layer_adjustment M2-M7 0.05
+
+# BALANCE ON ROUTES
+# On their global routes the long trees of the spine came out 20 ps later than the placement's estimate had
+# them, which put registers at the ends of scan chains there 40 ps off the mean. The branches are evened out
+# again on a first global route, ahead of the flow's own route and repair, which then mends what the new delay
+# buffers change.
+set_propagated_clock [all_clocks]
+global_route -congestion_iterations 50
+estimate_parasitics -global_routing
+global_route -start_incremental
+balance_clock {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+detailed_placement
+global_route -end_incremental

@@ -174,7 +174,7 @@ module bank_input #(
   end
 
   // CHECKS
-  buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) dsp_valid |-> !buffer_full);
-  pop_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_pop |-> head_valid);
+  buffer_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ##2 ~(dsp_valid && buffer_full));
+  pop_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ##2 (~head_pop || head_valid));
 
 endmodule

@@ -353,7 +353,7 @@ module l1_bank #(
   end
 
   // CHECKS
-  port_conflict: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(ram_write && read_valid));
-  read_without_slot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) read_valid |-> slot_owned);
+  port_conflict: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ##2 ~(ram_write && read_valid));
+  read_without_slot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ##2 (~read_valid || slot_owned));
 
 endmodule

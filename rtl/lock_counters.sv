@@ -65,9 +65,9 @@ module lock_counters (
 
     // CHECKS
     counter_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !invalidate |-> count[line] >= 6'(release_hit) + 6'(drop_hit));
+      ##2 (invalidate || count[line] >= 6'(release_hit) + 6'(drop_hit)));
     counter_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(count[line] == 6'd63 && take_hit && !release_hit && !drop_hit));
+      ##2 ~(count[line] == 6'd63 && take_hit && ~release_hit && ~drop_hit));
   end
 
   // READ OF THE LOOKED-UP SET

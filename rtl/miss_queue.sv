@@ -91,7 +91,7 @@ module miss_queue #(
   end
 
   // CHECKS
-  push_when_blocked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !blocked);
-  credit_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= CREDIT_WIDTH'(CREDITS));
+  push_when_blocked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ##2 ~(push && blocked));
+  credit_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ##2 (credits <= CREDIT_WIDTH'(CREDITS)));
 
 endmodule

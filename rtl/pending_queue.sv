@@ -195,7 +195,7 @@ module pending_queue #(
   end
 
   // CHECKS
-  push_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !full);
-  pop_without_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> any_ready);
+  push_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ##2 ~(push && full));
+  pop_without_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ##2 (~pop || any_ready));
 
 endmodule

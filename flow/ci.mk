@@ -16,9 +16,9 @@ ci: ci-lock check-floorplan-selftest ci-sources-l1_bank ci-sources-espoo_tex pla
 ci-lock:
 	signoff lock
 
-# Sources, bench and mutants
+# Sources, bench, mutants and coverage
 ci-sources-l1_bank ci-sources-espoo_tex: ci-sources-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_OUT)/$* -j $(THREADS)
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$* -j $(THREADS)
 
 # Constraints on the placed bank and on the top's netlist
 ci-early-l1_bank: place-l1_bank

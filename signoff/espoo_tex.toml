@@ -102,6 +102,11 @@ reason = "counter snapshot, held by the core side while its acknowledge stands"
 
 # POWER
 # Each l1_bank instance counts with the power of the bank's own run, SRAMs included.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "htrans[0] tells SEQ from NONSEQ and BUSY from IDLE; the slave takes single transfers, answers SEQ as NONSEQ and BUSY as IDLE, so the bit changes nothing"
+
 [power]
 mode = "func"
 workload = "test=workload"

@@ -689,6 +689,39 @@ delay line carries ROB indices and L0 entries rather than quads, and the
 return slots leave the top without return buffers.
 
 
+RTL freeze
+==========
+
+The RTL is frozen at commit ``e344ed0``. From there on an RTL change needs a
+reason from a report, a review or a failing test. The figures below come
+from that commit's synthesis at the SS corner (runs ``synth2-pq24`` of the
+bank and ``synth1`` of the top, whose netlists that commit left unchanged).
+SRAM areas are the LEF outlines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 20 20 24
+
+   * - Level
+     - Cells
+     - Standard cells
+     - SRAMs
+     - Outline at 52%
+   * - ``l1_bank``
+     - 17,612
+     - 2,766 um2
+     - 4 x 702.2 um2
+     - 209.088 x 51.84 um
+   * - ``espoo_tex`` (own)
+     - 13,975
+     - 2,520 um2
+     - 2 x 234.1 um2
+     - 481.68 x 118.8 um die, core 477.36 x 114.48 um
+
+The top's outline counts each bank by its own cells and SRAMs, and 52% of
+the strip's core is reached at the first placement (52.2%).
+
+
 Protocol models
 ===============
 

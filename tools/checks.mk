@@ -37,9 +37,10 @@ checks_expect_failure = status=$$?; \
   grep -q "$(2)" $(1) || { echo "the bad case failed without '$(2)', see $(1)"; exit 1; }; \
   echo "the bad case failed as expected:"; grep -m1 "$(2)" $(1)
 
-# Liberty warning 1212 (timing group from an output port) comes from the kit's own files. Any other warning or
-# error of the timer means that an input was not taken as given, so the run fails.
-checks_timer_clean = if grep -v 'Warning 1212\|STA-1212' $(1) | grep -E '^(Warning|Error|\[WARNING|\[ERROR)'; then \
+# Liberty warning 1212 (timing group from an output port) comes from the kit's own files, and warning 1010 (no
+# common period of clk and hclk) from the two asynchronous clocks, whose crossings are bounded by set_max_delay.
+# Any other warning or error of the timer means that an input was not taken as given, so the run fails.
+checks_timer_clean = if grep -v 'Warning 1212\|STA-1212\|Warning 1010\|STA-1010' $(1) | grep -E '^(Warning|Error|\[WARNING|\[ERROR)'; then \
   echo "FAIL: warnings in $(1)"; exit 1; fi
 
 # LIBRARIES

@@ -12,6 +12,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include flow/ci.mk
+-include flow/bus_plan.mk
 -include flow/flow.mk
 -include model/model.mk
 -include tb/tb.mk
@@ -31,7 +32,7 @@ doc-images:
 	IMAGE_FILE=doc/images/l1_bank.png RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/doc_image.tcl
 	LEF_FILES="$(DOC_CELL_LEFS) $(DOC_LEF)/fakeregfile_64x64.lef $(BUILD)/l1_bank/views/l1_bank.lef" \
-	DEF_FILE=$(call doc_layout,espoo_tex) IMAGE_FILE=doc/images/espoo_tex.png RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(call doc_layout,espoo_tex) IMAGE_FILE=doc/images/espoo_tex.png RESOLUTION=0.22 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/doc_image.tcl
 
 # SIGN-OFF

@@ -515,10 +515,9 @@ with the west pair's miss credits (268) and the west pair's misses (82).
 These 694 wires need 44.4 um at the M6 pitch of 64 nm, 39% of the core
 height.
 
-The bus plan adds, for each bus, its repeaters and the worst slack from flat
-timing with extracted parasitics across both levels. Those columns come from
-the flat timing check (``flow/checks/flat_timing.tcl``), which has not run on
-a routed design yet.
+Each bus with its layers, stations, repeaters and worst slack from flat timing
+with extracted parasitics across both levels is in *ESPOO-TEX spine buses*, and
+so is the check of the bank's port budgets against that run.
 
 
 Bank port budgets

@@ -47,3 +47,8 @@ signoff:
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, under build/LEVEL/views and final.
+.PHONY: handoff
+handoff: views-l1_bank views-espoo_tex

@@ -17,3 +17,4 @@ route1,espoo_tex,detailed route,22.5,0,1.6,0,0,4512.7,"extracted, read for each 
 signoff0,espoo_tex,sign-off,,,-1.9,0,,,"layout before the grid and pin-edge changes, stopped during the deck; IR 7.26 % VDD and 9.56 % VSS, hold at FF on two scan paths, scan_out[3] without a buffer"
 signoff1,espoo_tex,sign-off,24.5,0,2.0,0,0,4449.0,"SIGNOFF FAIL on gatesim, structure and record, all pending; IR 1.95 % VDD, 2.38 % VSS at 170.3 mW with four banks at 34.52 mW; port skew 18.4 ps; no marker beyond the stock rules"
 signoff2,espoo_tex,sign-off,24.5,0,2.0,0,0,4449.0,"29 of 30 checks pass after the assertion and [[allow]] fixes (gatesim 24 of 24, structure); record failed only on its stale pending row; figures recorded with --record"
+signoff3,espoo_tex,sign-off,24.5,0,2.0,0,0,4449.0,"SIGNOFF PASS, 30 checks; layout of route1 on the bank of route1"

@@ -206,7 +206,7 @@ Results
 =======
 
 Rumur 2025.02.02 (Debian package 2025.02.02-1), 4 threads, from two runs of
-``make model`` on a shared machine:
+``make model`` on a busy machine:
 
 .. list-table::
    :header-rows: 1

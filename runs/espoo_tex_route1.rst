@@ -76,7 +76,7 @@ hang on buffers beside the nearest leaf of the west block's register tree.
 Global route
 ============
 
-- laypnr's repairs buffered every net over the banks against switching
+- The router's repairs buffered every net over the banks against switching
   neighbours: 54,476 buffers in one ``repair_design`` at global route,
   385 % of capacity. Those cures are off (``tools/layout_settings.tcl``).
 - With a reserve of 25 % a layer the spine ended 50 to 200 gcell edges over

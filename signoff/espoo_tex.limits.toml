@@ -75,3 +75,10 @@ max = 12
 [[goal]]
 figure = "bench_max_l0_hit_latency_cycles"
 max = 4
+
+# OUTLINE
+# The strip at 52% starting utilization with the banks counted by content:
+# 481.68 x 118.8 um = 57,224 um2, with 1% for the row and track grid.
+[[goal]]
+figure = "die_area_um2"
+max = 57800

@@ -24,3 +24,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                       # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# OUTLINE
+# The partition at 52% starting utilization: 209.088 x 51.84 um = 10,839 um2,
+# with 1% for the row and track grid.
+[[goal]]
+figure = "die_area_um2"
+max = 10950

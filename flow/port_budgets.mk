@@ -1,8 +1,14 @@
 # TIMING DOCUMENTS
-# The documents are written from flat timing of the final layouts under $(BUILD). TIMING_DOCS_RUN names those
+# Both documents are written from flat timing of the final layouts under $(BUILD). TIMING_DOCS_RUN names those
 # layouts in the documents, for example "route2 (layouts of commit abc1234)".
 TIMING_DOCS_THREADS ?= 3
 TIMING_DOCS_RUN ?= the layouts under $(BUILD) at commit $(shell git rev-parse --short HEAD)
+
+.PHONY: timing-docs timing-docs-selftest
+
+timing-docs: port-budgets bus-plan
+
+timing-docs-selftest: port-budgets-selftest bus-plan-selftest
 
 # PORT BUDGETS
 PORT_BUDGETS_RUNS = SS FF

@@ -3,9 +3,8 @@ proc fail {message} {
   exit 1
 }
 
-proc line {text} {
-  puts $::summary $text
-  puts $text
+proc row {args} {
+  puts $::summary [join $args \t]
 }
 
 proc names {objects} {
@@ -20,7 +19,8 @@ proc station_of {name} {
 }
 
 # INPUTS
-foreach name {CORNER LIB_FILES TOP_NETLIST BANK_NETLIST TOP_SPEF BANK_SPEF SDC_FILE TOP_DEF SYNTH_NETLIST SUMMARY} {
+foreach name {CORNER LIB_FILES TOP_NETLIST BANK_NETLIST TOP_SPEF BANK_SPEF SDC_FILE TOP_DEF SYNTH_NETLIST SUMMARY
+  NETS_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -58,18 +58,19 @@ set_propagated_clock [all_clocks]
 
 # SUMMARY
 set summary [open $::env(SUMMARY) w]
-set period [get_property [get_clocks clk] period]
 set delay [expr {$corner eq "FF" ? "min" : "max"}]
 set check [expr {$delay eq "min" ? "hold" : "setup"}]
-set uncertainty 27.0 ;# setup uncertainty of the constraints
-set mean [mean_clock_arrival clk]
-line "bus report of espoo_tex at $corner, flat timing with [file tail $::env(TOP_SPEF)] and [file tail $::env(BANK_SPEF)]"
-line "constraints [file tail $::env(SDC_FILE)], $check slack in ps"
+row meta corner $corner
+row meta check $check
+row meta top_spef $::env(TOP_SPEF)
+row meta bank_spef $::env(BANK_SPEF)
+row meta top_def $::env(TOP_DEF)
 with_output_to_variable annotation { report_parasitic_annotation }
-if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  line "drivers without parasitics: $unannotated"
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  fail "parasitic annotation report not understood"
 }
-line [format "mean clk arrival: %.1f ps" $mean]
+row meta unannotated $unannotated
+row meta mean_clk [format %.1f [mean_clock_arrival clk]]
 
 # PORT GROUPS
 # Each group is a list of bank pins, with the direction seen from the bank.
@@ -110,43 +111,25 @@ proc group_paths {pins} {
     -endpoint_path_count 1 -sort_by_slack
 }
 
-# The arrival where the path crosses the bank boundary. The timer has no point at a hierarchical pin, so the net
-# that crosses it is counted with the top: an input is taken at the first pin inside the bank, an output at the
-# last one.
-proc boundary_arrival {end bank direction} {
-  set previous ""
-  foreach point [get_property $end points] {
-    set inside [string match "$bank/*" [get_full_name [get_property $point pin]]]
-    set arrival [get_property $point arrival]
-    if {$direction eq "input" && $inside} {
-      return $arrival
-    }
-    if {$direction eq "output" && !$inside && $previous ne ""} {
-      return $previous
-    }
-    set previous [expr {$inside ? $arrival : ""}]
-  }
-  return ""
-}
-
 # BUS CONES
+# The top's part of each bus, traced from the bank pins to the first registers: its nets, repeaters and stations.
 set wanted {}
 set results {}
 foreach bank $banks {
   foreach {group direction patterns} $groups {
     set pins [get_pins [lmap pattern $patterns { string cat $bank/ $pattern }]]
-    set width [llength $pins]
     if {$direction eq "input"} {
       set cone [get_fanin -to $pins -flat]
-      set net_pins [lsearch -all -inline -exact -index 1 [lmap pin $cone { list $pin [get_property $pin direction] }] output]
+      set cells [get_fanin -to $pins -flat -only_cells]
+      set net_direction output
     } else {
       set cone [get_fanout -from $pins -flat]
-      set net_pins [lsearch -all -inline -exact -index 1 [lmap pin $cone { list $pin [get_property $pin direction] }] input]
+      set cells [get_fanout -from $pins -flat -only_cells]
+      set net_direction input
     }
     set nets {}
-    foreach item $net_pins {
-      set pin [lindex $item 0]
-      if {[string match "$bank/*" [get_full_name $pin]]} continue
+    foreach pin $cone {
+      if {[get_property $pin direction] ne $net_direction || [string match "$bank/*" [get_full_name $pin]]} continue
       foreach net [get_nets -quiet -of_objects $pin] {
         set name [get_full_name $net]
         lappend nets $name
@@ -155,8 +138,6 @@ foreach bank $banks {
     }
     set stations {}
     set repeaters {}
-    set held 0
-    set cells [expr {$direction eq "input" ? [get_fanin -to $pins -flat -only_cells] : [get_fanout -from $pins -flat -only_cells]}]
     foreach cell $cells {
       set name [get_full_name $cell]
       if {[string match "$bank/*" $name]} continue
@@ -170,50 +151,50 @@ foreach bank $banks {
     }
 
     set slack ""
-    set top_share ""
-    set bank_share ""
-    set path_stations {}
-    set ends [group_paths $pins]
-    foreach end $ends {
+    set paths 0
+    foreach end [group_paths $pins] {
+      incr paths
       set end_slack [get_property $end slack]
       if {$slack eq "" || $end_slack < $slack} {
         set slack $end_slack
-        set path_stations [lsort -unique [lmap name [names [list [get_property $end startpoint] [get_property $end endpoint]]] { station_of $name }]]
-      }
-      if {$delay ne "max"} continue
-      set arrival [boundary_arrival $end $bank $direction]
-      if {$arrival eq ""} continue
-      set pin_share [expr {$arrival - $mean}]
-      set other_share [expr {$period - $end_slack - $pin_share}]
-      if {$direction eq "input"} {
-        lassign [list $pin_share $other_share] top bank_part
-      } else {
-        lassign [list [expr {$other_share - $::uncertainty}] [expr {$pin_share + $::uncertainty}]] top bank_part
-      }
-      if {$top_share eq "" || $top > $top_share} {
-        set top_share $top
-      }
-      if {$bank_share eq "" || $bank_part > $bank_share} {
-        set bank_share $bank_part
       }
     }
-    dict set results $bank $group [dict create direction $direction width $width slack $slack stations $stations \
-      path_stations [lsearch -all -inline -not -exact $path_stations ""] repeaters $repeaters nets [lsort -unique $nets] \
-      top $top_share bank $bank_share]
+    dict set results $bank $group [dict create direction $direction width [llength $pins] slack $slack \
+      paths $paths stations [lsort $stations] repeaters $repeaters nets [lsort -unique $nets]]
   }
 }
 
 # ROUTED WIRES
-# Length per layer of every wanted net, from the ROUTED and NEW segments of the layout.
+# Every ROUTED and NEW segment of the wanted nets, and the placement of the station registers, from the layout.
+set station_registers {}
+foreach cell [all_registers -cells -edge_triggered] {
+  set name [get_full_name $cell]
+  if {[station_of $name] ne ""} {
+    dict set station_registers $name [station_of $name]
+  }
+}
 set file [open $::env(TOP_DEF)]
-set in_nets 0
+set section ""
 set keep 0
+set scale ""
+set placed {}
 while {[gets $file text] >= 0} {
-  if {!$in_nets} {
-    set in_nets [regexp {^NETS } $text]
+  if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $text -> scale]} continue
+  if {[regexp {^(COMPONENTS|NETS) } $text -> section]} continue
+  if {[regexp {^END (COMPONENTS|NETS)} $text]} {
+    set section ""
     continue
   }
-  if {[string match "END NETS*" $text]} break
+  if {$section eq "COMPONENTS"} {
+    if {[regexp {^\s*-\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)} $text -> name x y]} {
+      set name [string map {\\ {}} $name]
+      if {[dict exists $station_registers $name]} {
+        dict lappend placed [dict get $station_registers $name] [list $x $y]
+      }
+    }
+    continue
+  }
+  if {$section ne "NETS"} continue
   if {[regexp {^\s*-\s+(\S+)} $text -> name]} {
     set net [string map {\\ {}} $name]
     set keep [dict exists $wanted $net]
@@ -224,105 +205,166 @@ while {[gets $file text] >= 0} {
   foreach {- px py} [regexp -all -inline {\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+-?\d+)?\s*\)} $rest] {
     if {$px eq "*"} { set px $x }
     if {$py eq "*"} { set py $y }
-    if {$x ne ""} {
-      dict incr ::route($net) $layer [expr {abs($px - $x) + abs($py - $y)}]
+    if {$x ne "" && ($px != $x || $py != $y)} {
+      lappend ::segments($net) [list $layer $x $y $px $py]
     }
     set x $px
     set y $py
   }
 }
 close $file
-
-proc layer_shares {nets} {
-  set lengths {}
-  foreach net $nets {
-    if {![info exists ::route($net)]} continue
-    dict for {layer length} $::route($net) {
-      dict incr lengths $layer $length
-    }
-  }
-  set total [tcl::mathop::+ 0 {*}[dict values $lengths]]
-  if {!$total} {
-    return "-"
-  }
-  set shares {}
-  foreach layer [lsort -dictionary [dict keys $lengths]] {
-    lappend shares [format "%s %.0f%%" $layer [expr {100.0 * [dict get $lengths $layer] / $total}]]
-  }
-  return "[join $shares {, }] of [format %.0f [expr {$total / 1000.0}]] um"
+if {$scale eq ""} {
+  fail "no UNITS line in $::env(TOP_DEF)"
+}
+if {![array exists ::segments]} {
+  fail "no routed segment of a bus net in $::env(TOP_DEF)"
+}
+if {[dict size $placed] != [llength [lsort -unique [dict values $station_registers]]]} {
+  fail "station registers missing from the components of $::env(TOP_DEF)"
 }
 
-proc worst {values} {
-  set values [lsearch -all -inline -not -exact $values ""]
-  if {![llength $values]} {
-    return ""
+proc microns {value} {
+  format %.2f [expr {double($value) / $::scale}]
+}
+
+# Length of each layer in microns, as layer:length pairs.
+proc layer_lengths {nets} {
+  set lengths {}
+  foreach net $nets {
+    if {![info exists ::segments($net)]} continue
+    foreach segment $::segments($net) {
+      lassign $segment layer x y px py
+      dict incr lengths $layer [expr {abs($px - $x) + abs($py - $y)}]
+    }
   }
-  tcl::mathfunc::min {*}$values
+  join [lmap layer [lsort -dictionary [dict keys $lengths]] { string cat $layer : [microns [dict get $lengths $layer]] }]
 }
 
 proc number {value} {
   expr {$value eq "" ? "-" : [format %.1f $value]}
 }
 
+proc worst {values} {
+  set values [lsearch -all -inline -not -exact $values ""]
+  expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}
+}
+
 # PER BANK
-line ""
-line [format "%-11s %-6s %-8s %5s %9s %4s %4s  %-40s %s" group dir bank width $check rep hold stations layers]
-foreach {group direction patterns} $groups {
-  foreach bank $banks {
+row columns bus instance group direction width paths slack repeaters hold_buffers stations layers
+foreach bank $banks {
+  foreach {group direction patterns} $groups {
     set result [dict get $results $bank $group]
     set repeaters [dict get $result repeaters]
-    line [format "%-11s %-6s %-8s %5d %9s %4d %4d  %-40s %s" $group $direction $bank [dict get $result width] \
+    if {![dict get $result paths]} {
+      fail "no $check path through the $group pins of $bank"
+    }
+    row bus $bank $group $direction [dict get $result width] [dict get $result paths] \
       [number [dict get $result slack]] [llength $repeaters] [llength [lsearch -all $repeaters hold*]] \
-      [expr {[llength [dict get $result stations]] ? [join [dict get $result stations] ,] : "none"}] \
-      [layer_shares [dict get $result nets]]]
+      [join [dict get $result stations] ,] [layer_lengths [dict get $result nets]]
   }
 }
 
-# PER PAIR AND OVER THE BANKS
-line ""
-line [format "%-11s %-9s %9s %4s %4s  %s" group banks $check rep hold layers]
+# PER PAIR
+# A net or repeater shared by the two banks of a pair counts once.
+set pairs [list pair0 [lrange $banks 0 1] pair1 [lrange $banks 2 3]]
+set nets_file [open $::env(NETS_FILE) w]
+row columns pair pair group direction slack repeaters hold_buffers stations layers
 foreach {group direction patterns} $groups {
-  foreach {label members} [list pair0 [lrange $banks 0 1] pair1 [lrange $banks 2 3] all $banks] {
+  foreach {pair members} $pairs {
     set nets {}
     set repeaters {}
+    set stations {}
     set slacks {}
     foreach bank $members {
       set result [dict get $results $bank $group]
       lappend slacks [dict get $result slack]
-      set nets [concat $nets [dict get $result nets]]
-      set repeaters [concat $repeaters [dict get $result repeaters]]
+      lappend nets {*}[dict get $result nets]
+      lappend repeaters {*}[dict get $result repeaters]
+      lappend stations {*}[dict get $result stations]
     }
+    set nets [lsort -unique $nets]
     set repeaters [lsort -unique $repeaters]
-    line [format "%-11s %-9s %9s %4d %4d  %s" $group $label [number [worst $slacks]] [llength $repeaters] \
-      [llength [lsearch -all $repeaters hold*]] [layer_shares [lsort -unique $nets]]]
+    set pair_nets($pair,$group) $nets
+    foreach net $nets {
+      puts $nets_file "$pair\t$group\t$net"
+    }
+    row pair $pair $group $direction [number [worst $slacks]] [llength $repeaters] \
+      [llength [lsearch -all $repeaters hold*]] [join [lsort -unique $stations] ,] [layer_lengths $nets]
   }
 }
+close $nets_file
 
-# STATIONS ON THE WORST PATHS
-line ""
-foreach {group direction patterns} $groups {
-  foreach bank $banks {
-    set stations [dict get $results $bank $group path_stations]
-    line [format "%-11s %-8s worst path through %s" $group $bank [expr {[llength $stations] ? [join $stations ,] : "no station"}]]
-  }
+# STATIONS
+# Register origins in microns: the mean and the bounding box.
+row columns station station registers x y x_low y_low x_high y_high
+foreach station [lsort [dict keys $placed]] {
+  set xs [lmap point [dict get $placed $station] { lindex $point 0 }]
+  set ys [lmap point [dict get $placed $station] { lindex $point 1 }]
+  set count [llength $xs]
+  row station $station $count [microns [expr {[tcl::mathop::+ {*}$xs] / double($count)}]] \
+    [microns [expr {[tcl::mathop::+ {*}$ys] / double($count)}]] [microns [tcl::mathfunc::min {*}$xs]] \
+    [microns [tcl::mathfunc::min {*}$ys]] [microns [tcl::mathfunc::max {*}$xs]] [microns [tcl::mathfunc::max {*}$ys]]
 }
 
-# PORT BUDGETS
-# Shares in ps of the period against the mean clk arrival, adding up to the period less the slack. The bank's share
-# holds the setup uncertainty on both sides, as its own constraints do, and the capturing side the setup time.
-if {$delay eq "max"} {
-  line ""
-  line [format "%-11s %-6s %-8s %8s %8s  %s" group dir bank top bank verdict]
-  foreach {group direction patterns} $groups {
-    foreach bank $banks {
-      set result [dict get $results $bank $group]
-      set top [dict get $result top]
-      set inside [dict get $result bank]
-      set verdict [expr {$top eq "" ? "-" : ($top <= 545 && $inside <= 364 ? "within" : "OVER")}]
-      line [format "%-11s %-6s %-8s %8s %8s  %s" $group $direction $bank [number $top] [number $inside] $verdict]
+# TRACKS OF THE RETURN AND FILL BUSES
+# For each layer the wire length, the extent in x and y, and the band in y that holds the middle 90% of the length
+# of the layer's horizontal wires.
+proc band {weights low high} {
+  set total [tcl::mathop::+ {*}[dict values $weights]]
+  set sum 0
+  set from ""
+  set to ""
+  foreach key [lsort -integer [dict keys $weights]] {
+    set sum [expr {$sum + [dict get $weights $key]}]
+    if {$from eq "" && $sum >= $low * $total} { set from $key }
+    if {$to eq "" && $sum >= $high * $total} { set to $key }
+  }
+  list $from $to
+}
+
+row columns track pair group layer length y_low y_high y_band_low y_band_high x_low x_high
+foreach {pair members} $pairs {
+  foreach group {return fill} {
+    array unset by_layer
+    foreach net $pair_nets($pair,$group) {
+      if {![info exists ::segments($net)]} continue
+      foreach segment $::segments($net) {
+        lassign $segment layer x y px py
+        set length [expr {abs($px - $x) + abs($py - $y)}]
+        dict incr by_layer($layer) length $length
+        if {$py == $y} {
+          dict incr by_layer($layer) y,$y $length
+        }
+        foreach axis {x y} low [list [expr {min($x, $px)}] [expr {min($y, $py)}]] \
+          high [list [expr {max($x, $px)}] [expr {max($y, $py)}]] {
+          if {![dict exists $by_layer($layer) ${axis}_low] || $low < [dict get $by_layer($layer) ${axis}_low]} {
+            dict set by_layer($layer) ${axis}_low $low
+          }
+          if {![dict exists $by_layer($layer) ${axis}_high] || $high > [dict get $by_layer($layer) ${axis}_high]} {
+            dict set by_layer($layer) ${axis}_high $high
+          }
+        }
+      }
+    }
+    foreach layer [lsort -dictionary [array names by_layer]] {
+      set weights {}
+      dict for {key length} $by_layer($layer) {
+        if {[string match y,* $key]} {
+          dict set weights [string range $key 2 end] $length
+        }
+      }
+      set extent [lmap key {length y_low y_high} { microns [dict get $by_layer($layer) $key] }]
+      set middle {- -}
+      if {[dict size $weights] && [tcl::mathop::+ {*}[dict values $weights]] > 0} {
+        set middle [lmap value [band $weights 0.05 0.95] { microns $value }]
+      }
+      row track $pair $group $layer {*}$extent {*}$middle [microns [dict get $by_layer($layer) x_low]] \
+        [microns [dict get $by_layer($layer) x_high]]
     }
   }
 }
 
+row end
 close $summary
+puts "bus report of espoo_tex at $corner ($check) written to $::env(SUMMARY)"
 exit 0

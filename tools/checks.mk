@@ -16,7 +16,7 @@ CHECKS_CASES = tests/cases/checks
 checks: check-slvt check-shift check-xprop check-xprop-netlist check-flat-timing check-clocks
 
 checks-selftest: check-slvt-selftest check-shift-selftest check-xprop-selftest check-flat-timing-selftest \
-  check-clocks-selftest
+  check-clocks-selftest timing-docs-selftest
 
 # The newest file of a level among stages, first match wins: $(call checks_latest,LEVEL,SUFFIX,STAGES)
 checks_latest = $(firstword $(foreach stage,$(3),$(wildcard $(BUILD)/$(1)/$(stage)/$(1).$(2))))

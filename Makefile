@@ -14,6 +14,7 @@ include tools/tools.mk
 -include flow/ci.mk
 -include flow/bus_plan.mk
 -include flow/port_budgets.mk
+-include flow/handoff.mk
 -include flow/flow.mk
 -include model/model.mk
 -include tb/tb.mk
@@ -50,6 +51,7 @@ signoff:
 	exit $$status
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, under build/LEVEL/views and final.
+# GDS, LEF, Liberty for each corner, netlist, SPEF, DEF and the SDC of each mode of both levels, with a manifest,
+# under build/handoff/LEVEL. On a frozen build folder, add HANDOFF_FROM_VIEWS=1 (see flow/handoff.mk).
 .PHONY: handoff
-handoff: views-l1_bank views-espoo_tex
+handoff: handoff-l1_bank handoff-espoo_tex

@@ -22,9 +22,9 @@ export REMOVE_ABC_BUFFERS = 1
 export DIE_AREA := $(shell python3 $(BANK_DIR)/../floorplan_l1_bank.py)
 export CORE_AREA := $(shell python3 $(BANK_DIR)/../floorplan_l1_bank.py --core)
 
-# Room between a facing pair of SRAMs for their two slices' registers and hold buffers, with rows that stay
-# long enough for taps inside the halos
-export SRAM_CHANNEL = 20.0
+# Room between a facing pair of SRAMs for their two slices' registers and hold buffers. At 20 um the channels
+# stayed nine tenths empty and the placer filled them with tag flops whose nets all crossed below the inner SRAMs.
+export SRAM_CHANNEL = 10.0
 export MACRO_PLACE_HALO = 2.0 1.08
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 1.08

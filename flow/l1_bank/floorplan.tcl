@@ -60,3 +60,16 @@ foreach name $srams {
     [expr {min([$box xMax] + round($halo_x * $dbu), [$core xMax])}] \
     [expr {min([$box yMax] + round($halo_y * $dbu), [$core yMax])}]
 }
+
+# CORRIDORS
+# Nothing crosses an SRAM below M5, so the band below each inner SRAM is the only way from a pair's channel to
+# the logic in the middle. Filled with tag and queue flops, it ended one to seven tracks over after repair, so
+# global placement keeps cells out of it. Its rows, taps and rails stay, so the blockage is soft: the taps stand
+# under it, and fill closes the rows.
+foreach name [list [lindex $srams 1] [lindex $srams 2]] {
+  set box [[$block findInst $name] getBBox]
+  set corridor [odb::dbBlockage_create $block \
+    [expr {[$box xMin] - round($halo_x * $dbu)}] [$core yMin] \
+    [expr {[$box xMax] + round($halo_x * $dbu)}] [$box yMin]]
+  $corridor setSoft
+}

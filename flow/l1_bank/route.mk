@@ -25,7 +25,6 @@ export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_DIR)/route_blockages.tcl
-export GRT_SEED = 5
 export POST_GLOBAL_ROUTE_TCL = $(BANK_DIR)/global_route.tcl
 
 # DETAILED ROUTE

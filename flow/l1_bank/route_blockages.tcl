@@ -19,6 +19,7 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTE DRAW
-# The corridor below the inner SRAMs is the bank's one way across them. With the default draw the routes end
-# one to seven tracks over the derated capacity there after repair; the draw set here ends without overflow.
-set_global_routing_random -seed $::env(GRT_SEED)
+# The flow routes on the router's default draw. ROUTE_DRAW, unset in the flow, lets a run judge another one.
+if {[info exists ::env(ROUTE_DRAW)] && $::env(ROUTE_DRAW) ne ""} {
+  set_global_routing_random -seed $::env(ROUTE_DRAW)
+}

@@ -5,117 +5,566 @@ ESPOO-TEX integration notes
 ESPOO-TEX is delivered as one hard block, ``espoo_tex``, with its four
 ``l1_bank`` partitions merged in. It sits in each shader core between the
 register file and the load-store unit. Its behaviour at the ports is
-specified in *ESPOO-TEX ports and registers*, and its structure in
-*ESPOO-TEX design specification*.
+specified in *ESPOO-TEX ports and registers*, its structure in *ESPOO-TEX
+design specification*, and the files we deliver in *ESPOO-TEX hand-off
+views*.
+
+Unless a figure names another run, the figures in these notes come from
+route1 of both levels, the layouts made at commit ``10c34e3`` and signed off
+by the bank's run ``signoff2`` and the top's run ``signoff3`` (records at
+commit ``c96b0a8``). They will change with the final layouts. The generated
+tables are rewritten from the new DEF by ``make pin-table``.
 
 
-Views
-=====
+Outline
+=======
 
-The Makefile builds every view from a clean checkout.
+The block is a strip of 481.68 x 118.8 um, placed with its long side east to
+west, the register file to the north and the load-store unit to the south.
+The derivation of the outline is in *ESPOO-TEX design specification*,
+section Floorplan. The rows start 2.16 um inside the die edge on every side,
+so that ring holds pin wires and no cells.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - View
-     - Contents
-   * - GDS
-     - The top with the four banks merged.
-   * - LEF
-     - Abstract of ``espoo_tex`` with pins, obstructions on M1 to M7, and
-       the power straps on M8 and M9.
-   * - Liberty
-     - Slow (SS, 0.63 V, 100 C), typical and fast (FF) corners, each
-       written on its own.
-   * - Netlist
-     - Verilog of the top and of ``l1_bank``, with the scan chains stitched.
-   * - SPEF
-     - Parasitics of the top and of ``l1_bank`` at each corner.
-   * - SDC
-     - Constraints for the ``func`` and ``shift`` modes.
-
-The SRAMs have a typical view only. Their timing at the slow and fast corners
-rests on that view with a 10% derate, so the block's slow and fast arcs
-through the SRAMs are estimates.
+The four banks lie in two mirrored pairs about a horizontal spine at y = 54.54
+to 64.26 um, with the west block (L0, the reorder buffer and its two SRAMs,
+and the AHB slave in its north-west corner) to their west, the east block (miss arbiter, fill entry) to
+their east, and a 4.32 um channel between the pairs at x = 255.31 to
+259.63 um, which carries the clock trunk from the north edge.
 
 
-Placement and pins
-==================
+Pins
+====
 
-The block is a strip of about 4:1, placed with its long side east to west,
-the register file to the north and the load-store unit to the south. Its
-outline is given in *ESPOO-TEX design specification*, section Floorplan.
+Every signal pin is on the die edge, on M4 at the west and east edges and on
+M5 at the north edge. The south edge has no pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 70
 
    * - Pins
-     - Edge
+     - Place
    * - ``req_``, ``ret_``
-     - West, facing the texture address and filter unit
+     - West edge, facing the texture address and filter unit
    * - ``miss_``, ``fill_``
-     - East, facing the L2 crossbar
-   * - ``ahb_``, ``hclk``, ``hresetn``
-     - North, near the west end
+     - East edge, facing the L2 crossbar
+   * - ``hclk``, ``hresetn``, ``ahb_``
+     - North edge, at the west end (x 4 to 21 um)
+   * - ``scan_en``, chains 0 to 3
+     - North edge, after the AHB pins
+   * - chains 4 to 11 (the banks)
+     - North edge, over the pair channel beside ``clk``
    * - ``clk``, ``rst_n``
-     - North, at the middle
-   * - ``scan_``
-     - North
+     - North edge, over the pair channel (x 257.5 um)
 
-The block routes signals on M1 to M7 and uses M8 and M9 for power only, so
-the chip routes no signals over it.
+.. Generated part pins, written by make pin-table. Edit flow/pin_table.py, not this part.
+
+The pins below are those of route1 of both levels (commit c96b0a8, layouts from commit 10c34e3), read from the top's DEF (espoo_tex.def). Positions are pin centres in um from the lower left corner of the die, along the edge: x on the north and south edges, y on the west and east edges. The first pin is the one nearest the origin, and the bit order is taken along the edge. The router's pin placer ordered the west and east edges, so the bits of most buses there are mixed, and the DEF or LEF gives the place of each pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 16 6 6 17 17 17 10
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+     - First pin
+     - Last pin
+     - Position (um)
+     - Bit order
+   * - north
+     - ``hclk``
+     - 1
+     - M5
+     - ``hclk``
+     - 
+     - 4.140
+     - 
+   * - north
+     - ``hresetn``
+     - 1
+     - M5
+     - ``hresetn``
+     - 
+     - 4.332
+     - 
+   * - north
+     - ``ahb_hsel``
+     - 1
+     - M5
+     - ``ahb_hsel``
+     - 
+     - 4.524
+     - 
+   * - north
+     - ``ahb_htrans``
+     - 2
+     - M5
+     - ``ahb_htrans[1]``
+     - ``ahb_htrans[0]``
+     - 4.716 to 4.908
+     - descending
+   * - north
+     - ``ahb_hwrite``
+     - 1
+     - M5
+     - ``ahb_hwrite``
+     - 
+     - 5.100
+     - 
+   * - north
+     - ``ahb_hsize``
+     - 3
+     - M5
+     - ``ahb_hsize[2]``
+     - ``ahb_hsize[0]``
+     - 5.292 to 5.676
+     - descending
+   * - north
+     - ``ahb_haddr``
+     - 12
+     - M5
+     - ``ahb_haddr[11]``
+     - ``ahb_haddr[0]``
+     - 5.868 to 7.980
+     - descending
+   * - north
+     - ``ahb_hready``
+     - 1
+     - M5
+     - ``ahb_hready``
+     - 
+     - 8.172
+     - 
+   * - north
+     - ``ahb_hwdata``
+     - 32
+     - M5
+     - ``ahb_hwdata[31]``
+     - ``ahb_hwdata[0]``
+     - 8.364 to 14.316
+     - descending
+   * - north
+     - ``ahb_hreadyout``
+     - 1
+     - M5
+     - ``ahb_hreadyout``
+     - 
+     - 14.508
+     - 
+   * - north
+     - ``ahb_hresp``
+     - 1
+     - M5
+     - ``ahb_hresp``
+     - 
+     - 14.700
+     - 
+   * - north
+     - ``ahb_hrdata``
+     - 32
+     - M5
+     - ``ahb_hrdata[31]``
+     - ``ahb_hrdata[0]``
+     - 14.892 to 20.844
+     - descending
+   * - north
+     - ``scan_en``
+     - 1
+     - M5
+     - ``scan_en``
+     - 
+     - 23.052
+     - 
+   * - north
+     - ``scan_in``
+     - 12
+     - M5
+     - ``scan_in[0]``
+     - ``scan_in[11]``
+     - 23.244 to 256.524
+     - ascending
+   * - north
+     - ``scan_out``
+     - 12
+     - M5
+     - ``scan_out[0]``
+     - ``scan_out[11]``
+     - 24.012 to 259.068
+     - ascending
+   * - north
+     - ``clk``
+     - 1
+     - M5
+     - ``clk``
+     - 
+     - 257.484
+     - 
+   * - north
+     - ``rst_n``
+     - 1
+     - M5
+     - ``rst_n``
+     - 
+     - 257.772
+     - 
+   * - west
+     - ``ret_tag``
+     - 5
+     - M4
+     - ``ret_tag[0]``
+     - ``ret_tag[2]``
+     - 21.324 to 49.836
+     - mixed
+   * - west
+     - ``req_tag``
+     - 5
+     - M4
+     - ``req_tag[3]``
+     - ``req_tag[2]``
+     - 23.916 to 25.260
+     - mixed
+   * - west
+     - ``req_line``
+     - 40
+     - M4
+     - ``req_line[22]``
+     - ``req_line[8]``
+     - 24.108 to 92.268
+     - mixed
+   * - west
+     - ``ret_data``
+     - 128
+     - M4
+     - ``ret_data[7]``
+     - ``ret_data[126]``
+     - 25.932 to 84.012
+     - mixed
+   * - west
+     - ``req_quad``
+     - 3
+     - M4
+     - ``req_quad[0]``
+     - ``req_quad[2]``
+     - 44.844 to 62.124
+     - ascending
+   * - west
+     - ``ret_ready``
+     - 1
+     - M4
+     - ``ret_ready``
+     - 
+     - 50.316
+     - 
+   * - west
+     - ``ret_valid``
+     - 1
+     - M4
+     - ``ret_valid``
+     - 
+     - 54.732
+     - 
+   * - west
+     - ``req_ready``
+     - 1
+     - M4
+     - ``req_ready``
+     - 
+     - 86.700
+     - 
+   * - west
+     - ``req_valid``
+     - 1
+     - M4
+     - ``req_valid``
+     - 
+     - 86.796
+     - 
+   * - east
+     - ``miss_id``
+     - 8
+     - M4
+     - ``miss_id[6]``
+     - ``miss_id[1]``
+     - 3.468 to 116.268
+     - mixed
+   * - east
+     - ``fill_data``
+     - 256
+     - M4
+     - ``fill_data[43]``
+     - ``fill_data[68]``
+     - 7.884 to 116.460
+     - mixed
+   * - east
+     - ``miss_line``
+     - 40
+     - M4
+     - ``miss_line[39]``
+     - ``miss_line[1]``
+     - 25.356 to 116.364
+     - mixed
+   * - east
+     - ``fill_valid``
+     - 1
+     - M4
+     - ``fill_valid``
+     - 
+     - 62.796
+     - 
+   * - east
+     - ``fill_id``
+     - 8
+     - M4
+     - ``fill_id[0]``
+     - ``fill_id[5]``
+     - 63.372 to 110.892
+     - mixed
+   * - east
+     - ``fill_ready``
+     - 1
+     - M4
+     - ``fill_ready``
+     - 
+     - 92.748
+     - 
+   * - east
+     - ``miss_valid``
+     - 1
+     - M4
+     - ``miss_valid``
+     - 
+     - 94.476
+     - 
+   * - east
+     - ``miss_ready``
+     - 1
+     - M4
+     - ``miss_ready``
+     - 
+     - 96.876
+     - 
+
+.. End of generated part pins.
 
 
-Clocks and resets
-=================
+Keep-outs over the strip
+========================
 
-- ``clk`` connects at the middle of the north edge. The block's clock
-  insertion delay is in its Liberty views, and the chip's tree must balance
-  the neighbouring units' port registers to it.
-- ``hclk`` is the AHB fabric clock, asynchronous to ``clk``.
-- ``rst_n`` is the core reset, asserted asynchronously. A core reset belongs
-  to the whole texture path. The texture address and filter unit and this
-  unit's L2 crossbar port must be reset by the same reset, so that no
-  return or fill of a request taken before it is sent or expected after it.
-- ``hresetn`` comes from the fabric, released synchronously to ``hclk`` as
-  AMBA requires. It is timed as an input against the AHB budget.
+The block routes its signals on M1 to M7 and uses M8 and M9 for its supply
+grid. Its LEF obstructs M1 to M9 over the whole outline, with the M9 supply
+straps as the only pins inside it. The chip must therefore route nothing
+over the block on M1 to M9, and may place only its bump pads above it, each
+on a strap of its own net as listed under Power.
 
-The minimum length of each reset is given in *ESPOO-TEX ports and
-registers*, section Resets.
+The abstract has no halo. The block needs none for itself, since its rows
+keep 2.16 um from the edge, but the chip must leave its router room to reach
+the edge pins from outside on M4 and M5. Inside the block, the banks and the
+reorder buffer SRAMs keep halos of 1.08 um in x and 0.54 um in y, which
+matter only to a rebuild of the top.
 
 
 Power
 =====
 
-The block's main straps are on M8 and M9, 1.6 um wide under every bump pad.
-The chip must place 16 um pads at 50 um pitch on each rail over the block,
-on those straps. The block meets its static IR limit of 3% from the pads
-down, and the chip's drop above the pads is not part of it. Each SRAM is
-counted at 4 mW.
+The block has one supply, ``VDD``, and its ground, ``VSS``, at 0.70 V
+typical (0.63 V at SS, 0.77 V at FF). On the sign-off workload at the
+typical corner it takes 170.3 mW, about 243 mA, of which 158.2 mW is in
+macros: the four banks at 34.52 mW each from the bank's own run, and the two
+reorder buffer SRAMs at 10.06 mW each, 4 mW of that added by the limits.
+The top's own cells take 12.1 mW (``signoff3``).
+
+Each rail has 16 um bump pads at a 50 um pitch, and the VSS lattice is offset
+from the VDD lattice by half a pitch in x and in y. A 1.6 um M9 strap runs
+under every column of pads, and a 1.6 um M8 strap under every row, with four
+more straps of each layer 5 and 10 um to either side of each pad lattice. The
+chip must put a pad on every place in the table below. Sign-off fed each net
+at five points along the M9 strap under each pad, from one pad edge to the
+other.
+
+.. Generated part supply, written by make pin-table. Edit flow/pin_table.py, not this part.
+
+The supply pins and bump pads below are those of route1 of both levels (commit c96b0a8, layouts from commit 10c34e3), read from the top's DEF (espoo_tex.def) and the pad lattice of the floorplan. Each pad is 16 um square, centred on a strap of its own net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 7 9 15 6 24 15
+
+   * - Net
+     - Layer
+     - Straps
+     - Strap width (um)
+     - Strap y (um)
+     - Pads
+     - Pad centre x (um)
+     - Pad centre y (um)
+   * - ``VDD``
+     - M9
+     - 48
+     - 1.600
+     - 2.151 to 116.649
+     - 18
+     - 28.340 to 428.340, every 50
+     - 21.900, 71.900
+   * - ``VSS``
+     - M9
+     - 48
+     - 1.600
+     - 2.151 to 116.649
+     - 18
+     - 53.340 to 453.340, every 50
+     - 46.900, 96.900
+
+.. End of generated part supply.
+
+From the pads down, the static drop was 1.95% on VDD and 2.38% on VSS against
+the top's limit of 2.5% (``signoff3``), and the bank's own drop 0.20%
+against its 0.5% (``signoff2``). The hot spot is the west block, which has
+no VSS pad above it. The chip's own drop above the pads is not part of these
+figures, and the 3% budget of the block does not cover it.
 
 
-Scan
-====
+Clocks and resets
+=================
 
-The block has 12 scan chains behind ``scan_en``, ``scan_in[11:0]`` and
-``scan_out[11:0]``. Both clocks shift at 10 ns (100 MHz). The assignment of
-the bits to the chains is in *ESPOO-TEX ports and registers*. The chain
-lengths come from the layout run.
+The block has two clocks and two resets, all entering on the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 16 30 28
+
+   * - Pin
+     - x (um)
+     - Period
+     - Mean register arrival after the pin, SS / TT / FF
+     - Edge the block was closed with
+   * - ``clk``
+     - 257.484
+     - 909 ps
+     - 406.6 / 308.3 / 253.3 ps (the top's 5,484 registers)
+     - 45.0 to 47.6 ps at SS, 21.8 to 23.0 ps at FF, 9.6 fF pin
+   * - ``hclk``
+     - 4.140
+     - 2.5 ns
+     - 72.1 / 51.9 / 41.2 ps (91 registers)
+     - 6.1 fF pin
+   * - ``rst_n``
+     - 257.772
+     - asynchronous
+     - to the reset synchronizer, 296.2 ps at SS
+     - 42.0 ps at SS, 8.0 fF pin
+   * - ``hresetn``
+     - 4.332
+     - ``hclk``
+     - AHB input, 1.25 ns budget
+     -
+
+The mean arrivals are the sign-off figures (``signoff3``). The edges are
+those at the pins in route1's final timing, where every input was driven by a
+BUFx4_ASAP7_75t_R cell as the constraints require. The chip's tree should
+give ``clk`` an edge no slower than that, because a slower edge moves the
+insertion delay and with it every port budget.
+
+``clk`` runs from its pin down the pair channel to a root buffer in the
+spine, then west and east to eight taps (four bank pins and four regions).
+In route1 the registers spread from 387.8 to 433.7 ps at SS and from 234.5 to
+288.4 ps at FF, with the registers on port paths within 18.4 ps of the mean.
+The Liberty views carry the insertion delay as clock tree path tables.
+
+Every port budget counts from the block's mean register arrival, not from
+the pin. The chip's clock tree must therefore treat ``clk`` as a sink with
+the mean insertion delay above, so that the neighbours' port registers are
+clocked at the pin's arrival plus 406.6 ps at SS. Any offset between a
+neighbour's register and our mean is taken out of that port's budget.
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer clocked by ``clk``, so the chip may release it at any time. Its
+paths are bounded to one ``clk`` period from the pin, with no hold check.
+The reset must be long enough for the banks and the AHB side to see it, as
+*ESPOO-TEX ports and registers*, section Resets, gives. A core reset belongs
+to the whole texture path: the texture address and filter unit and this
+unit's L2 crossbar port must be reset with it, so that no return or fill for
+a request taken before it is sent or expected after it.
+
+``hresetn`` comes from the fabric, released synchronously to ``hclk`` as
+AMBA requires, and is timed as an AHB input. It also feeds the core's
+synchronizer of the fabric reset, which is bounded to its input delay plus
+one ``clk`` period (2,159 ps).
+
+
+AHB clock and crossings
+=======================
+
+``hclk`` is the AHB fabric clock at 400 MHz and is asynchronous to ``clk``.
+The slave's 91 registers sit in the north-west corner of the strip, next to
+the AHB pins. Every path between the two clocks is bounded to one ``clk`` period
+(909 ps) without clock latency, and has no hold check. Each ends in a
+two-flop synchronizer or in a register that is held while a synchronized
+handshake stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 12 40
+
+   * - Crossing
+     - Scheme
+     - Count
+     - Reason
+   * - ``rst_n`` to ``u_control.u_core_reset_sync``
+     - synchronizer
+     - 1
+     - The fabric side's flag that the core is in reset
+   * - ``rst_n`` to the core reset synchronizer
+     - reset
+     - 2
+     - Asserted asynchronously, released through the synchronizer
+   * - ``hresetn`` to ``u_control.u_fabric_reset_sync``
+     - synchronizer
+     - 1
+     - The core side's flag that the fabric is in reset
+   * - CTRL bits (``u_control.u_ahb.control``)
+     - synchronizer
+     - 3
+     - Quasi-static settings
+   * - Command and counter requests
+     - synchronizer
+     - 2
+     - Four-phase handshakes from the fabric side
+   * - Command and counter acknowledges
+     - synchronizer
+     - 2
+     - Four-phase handshakes from the core side
+   * - Counter operation, index and write data
+     - qualified
+     - 784
+     - Held by the fabric side while its request stands
+   * - Counter snapshot
+     - qualified
+     - 32
+     - Held by the core side while its acknowledge stands
+
+The counts are the crossings that the sign-off ``crossings`` check found in
+the final netlist, 827 in all, each with the structure of its scheme
+(``signoff3``). The chip needs no constraint of its own between the two
+clocks, and no relation between their phases.
 
 
 Port budgets
 ============
 
-The block constrains its ports with these delays, counted from its mean clock
-arrival. The surrounding units must meet them. A path from a neighbour's
-register to an input, or from an output to a neighbour's register, may take
-the budget, including the neighbour's clock offset from our mean arrival.
+The block constrains its ports with these delays, counted from its mean
+clock arrival. The surrounding units must meet them. A path from a
+neighbour's register to an input, or from an output to a neighbour's
+register, may take the budget, including the neighbour's clock offset from
+our mean arrival. Every port has a minimum delay of 0, so the block was
+closed for hold with inputs that change no earlier than its mean clock
+arrival. A neighbour whose clock runs ahead of that mean must make up the
+difference in delay.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 34 16 50
 
    * - Ports
      - Budget
@@ -129,9 +578,61 @@ the budget, including the neighbour's clock offset from our mean arrival.
    * - AHB (``ahb_``, ``hresetn``)
      - 1.25 ns
      - 50% of the ``hclk`` period
+   * - ``scan_in``, ``scan_out`` except bit 3, in the functional mode
+     - 273 ps
+     - 30% of the ``clk`` period
+   * - ``scan_in[3]``, ``scan_out[3]``, in the functional mode
+     - 750 ps
+     - 30% of the ``hclk`` period
 
-Setup uncertainty is 27 ps and hold
-uncertainty 8 ps.
+Setup uncertainty is 27 ps and hold uncertainty 8 ps. Each input was closed
+with a BUFx4_ASAP7_75t_R driving it and each output with a 5 fF load. The
+sign-off ran with setup slack of +24.5 ps at SS and hold slack of +2.0 ps at
+FF (``signoff3``). The bank 0 miss bus uses 546.7 ps of its 545 ps budget on
+the top side in flat timing, although its path has +168.4 ps of slack.
+
+
+Scan
+====
+
+The block has 12 scan chains behind ``scan_en``, ``scan_in[11:0]`` and
+``scan_out[11:0]``. No chain mixes the two clocks. The two flops of the core
+reset synchronizer are the only registers left out. The lengths below are
+those stitched in route1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chain
+     - Clock
+     - Flops
+     - Contents
+   * - 0, 1, 2
+     - ``clk``
+     - 1,828, 1,828, 1,826
+     - The top's core registers
+   * - 3
+     - ``hclk``
+     - 91
+     - The AHB slave
+   * - 4 to 11
+     - ``clk``
+     - 2,430 each
+     - Two chains of each bank, bank b on bits 4+2b and 5+2b
+
+In the shift mode ``scan_en`` is held high and both clocks run at 10 ns
+(100 MHz). Every port, scan pins included, has 3 ns (30% of the period)
+outside the block, from the same mean arrivals as in the functional mode,
+and ``rst_n`` and the crossings are bounded to one shift period. Sign-off
+passed the shift mode with setup slack of +6.34 ns at SS and hold slack of
++2.0 ps at FF (``signoff3``). A full load of the longest chain takes 2,430
+shifts, 24.3 us.
+
+``scan_en`` is held low in the functional mode, and the block is not timed
+for a capture at speed. The flow gave ``scan_en`` eleven ``clk`` periods of
+setup, so the tester must let it settle for one shift period before the
+next edge.
 
 
 Miss and fill port

@@ -1,0 +1,136 @@
+==========================
+ESPOO-TEX hand-off views
+==========================
+
+ESPOO-TEX is handed off as two hardened levels: the partition ``l1_bank``,
+placed four times inside the top, and the top ``espoo_tex``, whose GDS holds
+the four banks merged in. The chip integrates the top. The bank's views are
+handed off as well, because the top's timing and layout were closed on them
+and a rebuild of the top needs them. How the chip places and feeds the top is
+in *ESPOO-TEX integration notes*.
+
+
+Building the hand-off
+=====================
+
+``make handoff`` fills one folder for each level, ``build/handoff/l1_bank``
+and ``build/handoff/espoo_tex``. It first builds the views of both levels
+(``views-l1_bank``, ``views-espoo_tex``), which rebuild every layout stage
+whose inputs changed, and then only copies files and hashes them. Each folder
+holds the files below, named after the level, and a manifest.
+
+On a build folder that must not change, such as a frozen copy of a signed-off
+run, the views are taken as they stand::
+
+    make BUILD=/var/cache/espoo-tex/snap_route1 HANDOFF_FROM_VIEWS=1 \
+      HANDOFF_DIR=OUT HANDOFF_RUN="route1 of both levels (commit 10c34e3)" handoff
+
+``HANDOFF_FROM_VIEWS=1`` is needed there. The layout rules hash their inputs
+on every call, and the flow files have changed since the copy was made, so
+without it make would redo every stage inside the copy. In this form the
+target refuses a level whose views are missing or older than its final DEF.
+``HANDOFF_DIR`` keeps the output out of the copy, and ``HANDOFF_RUN`` names
+the run in the manifests.
+
+The manifest (``manifest.txt``) lists every file with its size and sha256,
+the commit of the repository, and each changed file if the work tree was
+dirty. ``SHA256SUMS`` holds the same hashes for ``sha256sum -c``. The script
+that writes them also reads the top's GDS and stops unless every bank
+instance refers to a structure with the same records as the bank's own GDS.
+For route1 it found 4 placements of ``l1_bank``, whose structure has 193,162
+shapes and 266,602 cell placements, equal to the bank's GDS and not an empty
+abstract. The bank files of route1's hand-off have the same sha256 as those
+the top's sign-off run ``signoff3`` read.
+
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 17 36 36
+
+   * - View
+     - File
+     - How it is made
+     - Read by sign-off
+   * - GDS
+     - ``LEVEL.gds``
+     - The flow's merge of the final DEF with the cells' GDS, and at the top
+       with the routed bank's GDS.
+     - ``drc`` and ``lvs`` of each level, ``levels`` at the top. The top's
+       run reads the bank's GDS as its macro.
+   * - LEF
+     - ``LEVEL.lef``
+     - An abstract of the final DEF, written in a session of its own. Pins,
+       and obstructions over the whole outline on every routing layer the
+       level uses (M1 to M5 for the bank, M1 to M9 for the top).
+     - The bank's, by the top's run (``macros``, ``placement``,
+       ``routing``). The top's is read by no check.
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - A timing model of the final layout with the flow's parasitics,
+       written in one session for each corner. The bank's uses its flow
+       constraints and the top's its functional constraints, both without
+       driving cells, whose delay would otherwise be counted into every arc.
+     - The bank's, by the top's run at its slow, typical and fast corners
+       (``slack``, ``corners``, ``clocks``, ``electrical``, ``macros``).
+       The top's is read by no check.
+   * - Netlist
+     - ``LEVEL.v``
+     - The flow's final netlist, with the scan chains stitched.
+     - None. Sign-off writes its own final netlist from the DEF for
+       ``equiv``, ``rtl``, ``structure``, ``crossings`` and ``gatesim``.
+   * - SPEF
+     - ``LEVEL.spef``
+     - The flow's extraction of the final layout with the kit's rules.
+       One file serves SS, TT and FF.
+     - None. Sign-off extracts afresh from the DEF (``parasitics``).
+   * - DEF
+     - ``LEVEL.def``
+     - The final database, fill included.
+     - Every layout and timing check, and the netlist checks through it.
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The constraints of each mode, copied from the repository.
+     - Each mode of ``slack``, ``sdc``, ``constrained``, ``exceptions``,
+       ``clocks``, ``corners`` and ``electrical``. ``power`` uses ``func``.
+
+One SPEF serves all three corners because the ASAP7 kit has a single set of
+extraction rules, with one density model and no minimum or maximum RC
+variant. Sign-off does the same: its parasitics of the top at SS, TT and FF
+in ``signoff3`` are byte-identical, with 91.23 pF of wire capacitance at
+each corner. Extracting per corner would give three equal files.
+
+The SDC files source the sign-off command's ``sdc.tcl``, whose
+``at_mean_arrival`` turns each port budget into a delay against the register
+nearest the mean clock arrival. A team without that file must give each port
+delay a reference pin of its own, or read the delays against the clock as
+an approximation that ignores the block's insertion delay.
+
+
+What the views do not cover
+===========================
+
+- The SRAMs (``fakeram_256x64`` in the bank, ``fakeregfile_64x64`` in the
+  top) have a typical timing view only. Their slow and fast arcs are that
+  view with a 10% derate, so every Liberty arc and every slack through an
+  SRAM is an estimate.
+- The SRAMs have no layout. Both GDS files place them as references without
+  a structure, and the chip must merge the SRAM supplier's GDS.
+- The LEF files are abstracts. They give pins and blanket obstructions, not
+  the wires inside, so the chip cannot route over a level or check spacing
+  into it from the LEF.
+- The timing models leave out path exceptions with ``-through`` or ``-to``,
+  which can make them tighter than the layout. The top's model is for the
+  functional mode only, and the bank's was written with ``scan_en`` free, as
+  its flow closed it.
+- There is one extraction, at the kit's single RC, and no corner of wire
+  resistance or capacitance.
+- Crosstalk is not analysed. The timer grounds every coupling capacitance at
+  its full value, and no delay or glitch from switching neighbours is
+  computed.
+- Current density and electromigration are not judged. The static drop is
+  checked from the pads down, not the chip's drop above them.
+- The kit has no antenna rules, so neither level was checked for antennas.
+- No view times a capture at speed. The shift mode runs at 10 ns.

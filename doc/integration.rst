@@ -25,11 +25,12 @@ The derivation of the outline is in *ESPOO-TEX design specification*,
 section Floorplan. The rows start 2.16 um inside the die edge on every side,
 so that ring holds pin wires and no cells.
 
-The four banks lie in two mirrored pairs about a horizontal spine at y = 54.54
-to 64.26 um, with the west block (L0, the reorder buffer and its two SRAMs,
-and the AHB slave in its north-west corner) to their west, the east block (miss arbiter, fill entry) to
-their east, and a 4.32 um channel between the pairs at x = 255.31 to
-259.63 um, which carries the clock trunk from the north edge.
+The four banks lie in two mirrored pairs about a horizontal spine at
+y = 54.54 to 64.26 um. The west block holds L0, the return merge, the two
+reorder buffer SRAMs and, in its north-west corner, the AHB slave. The east
+block holds the miss arbiter and the fill entry. A 4.32 um channel between
+the pairs, at x = 255.31 to 259.63 um, carries the clock trunk from the north
+edge.
 
 
 Pins

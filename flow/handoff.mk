@@ -1,7 +1,5 @@
 # HAND-OFF
-# One folder for each level with its GDS, abstract, timing views at SS, TT and FF, netlist, parasitics, DEF and
-# the constraints of each mode, with a manifest of sizes, hashes and the commit. The files are copied from the
-# level's views and final layout, so a hand-off never changes a layout.
+# The files are copied from each level's views and final layout, so a hand-off never changes a layout.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LEVELS = l1_bank espoo_tex
 HANDOFF_CORNERS = SS TT FF

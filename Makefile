@@ -15,6 +15,7 @@ include tools/tools.mk
 -include flow/bus_plan.mk
 -include flow/port_budgets.mk
 -include flow/handoff.mk
+-include flow/pictures.mk
 -include flow/flow.mk
 -include model/model.mk
 -include tb/tb.mk

@@ -1148,6 +1148,9 @@ module espoo_tex_tb;
   endtask
 
   // LATENCY
+  // Bank 3 sits at the far end of the strip from the request and return pins, in the lower row of the east pair.
+  localparam int FARTHEST_BANK = 3;
+
   task automatic test_latency();
     logic [39:0] lines [0:3];
     int          l1_worst [0:3];
@@ -1200,14 +1203,21 @@ module espoo_tex_tb;
     end
     ctrl_write(CTRL_RESET_VALUE);
 
+    figure = 0;
     for (int bank = 0; bank < 4; bank++) begin
       $display("latency bank %0d: L1 hit %0d..%0d cycles", bank, l1_best[bank], l1_worst[bank]);
+      $display("FIGURE l1_hit_latency_cycles_bank%0d %0d", bank, l1_worst[bank]);
       if (l1_best[bank] != l1_worst[bank] || l1_worst[bank] != l1_worst[0])
         fail($sformatf("uncontended L1 hits differ in latency: bank %0d %0d..%0d, bank 0 %0d", bank,
                        l1_best[bank], l1_worst[bank], l1_worst[0]));
+      if (l1_worst[bank] > figure)
+        figure = l1_worst[bank];
     end
     $display("latency: L0 hit %0d cycles, L1 miss with a 4-cycle L2 %0d cycles", l0_worst, miss_worst);
-    figure = l1_worst[2] > l1_worst[3] ? l1_worst[2] : l1_worst[3];
+    $display("latency: farthest bank %0d (u_bank%0d), L1 hit %0d cycles", FARTHEST_BANK, FARTHEST_BANK,
+             l1_worst[FARTHEST_BANK]);
+    $display("FIGURE l1_hit_latency_cycles_farthest %0d", l1_worst[FARTHEST_BANK]);
+    $display("FIGURE l1_farthest_bank %0d", FARTHEST_BANK);
     $display("FIGURE l1_hit_latency_cycles %0d", figure);
     $display("FIGURE l0_hit_latency_cycles %0d", l0_worst);
     if (figure > L1_HIT_LIMIT)

@@ -1799,6 +1799,61 @@ module espoo_tex_tb;
     wait_idle(1000, "pending ages");
   endtask
 
+  // PENDING AGE PAIRS
+  // Reads take the oldest ready entry, so the two oldest ready entries must never be read together, whichever of
+  // the two has the lower index. All 24 entries hold misses on held lines. Each is then freed and refilled in the
+  // order of a path through every entry, which makes that order the age order, and the fills of all 24 are let
+  // go back to back, so every entry is ready before the port frees and the reads follow the path. The 24 paths
+  // are the 12 zigzag Hamiltonian paths of 24 vertices in both directions, which visit every ordered pair of
+  // entries once as neighbours.
+  function automatic void zigzag_path(int path, output int order [0:23]);
+    int start;
+    int forward [0:23];
+    start = path % 12;
+    forward[0] = start;
+    for (int step = 1; step < 12; step++) begin
+      forward[2 * step - 1] = (start + step) % 24;
+      forward[2 * step] = (start + 24 - step) % 24;
+    end
+    forward[23] = (start + 12) % 24;
+    for (int index = 0; index < 24; index++)
+      order[index] = path < 12 ? forward[index] : forward[23 - index];
+  endfunction
+
+  task automatic pending_age_pairs(int bank);
+    logic [39:0] entry_line [0:23];
+    int          order [0:23];
+    int unsigned misses_before;
+    string       what;
+    for (int path = 0; path < 24; path++) begin
+      what = $sformatf("pending age pairs: bank %0d, path %0d", bank, path);
+      zigzag_path(path, order);
+
+      // every entry a held miss
+      @(negedge clk);
+      misses_before = miss_total;
+      for (int entry = 0; entry < 24; entry++) begin
+        entry_line[entry] = fresh_line(bank, entry % 16);
+        l2_held_lines.push_back(entry_line[entry]);
+        void'(push_request(entry_line[entry], 0));
+      end
+      wait_misses(misses_before + 24, 300, $sformatf("%s, load", what));
+
+      // The new miss stalls on the full queue until the released entry is read, then takes that entry.
+      for (int step = 0; step < 24; step++) begin
+        misses_before = miss_total;
+        release_line(entry_line[order[step]]);
+        entry_line[order[step]] = fresh_line(bank, order[step] % 16);
+        l2_held_lines.push_back(entry_line[order[step]]);
+        void'(push_request(entry_line[order[step]], 0));
+        wait_misses(misses_before + 1, 100, $sformatf("%s, entry %0d", what, order[step]));
+      end
+
+      l2_held_lines.delete();
+      wait_idle(600, what);
+    end
+  endtask
+
   // LIMITS
   task automatic test_limits();
     logic [39:0] lines [0:15];
@@ -1947,6 +2002,8 @@ module espoo_tex_tb;
     command(CMD_INVALIDATE);
     for (int bank = 0; bank < 4; bank++)
       reversed_pending_ages(bank);
+    for (int bank = 0; bank < 4; bank++)
+      pending_age_pairs(bank);
     ctrl_write(CTRL_RESET_VALUE);
 
     // nine lines through one set twice, refilling its ways
@@ -2935,6 +2992,8 @@ module espoo_tex_tb;
       test_name = "workload";
     if (test_name == "locks")
       watchdog_cycles = 2 * watchdog_cycles;
+    if (test_name == "limits")
+      watchdog_cycles = 4 * watchdog_cycles;
     if ($value$plusargs("seed=%d", seed)) begin
       source_random = source_random ^ (seed * 32'h9E37_79B9);
       sink_random = sink_random ^ (seed * 32'h85EB_CA6B);

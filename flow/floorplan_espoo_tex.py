@@ -29,6 +29,15 @@ EAST_UNITS = ("u_miss_arbiter", "u_fill_entry")
 SPINE_UNITS = ("u_request_station_west", "u_request_station_east", "u_return_station_west",
                "u_return_station_east", "u_fill_station_west", "u_miss_station_west")
 
+# Stations of the spine buses, west to east in each group. A bus whose pair is near the block at its other end
+# gets its station beside that pair's control pins; a bus to the far pair gets it at the boundary between the
+# pairs, which cuts the run across the strip in two halves of about 210 um.
+NEAR_STATIONS = ("u_request_station_west", "u_return_station_west")
+FAR_STATIONS = ("u_fill_station_west", "u_miss_station_west", "u_request_station_east", "u_return_station_east")
+STATION_UTILIZATION = 0.35
+STATION_INSET = 1.08             # rows kept free at the top and bottom of the spine for repeaters
+BANK_DATA_PINS = ("fill_data", "rsp_data", "scan_in", "scan_out", "scan_en", "clk", "rst_n")
+
 # Bump pads, one lattice for each rail, the two lattices offset by half a pitch in x and y
 PAD_PITCH = 50.0
 PAD_SIZE = 16.0
@@ -50,13 +59,15 @@ def read_lef_macros(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    macros[name] = {"size": (0.0, 0.0), "outputs": set()}
+                    macros[name] = {"size": (0.0, 0.0), "outputs": set(), "pins": {}}
                 elif name and words[0] == "SIZE":
                     macros[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "PIN":
                     pin = words[1]
                 elif name and pin and words[0] == "DIRECTION" and words[1] == "OUTPUT":
                     macros[name]["outputs"].add(pin)
+                elif name and pin and words[0] == "RECT" and pin not in macros[name]["pins"]:
+                    macros[name]["pins"][pin] = (float(words[1]) + float(words[3])) / 2
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
     return macros
@@ -151,6 +162,42 @@ def block_areas(instances, macros):
     return areas, flops
 
 
+def station_areas(instances, macros):
+    """Cell area of each station's own instances, with flops counted as scan flops."""
+    areas = defaultdict(float)
+    for master, name, _ in instances:
+        unit = unit_of(name)
+        if unit not in NEAR_STATIONS + FAR_STATIONS:
+            continue
+        cell = master.replace(PLAIN_FLOP, SCAN_FLOP) if master.startswith(PLAIN_FLOP) else master
+        width, height = macros[cell]["size"]
+        areas[unit] += width * height
+    return areas
+
+
+def control_pin_middle(bank_pins):
+    """Middle of the bank's control pins, those of the spine buses other than the data slices."""
+    places = [x for pin, x in bank_pins.items()
+              if re.sub(r"\[\d+\]$", "", pin) not in BANK_DATA_PINS and pin not in ("VDD", "VSS")]
+    return (min(places) + max(places)) / 2
+
+
+def station_boxes(floorplan, areas, control_middle):
+    """A box of spine rows for each station, wide enough for its cells at STATION_UTILIZATION."""
+    spine = floorplan["spine"]
+    rows = spine[3] - spine[1] - 2 * STATION_INSET
+    widths = {name: snap_up(areas[name] / STATION_UTILIZATION / rows, WIDTH_STEP) for name in areas}
+    west_pair_x = floorplan["banks"]["u_bank0"][0]
+    channel = floorplan["pair_channel"]
+    boxes = {}
+    for names, middle in ((NEAR_STATIONS, west_pair_x + control_middle), (FAR_STATIONS, (channel[0] + channel[2]) / 2)):
+        x = snap_up(middle - sum(widths[name] for name in names) / 2, WIDTH_STEP)
+        for name in names:
+            boxes[name] = (x, spine[1] + STATION_INSET, x + widths[name], spine[3] - STATION_INSET)
+            x += widths[name]
+    return boxes
+
+
 def plan(bank_width, bank_height, areas, sram):
     core_height = 2 * bank_height + SPINE
     west_width = snap_up(areas["west"] / UTILIZATION / core_height, WIDTH_STEP)
@@ -211,7 +258,7 @@ def pads(die):
     return result, x_first, y_first
 
 
-def write_tcl(path, floorplan, pad_x, pad_y):
+def write_tcl(path, floorplan, pad_x, pad_y, stations):
     def box(values):
         return " ".join(f"{value:.3f}" for value in values)
 
@@ -230,6 +277,10 @@ def write_tcl(path, floorplan, pad_x, pad_y):
     for name, (x, y, orient) in list(floorplan["banks"].items()) + list(floorplan["srams"].items()):
         lines.append(f"  {{{name}}} {{{x:.3f} {y:.3f} {orient}}}")
     lines.append("}")
+    lines.append("set station_boxes {")
+    for name, values in stations.items():
+        lines.append(f"  {name} {{{box(values)}}}")
+    lines.append("}")
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
 
@@ -243,16 +294,19 @@ def main():
     args = parser.parse_args()
 
     macros = read_lef_macros(args.lef)
-    bank_width, bank_height = read_lef_macros([args.bank_lef])["l1_bank"]["size"]
+    bank = read_lef_macros([args.bank_lef])["l1_bank"]
+    bank_width, bank_height = bank["size"]
     for value, step in ((bank_width, WIDTH_STEP), (bank_height, HEIGHT_STEP)):
         if abs(value / step - round(value / step)) > 1e-6:
             raise SystemExit(f"l1_bank outline {bank_width} x {bank_height} is off the {step} um grid")
-    macros["l1_bank"] = {"size": (bank_width, bank_height), "outputs": set()}
+    macros["l1_bank"] = {"size": (bank_width, bank_height), "outputs": set(), "pins": bank["pins"]}
 
-    areas, flops = block_areas(read_netlist(args.netlist), macros)
+    instances = read_netlist(args.netlist)
+    areas, flops = block_areas(instances, macros)
     sram = macros[ROB_SRAM]["size"]
     floorplan = plan(bank_width, bank_height, areas, sram)
     pad_places, pad_x, pad_y = pads(floorplan["die"])
+    stations = station_boxes(floorplan, station_areas(instances, macros), control_pin_middle(bank["pins"]))
 
     die = floorplan["die"]
     core = floorplan["core"]
@@ -278,10 +332,12 @@ def main():
     print(f"top cells    {top_area:.0f} um2 over {free_area:.0f} um2 outside the banks, {top_area / free_area:.1%}")
     for name, (x, y, orient) in list(floorplan["banks"].items()) + list(floorplan["srams"].items()):
         print(f"place        {name} ({x:.3f}, {y:.3f}) {orient}")
+    for name, values in stations.items():
+        print(f"station      {name} x {values[0]:.3f} to {values[2]:.3f} um")
     print(f"pads         {len(pad_places['VDD'])} VDD, {len(pad_places['VSS'])} VSS, first at "
           f"({pad_x:.3f}, {pad_y:.3f})")
     if args.tcl:
-        write_tcl(args.tcl, floorplan, pad_x, pad_y)
+        write_tcl(args.tcl, floorplan, pad_x, pad_y, stations)
 
 
 if __name__ == "__main__":

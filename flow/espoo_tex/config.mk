@@ -15,8 +15,11 @@ export L1_BANK_VIEWS ?= $(TOP_DIR)/../../build/l1_bank/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(L1_BANK_VIEWS)/l1_bank.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(L1_BANK_VIEWS)/l1_bank_SS.lib
 
-# Every flop is a scan flop once the floorplan is made, so no plain flop or latch may come back in repair.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*
+# Every flop is a scan flop once the floorplan is made, so no plain flop or latch may come back in repair. The
+# platform's weak cells (*xp*) stay out, but for its delay cells HB1xp67 to HB4xp67, which hold repair needs:
+# with BUFx2 alone it took 7,200 buffers, most of them on the return buses.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* O*xp*_ASAP7* N*xp*_ASAP7* INVxp*_ASAP7* \
+  MAJIxp*_ASAP7* X*xp*_ASAP7* HAxp*_ASAP7* FILLERxp*_ASAP7* SDF* ICG* DFF* DHL* DLL*
 
 # FLOORPLAN
 # Die, core, macro places and pad lattice come from the floorplan script, which writes FLOORPLAN_NUMBERS.

@@ -9,6 +9,11 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # and reserves of 10 to 15 % still left one to five. The reserve is 5 % on every layer.
 set_global_routing_layer_adjustment M2-M7 0.05
 
+# SPINE BUS LAYERS
+# The spine buses take any layer from M2 to M7. Held to M6 and M7 (2,091 nets longer than 60 um), they took the
+# tracks of the clock trunk and the upper tree levels there: at global route the mean clock arrival rose by
+# 90 ps, skew reached 59 ps and setup missed by 120 ps. Free, the same run met setup by 15 ps with 29 ps of skew.
+
 # BALANCE ON ROUTES
 # On their global routes the long trees of the spine came out 20 ps later than the placement's estimate had
 # them, which put registers at the ends of scan chains there 40 ps off the mean. The branches are evened out

@@ -21,10 +21,11 @@ export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L \
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # REPAIR
-# Hold at FF came out up to 17 ps worse on the extracted routes than on the global routes, mostly on the scan
-# paths between gated groups of neighbouring regions, so hold is repaired with 20 ps in hand.
+# With the stations in their fences their gated trees no longer reach along the strip, which had put the scan
+# paths between them 17 ps further from hold on the extracted routes than on the global routes. Hold is repaired
+# with 10 ps in hand, as in the bank.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl

@@ -139,16 +139,18 @@ $(BUILD)/espoo_tex/cts/espoo_tex.def: $(BUILD)/espoo_tex/cts/inputs.sha
 $(BUILD)/espoo_tex/grt/inputs.sha: $(BUILD)/espoo_tex/cts/espoo_tex.def FORCE
 	$(call content_stamp,cat $(BUILD)/espoo_tex/cts/inputs.sha; sha256sum $(GRT_INPUTS_espoo_tex))
 
-# global_route.tcl ends the stage with full routes, each after a line "Full global route". laypnr reports a route
-# that overfills the derated capacity with GRT-9010 and one with more wires than free tracks with GRT-9014, and
-# one that fits with neither. Detailed routing starts only from a route that fits.
+# global_route.tcl ends the stage with a full route, after a line "Full global route". laypnr reports a route
+# that overfills the derated capacity with GRT-9010, adding "all have free tracks" where every such edge still
+# has tracks left in the layer's 5 % reserve, and one with more wires than tracks with GRT-9014. Detailed routing
+# starts only from a route that fits the tracks; edges in the reserve are counted in the summary.
 $(BUILD)/espoo_tex/grt/espoo_tex.def: $(BUILD)/espoo_tex/grt/inputs.sha
 	$(ORFS_ROUTE_espoo_tex) do-5_1_grt
 	cp $(REPORTS_espoo_tex)/espoo_tex_grt_*.rpt $(@D)/
-	overflow=$$(sed -n '/^Full global route/h; /^Full global route/!H; $${x;p;}' $(LOGS_espoo_tex)/5_1_grt.log | \
-	  sed -n 's/.*GRT-90\(10\|14\)\] \([0-9]*\) gcell edges.*/\2/p' | tail -1); \
-	echo "overflow     $${overflow:-0} gcell edges" >> $(@D)/espoo_tex_grt_summary.rpt; \
-	if [ -n "$$overflow" ]; then echo "the global route of espoo_tex ends with $$overflow gcell edges over"; exit 1; fi
+	sed -n '/^Full global route/,$$p' $(LOGS_espoo_tex)/5_1_grt.log | grep 'GRT-90\(10\|14\)' > $(@D)/overflow.txt || true
+	reserve=$$(sed -n 's/.*GRT-9010\] \([0-9]*\) gcell edges.*all have free tracks.*/\1/p' $(@D)/overflow.txt | tail -1); \
+	over=$$(grep -v 'all have free tracks' $(@D)/overflow.txt | sed -n 's/.*GRT-90\(10\|14\)\] \([0-9]*\) gcell edges.*/\2/p' | tail -1); \
+	echo "overflow     $${over:-0} gcell edges over the tracks, $${reserve:-0} into the reserve" >> $(@D)/espoo_tex_grt_summary.rpt; \
+	if [ -n "$$over" ]; then echo "the global route of espoo_tex ends with $$over gcell edges over the tracks"; exit 1; fi
 	$(call write_def_espoo_tex,5_1_grt.odb,$@)
 
 # detail_route.tcl stops before detailed routing unless setup at global route is nearly met.

@@ -13,6 +13,7 @@ include tools/tools.mk
 -include tools/checks.mk
 -include flow/ci.mk
 -include flow/bus_plan.mk
+-include flow/hold_paths.mk
 -include flow/port_budgets.mk
 -include flow/handoff.mk
 -include flow/pictures.mk

@@ -78,8 +78,38 @@ foreach inst [$block getInsts] {
 line [format "utilization %.1f %% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 
+# Clock tree delay inside a hardened block from its timing view: the mean of its shortest and longest clock tree
+# path at the given slew on its clock pin, or nothing where the view gives none
+proc block_latency {master slew} {
+  foreach lib $::env(LIB_FILES) {
+    if {[file tail $lib] ne "" && [string match "${master}_*.lib" [file tail $lib]]} {
+      set text [exec cat $lib]
+      set clock_pin [string first {pin("clk")} $text]
+      set total 0.0
+      foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set at [string first "timing_type : $kind;" $text $clock_pin]
+        if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+          fail "no $kind in [file tail $lib]"
+        }
+        set table [string first "lu_table_template($template)" $text]
+        regexp -start $table {index_1\("([^"]*)"\)} $text -> index
+        set index [split $index ,]
+        set values [split $values ,]
+        set last [expr {[llength $index] - 1}]
+        for {set i 0} {$i < $last - 1 && [lindex $index $i+1] < $slew} {incr i} {}
+        lassign [list [lindex $index $i] [lindex $index $i+1] [lindex $values $i] [lindex $values $i+1]] x0 x1 y0 y1
+        set total [expr {$total + $y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+      }
+      return [expr {$total / 2}]
+    }
+  }
+  return ""
+}
+
 # CLOCK TREES
+# A hardened block's registers count at the arrival on its clock pin plus the tree inside it from its view.
 set registers {}
+set blocks {}
 line ""
 line [format "%-8s %8s %8s %8s %8s %8s" clock sinks minimum mean maximum skew]
 foreach clock [all_clocks] {
@@ -88,7 +118,13 @@ foreach clock [all_clocks] {
   set macros {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set inst [$pin instance]
-    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+    set master [[sta::sta_to_db_inst $inst] getMaster]
+    if {[$master isBlock]} {
+      set inside [block_latency [$master getName] [get_property $pin slew_max_rise]]
+      if {$inside ne ""} {
+        lappend blocks [list $name [get_full_name $inst] [latency $pin] $inside]
+        continue
+      }
       lappend macros [format "%-8s %8s %8.1f  macro pin %s" "" "" [latency $pin] [get_full_name $pin]]
       continue
     }
@@ -107,6 +143,13 @@ foreach clock [all_clocks] {
     [expr {$maximum - $minimum}]]
   foreach macro $macros {
     line $macro
+  }
+  foreach block $blocks {
+    lassign $block clock_name inst pin_time inside
+    if {$clock_name eq $name} {
+      line [format "%-8s %8s %8.1f  block %s registers: clock pin %.1f, tree inside %.1f, %+.1f from the mean" "" "" \
+        [expr {$pin_time + $inside}] $inst $pin_time $inside [expr {$pin_time + $inside - $mean}]]
+    }
   }
 }
 

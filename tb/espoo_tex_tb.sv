@@ -1805,7 +1805,8 @@ module espoo_tex_tb;
   // order of a path through every entry, which makes that order the age order, and the fills of all 24 are let
   // go back to back, so every entry is ready before the port frees and the reads follow the path. The 24 paths
   // are the 12 zigzag Hamiltonian paths of 24 vertices in both directions, which visit every ordered pair of
-  // entries once as neighbours.
+  // entries once as neighbours. They cost about 18,000 cycles a bank, so banks 1 to 3 take one path each,
+  // walked both ways.
   function automatic void zigzag_path(int path, output int order [0:23]);
     int start;
     int forward [0:23];
@@ -1820,12 +1821,12 @@ module espoo_tex_tb;
       order[index] = path < 12 ? forward[index] : forward[23 - index];
   endfunction
 
-  task automatic pending_age_pairs(int bank);
+  task automatic pending_age_pairs(int bank, int first_path, int path_step);
     logic [39:0] entry_line [0:23];
     int          order [0:23];
     int unsigned misses_before;
     string       what;
-    for (int path = 0; path < 24; path++) begin
+    for (int path = first_path; path < 24; path += path_step) begin
       what = $sformatf("pending age pairs: bank %0d, path %0d", bank, path);
       zigzag_path(path, order);
 
@@ -2002,8 +2003,9 @@ module espoo_tex_tb;
     command(CMD_INVALIDATE);
     for (int bank = 0; bank < 4; bank++)
       reversed_pending_ages(bank);
-    for (int bank = 0; bank < 4; bank++)
-      pending_age_pairs(bank);
+    pending_age_pairs(0, 0, 1);
+    for (int bank = 1; bank < 4; bank++)
+      pending_age_pairs(bank, bank, 12);
     ctrl_write(CTRL_RESET_VALUE);
 
     // nine lines through one set twice, refilling its ways
@@ -2993,7 +2995,7 @@ module espoo_tex_tb;
     if (test_name == "locks")
       watchdog_cycles = 2 * watchdog_cycles;
     if (test_name == "limits")
-      watchdog_cycles = 4 * watchdog_cycles;
+      watchdog_cycles = 2 * watchdog_cycles;
     if ($value$plusargs("seed=%d", seed)) begin
       source_random = source_random ^ (seed * 32'h9E37_79B9);
       sink_random = sink_random ^ (seed * 32'h85EB_CA6B);

@@ -1,0 +1,304 @@
+======================
+ESPOO-TEX verification
+======================
+
+ESPOO-TEX is checked at the top level by one self-checking testbench,
+``espoo_tex_tb``, which drives all four ports of ``espoo_tex``: the texture
+address unit on the request port, the filter unit on the return port, an L2
+model on the miss and fill ports and an AHB-Lite master on the register port.
+The same bench serves both levels. The bank's sign-off configuration runs it
+with ``dut.u_bank0`` as the bank under test, and the top's with the whole
+design.
+
+The bench keeps a scoreboard of every accepted request and checks each
+returned quad against a hash of its line and quad position, which is also what
+the L2 model fills. A quad from the wrong line, sector, half or refill
+therefore shows at once. On top of the data check the bench watches the
+handshake rules of every port, the miss IDs, the hit counters against its
+own count, and the design's own assertions, which stop the run when they
+fire. The reference model (``model/espoo_tex_model.py``) and the case
+generator (``model/make_cases.py``) write the directed cases in
+``tests/cases/*.hex``, which give the expected data, miss and L0 hit of each
+request.
+
+
+Bench runs
+==========
+
+The sign-off command allows twelve runs of a bench, and the bench has
+twelve. New cases are therefore added to the run whose subject they share,
+and the lists of runs (the ``bench`` sections of ``design.json`` and
+``designs/l1_bank.json``, and ``BENCH_TESTS`` in the simulator's make file)
+are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - a texture-like stream with random back-pressure, then a resident hit
+       stream that must keep one accept and one return a cycle
+   * - ``latency``
+     - uncontended L1 hits in each bank, L0 hits and the latency figures
+   * - ``locks``
+     - line locks: L0 holders, held fills, victim order, the lock ladder up to
+       16 locks on a way, release timing at each offset
+   * - ``hitmix``
+     - mixes of L0 and L1 hits at full rate, fairness of woken entries
+   * - ``limits``
+     - full reorder buffer, full pending queue, full miss queues, round
+       robin, twelve L0 misses, installing reads from every pending entry,
+       pending entry ages, enables
+   * - ``fills``
+     - a lookup at every cycle offset of a fill, late last beats, fill
+       isolation by way, out-of-order fills with gaps
+   * - ``invalidate``
+     - invalidate while the reorder buffer drains, with L0 full and in
+       mid-traffic
+   * - ``ahb``
+     - register map, refused accesses, pipelined transfers, counters
+   * - ``reset_core``, ``reset_fabric``, ``reset_both``
+     - each reset alone and together, at every cycle offset of a miss, a
+       counter read and a command, and in mid-traffic
+   * - ``cases``
+     - the three directed case files
+
+The sign-off command builds the bench in Verilator and runs it from the
+project's root. ``make bench-sim`` runs the same twelve runs in the
+simulator in four states, and ``make bench-random`` repeats the reset runs
+from random starting values.
+
+On commit ``f3e94f5`` every run passed in all three ways. The sign-off
+command (``signoff run --only lock,design,bench,mutants,coverage``, as CI
+calls it) passed ``bench`` at both levels, 15 items for the bank and 16 for
+the top. Coverage was 240 of 240 lines and 93 of 93 branches in the bank, and
+754 of 756 lines and 258 of 261 branches at the top. The simulator passed 12
+of 12 runs and the random-start reset runs 9 of 9.
+
+The twelve runs took 55 s together in the bank's sign-off run and 43 s in the
+top's, above the 40 s that the sign-off command advises for mutants and
+gate-level runs. Most of the growth is the pending age case, which took the
+``limits`` run from about 8,800 to 28,258 cycles. ``locks`` (28,021 cycles)
+is the other long run.
+
+
+Latency measurements
+====================
+
+Latency is counted from the edge that samples ``req_valid && req_ready`` to
+the edge that samples ``ret_valid && ret_ready``, with the return port always
+ready and one request in flight at a time. The ``latency`` run misses a fresh
+line in each bank, then requests quads 1 to 7 of it once each, which are L1
+hits, and then quads 4 to 7 again, which are L0 hits. Every L1 hit of a bank
+must take the same number of cycles, and every bank the same as bank 0. The
+run then repeats four requests with ``CTRL.l0_enable`` at 0 and checks that
+they take the L1 path.
+
+The run prints one figure per bank (``l1_hit_latency_cycles_bank0`` to
+``_bank3``), the farthest bank with its latency
+(``l1_farthest_bank``, ``l1_hit_latency_cycles_farthest``), the worst bank
+(``l1_hit_latency_cycles``) and the L0 hit (``l0_hit_latency_cycles``). The
+last two are the figures that the top's goals read as
+``bench_max_l1_hit_latency_cycles`` (limit 12) and
+``bench_max_l0_hit_latency_cycles`` (limit 4). The farthest bank is
+``u_bank3``, in the lower row of the east pair. Its centre is farthest from
+the request pins on the west edge (at y = 86.8 um in the layout of
+``route1``), and also farthest when the distances to the request and return
+pins are added. The stations give every bank
+the same latency in cycles, so the farthest bank is named for the record and
+checked like the others.
+
+The same run was made on the routed netlists of both levels together: the
+top's netlist with its four instances of the bank's netlist, the platform's
+cell models, the bench's SRAM models and no timing, in the simulator. The
+target is ``make bench-netlist-latency``. Its netlists default to the
+``final`` folders of both levels (``BENCH_NETLIST_TOP``,
+``BENCH_NETLIST_BANK``), so it can be repeated on later layouts. It was run on
+the frozen layouts of ``route1``::
+
+    make bench-netlist-latency BUILD=/var/cache/espoo-tex/snap_route1 \
+      BENCH_NETLIST_DIR=/var/cache/espoo-tex/h1/netlist
+
+.. list-table:: L1 hit latency in cycles (limit 12)
+   :header-rows: 1
+
+   * - Bank
+     - Place
+     - RTL, Verilator
+     - RTL, simulator
+     - Routed netlists, simulator
+   * - ``u_bank0``
+     - west pair, upper row
+     - 10
+     - 10
+     - 10
+   * - ``u_bank1``
+     - west pair, lower row
+     - 10
+     - 10
+     - 10
+   * - ``u_bank2``
+     - east pair, upper row
+     - 10
+     - 10
+     - 10
+   * - ``u_bank3`` (farthest)
+     - east pair, lower row
+     - 10
+     - 10
+     - 10
+
+.. list-table:: Other latencies in cycles
+   :header-rows: 1
+
+   * - Case
+     - Limit
+     - RTL
+     - Routed netlists
+   * - L0 hit
+     - 4
+     - 3
+     - 3
+   * - L1 miss with an L2 answering in 4 cycles
+     - none
+     - 32
+     - 32
+
+Every L1 hit of a bank took the same number of cycles in all three runs. All
+figures come from the bench of commit ``f3e94f5``, the netlist figures on the
+layouts of ``route1`` (``runs/latency1.rst``).
+
+
+Mutants
+=======
+
+The sign-off ``mutants`` check draws 30 mutants over all modules and 20 more
+in control logic at each level and counts a mutant as caught when some bench
+run fails or hangs. A mutant that a proof shows to change no output is
+replaced by another draw. The bars are 26 of 30 and 14 of 20. The figures
+below come from the sign-off command's ``mutants`` check on each level with
+the default draw (``runs/mutants2.rst``). Each control set is counted after
+the one mutant that the command proved equivalent was replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Set
+     - Bench of ``02d3618``
+     - Bench of ``f3e94f5``
+   * - ``l1_bank``
+     - all modules
+     - 29 of 30
+     - 29 of 30
+   * - ``l1_bank``
+     - control logic
+     - 19 of 20
+     - 20 of 20
+   * - ``espoo_tex``
+     - all modules
+     - 29 of 30
+     - 29 of 30
+   * - ``espoo_tex``
+     - control logic
+     - 18 of 20
+     - 18 of 20
+
+Survivors and their answers
+---------------------------
+
+Pending queue age select (``l1_bank``, control mutant 103). The term that
+lets a higher entry that is older block entry 9 was stuck at 0 for the pair
+(9, 17). Entry 9 is then read together with entry 17 whenever these two are
+the oldest ready entries and 17 is the older one. The earlier case in
+``limits`` orders only the 23 neighbouring pairs. The new case
+``pending_age_pairs`` fills all 24 entries of a bank with misses on held
+lines, frees and refills them one at a time in the order of a path through
+all 24 entries, so that this order becomes the age order, and then lets all 24
+fills go back to back. The fill beats hold the SRAM port until every entry is
+ready, so the reads follow the path and each neighbour pair of the path meets
+as the two oldest ready entries. The 24 paths are the 12 zigzag Hamiltonian
+paths of 24 vertices, each walked both ways, which together make every ordered
+pair of entries neighbours once. All 24 paths run in bank 0, about 18,000
+cycles, and banks 1 to 3 take one path each, walked both ways (46 ordered
+pairs each), to keep the run short. The case is part of the ``limits`` run,
+which now catches the mutant.
+
+Lock flag at a clear with a plain read (``l1_bank``, mutant 25). The locked
+flag of a count that a plain read lowers ignores the clear. The flag then
+differs only after an edge at which the clear (invalidate or bank reset) and
+a plain read of a pending entry meet. The model ``reset_and_invalidate``
+proves that this never happens with the invalidate, and that at a bank reset
+it happens only at the first reset edge, which is always followed by a second
+one. After the first edge the count is 0 and the input buffer and pending
+queue are empty, so no lookup reads the flag, and the second edge, still in
+reset, writes it to 0. The mutant cannot be
+reached through the ports and stays a survivor.
+
+Input buffer entry written while full (``espoo_tex``, control mutant 97).
+The tag field of the bank's input buffer is written at every edge, full or
+not. The model ``input_buffer`` shows that with the dispatcher's credits the
+write slot of a full buffer is always the head's own entry, whose copy is
+already in the head register and which is never read again: a pop loads the
+head from the entry after it. A copy of the model with the write made at
+full passes every check too. The mutant is therefore equivalent under the
+credit loop and stays a survivor.
+
+Dispatcher wait counter without reset (``espoo_tex``, control mutant 91). The
+counter is also cleared by a low ``rsp_want`` from the bank's station, and
+the stations are cleared by the first edge of a core reset. The model
+``reset_and_invalidate`` proves that a core reset always spans two edges, so
+the counter is 0 after the second one as in the design. In the cycle between
+them the dispatcher's lookup input is already cleared and its grant registers
+and pointer are reset at the second edge, so nothing outside sees the
+difference. The mutant stays a survivor.
+
+Lock count at 32 (``espoo_tex``, mutant 26). Bit 5 of the count of line 21 in
+``u_bank1`` is ignored when the flag of an unchanged count is written, which
+differs from the design only with 32 or more locks on that way. A way holds
+at most 8 L0 entries (one a quad), 24 pending entries and one release in
+flight, so 32 needs nearly every pending entry of the bank as a ready plain
+request on one valid line, with L0 holding its quads. Such entries are read
+in the first free slot that no fast hit takes, so a case would have to queue
+them in cycles without a slot or with the SRAM port taken by fill beats, and
+the beats themselves need pending entries of their own. No sequence that
+reaches 32 was found. The bench reaches 16 locks on a way (the lock
+ladder). Neither a case that kills this mutant nor a proof
+that it cannot be reached was made, and it stays open.
+
+Protocol models
+---------------
+
+Two models were added to ``make model``. Both pass, and each was seen to fail
+on a seeded fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Model
+     - Checks
+     - States
+     - Seeded fault
+   * - ``input_buffer``
+     - the bank's input buffer of 8 entries with the credit loop: no request
+       into a full buffer, the head and the entries behind it hold the
+       requests in order, the write slot of a full buffer is the head's
+       entry
+     - 1,480
+     - write pointer stepping by two: "entries behind the head" fails
+   * - ``reset_and_invalidate``
+     - the reset synchronizer, the bank's two reset registers, the invalidate
+       handshake and a request's path from acceptance to the return port:
+       the bank's invalidate never meets a pending entry, a bank reset cycle
+       with a pending entry is followed by another, every core and bank
+       reset spans at least two edges
+     - 549
+     - invalidate without the drain: first invariant fails; a one-stage
+       synchronizer: "a core reset of one edge" fails
+
+The request path in ``reset_and_invalidate`` may stall at every stage but
+never move faster than the design's pipeline, since a later request only
+widens the margin. The fabric may move ``inv_request`` at any time.

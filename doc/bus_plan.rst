@@ -33,7 +33,7 @@ are the worst over the bus's paths in both banks of the pair.
 
 .. Generated part buses, written by make bus-plan. Edit flow/bus_plan.py, not this part.
 
-The figures of this part come from route1 (layouts of commit 10c34e3, snapshot), flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 43 drivers have no parasitics in the flat run.
+The figures of this part come from route2 of both levels (bank layout of commit 0f2a6e9, top layout of commit 817726b), flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 9 drivers have no parasitics in the flat run.
 
 .. list-table::
    :header-rows: 1
@@ -51,203 +51,203 @@ The figures of this part come from route1 (layouts of commit 10c34e3, snapshot),
    * - request, west pair
      - W to E
      - 52 and a valid per bank
-     - M2 57, M3 11, M4 19, M5 3, M6 6, M7 3 (6545 um)
+     - M2 24, M3 15, M4 23, M5 13, M6 14, M7 11 (3476 um)
      - ``u_request_station_west``
-     - 59
      - 0
-     - 209.9
-     - 122.4
+     - 0
+     - 249.4
+     - 84.1
    * - request, east pair
      - W to E
      - 52 and a valid per bank
-     - M2 9, M3 2, M4 20, M5 4, M6 49, M7 16 (21469 um)
+     - M2 19, M3 6, M4 16, M5 6, M6 34, M7 19 (9839 um)
      - ``u_request_station_east``
-     - 224
+     - 98
      - 0
-     - 151.2
-     - 203.4
+     - 144.1
+     - 136.6
    * - release, west pair
      - W to E
      - 6 and a valid per bank
-     - M2 61, M3 11, M4 19, M5 3, M6 5, M7 2 (811 um)
+     - M2 32, M3 30, M4 6, M5 9, M6 7, M7 16 (242 um)
      - ``u_request_station_west``
-     - 9
      - 0
-     - 291.8
-     - 124.9
+     - 0
+     - 481.2
+     - 79.0
    * - release, east pair
      - W to E
      - 6 and a valid per bank
-     - M2 10, M3 2, M4 20, M5 4, M6 48, M7 16 (3059 um)
+     - M2 24, M3 9, M4 19, M5 6, M6 25, M7 17 (778 um)
      - ``u_request_station_east``
-     - 29
      - 0
-     - 195.5
-     - 214.3
+     - 0
+     - 330.3
+     - 123.3
    * - invalidate, west pair
      - W to E
      - 1 per bank
-     - M2 55, M3 9, M4 5, M5 1, M6 27, M7 3 (159 um)
+     - M3 10, M4 37, M5 53 (20 um)
      - ``u_request_station_west``
-     - 2
      - 0
-     - 333.0
-     - 174.6
+     - 0
+     - 561.1
+     - 71.7
    * - invalidate, east pair
      - W to E
      - 1 per bank
-     - M2 0, M3 2, M4 16, M5 7, M6 65, M7 10 (434 um)
+     - M2 3, M3 1, M4 20, M5 9, M6 45, M7 21 (129 um)
      - ``u_request_station_east``
-     - 4
      - 0
-     - 194.4
-     - 249.5
+     - 0
+     - 421.6
+     - 128.6
    * - grant, west pair
      - W to E
      - 1 per bank
-     - M2 24, M3 8, M4 1, M5 6, M6 53, M7 9 (315 um)
+     - M2 43, M3 14, M4 12, M5 4, M6 16, M7 11 (65 um)
      - ``u_request_station_west``
-     - 3
      - 0
-     - 347.8
-     - 145.9
+     - 0
+     - 503.1
+     - 82.3
    * - grant, east pair
      - W to E
      - 1 per bank
-     - M2 6, M3 1, M4 8, M5 1, M6 61, M7 22 (894 um)
+     - M2 35, M3 3, M4 3, M5 1, M6 32, M7 25 (296 um)
      - ``u_request_station_east``
-     - 12
+     - 1
      - 0
-     - 201.7
-     - 238.5
+     - 326.7
+     - 118.1
    * - dispatch credit, west pair
      - E to W
      - 1 per bank
-     - M2 32, M3 7, M4 24, M5 2, M6 32, M7 3 (320 um)
+     - M2 34, M3 41, M4 16, M5 9 (16 um)
      - ``u_return_station_west``
-     - 4
      - 0
-     - 362.1
-     - 114.0
+     - 3
+     - 587.6
+     - 61.9
    * - dispatch credit, east pair
      - E to W
      - 1 per bank
-     - M2 4, M3 1, M4 4, M5 2, M6 68, M7 20 (917 um)
+     - M2 0, M3 0, M4 10, M5 4, M6 59, M7 27 (241 um)
      - ``u_return_station_east``
-     - 13
      - 0
-     - 181.4
-     - 222.9
+     - 0
+     - 558.8
+     - 64.3
    * - miss credit, west pair
      - E to W
      - 1 per bank
-     - M2 28, M3 4, M4 29, M5 2, M6 31, M7 6 (466 um)
+     - M2 41, M3 8, M4 29, M5 4, M6 12, M7 6 (149 um)
      - ``u_fill_station_west``
-     - 5
      - 0
-     - 215.1
-     - 194.2
+     - 0
+     - 410.2
+     - 126.8
    * - miss credit, east pair
      - E to W
      - 1 per bank
-     - M2 1, M3 0, M4 2, M5 0, M6 80, M7 17 (262 um)
+     - M2 2, M3 10, M4 3, M5 13, M6 64, M7 9 (247 um)
      - none
-     - 2
      - 0
-     - 423.0
-     - 118.8
+     - 0
+     - 449.4
+     - 118.1
    * - fill, west pair
      - E to W
      - 264 and a valid per bank
-     - M2 29, M3 6, M4 23, M5 4, M6 30, M7 8 (55117 um)
+     - M2 20, M3 8, M4 17, M5 6, M6 31, M7 19 (32236 um)
      - ``u_fill_station_west``
-     - 691
+     - 320
      - 0
-     - 147.7
-     - 73.4
+     - 147.3
+     - 58.3
    * - fill, east pair
      - E to W
      - 264 and a valid per bank
-     - M2 16, M3 5, M4 17, M5 7, M6 37, M7 17 (43879 um)
+     - M2 20, M3 4, M4 22, M5 5, M6 38, M7 11 (54227 um)
      - none
-     - 350
-     - 10
-     - 172.1
-     - 86.5
+     - 386
+     - 0
+     - 134.6
+     - 88.8
    * - return, west pair
      - E to W
      - 270 and a valid per bank
-     - M2 33, M3 9, M4 19, M5 8, M6 22, M7 8 (27706 um)
+     - M2 28, M3 8, M4 18, M5 8, M6 23, M7 14 (31361 um)
      - ``u_return_station_west``
-     - 97
-     - 126
-     - 158.3
-     - 61.0
+     - 137
+     - 9
+     - 148.2
+     - 52.0
    * - return, east pair
      - E to W
      - 270 and a valid per bank
-     - M2 18, M3 12, M4 10, M5 11, M6 34, M7 15 (18445 um)
+     - M2 30, M3 7, M4 27, M5 8, M6 21, M7 7 (33307 um)
      - ``u_return_station_east``
-     - 132
-     - 567
-     - 143.0
-     - 35.6
+     - 261
+     - 47
+     - 169.1
+     - 48.0
    * - miss, west pair
      - W to E
      - 40 and a valid per bank
-     - M2 22, M3 3, M4 21, M5 3, M6 37, M7 13 (28242 um)
+     - M2 27, M3 7, M4 13, M5 2, M6 32, M7 19 (8642 um)
      - ``u_miss_station_west``
-     - 374
+     - 13
      - 0
-     - 168.4
-     - 157.4
+     - 415.0
+     - 60.9
    * - miss, east pair
      - W to E
      - 40 and a valid per bank
-     - M2 24, M3 5, M4 15, M5 4, M6 42, M7 9 (13301 um)
+     - M2 27, M3 9, M4 22, M5 9, M6 24, M7 10 (9556 um)
      - none
-     - 173
+     - 147
      - 0
-     - 305.1
-     - 63.8
+     - 303.2
+     - 40.2
    * - want, west pair
      - E to W
      - 1 per bank
-     - M2 5, M3 3, M4 20, M5 4, M6 51, M7 18 (383 um)
+     - M2 13, M3 27, M4 59, M5 2 (31 um)
      - ``u_return_station_west``
-     - 6
      - 0
-     - 361.5
-     - 108.1
+     - 2
+     - 581.3
+     - 63.7
    * - want, east pair
      - E to W
      - 1 per bank
-     - M2 2, M3 0, M4 12, M5 7, M6 60, M7 19 (972 um)
+     - M2 11, M3 2, M4 11, M5 6, M6 58, M7 12 (239 um)
      - ``u_return_station_east``
-     - 9
      - 0
-     - 212.9
-     - 203.2
+     - 0
+     - 508.2
+     - 84.3
    * - hit and miss counts, west pair
      - E to W
      - 2 per bank
-     - M2 19, M3 5, M4 19, M5 3, M6 43, M7 11 (566 um)
+     - M2 9, M3 32, M4 54, M5 5 (40 um)
      - ``u_return_station_west``
-     - 2
      - 0
-     - 465.8
-     - 84.9
+     - 5
+     - 591.7
+     - 55.7
    * - hit and miss counts, east pair
      - E to W
      - 2 per bank
-     - M2 0, M3 2, M4 7, M5 1, M6 68, M7 22 (1740 um)
+     - M2 2, M3 2, M4 10, M5 3, M6 57, M7 26 (540 um)
      - ``u_return_station_east``
-     - 16
      - 0
-     - 185.5
-     - 197.4
+     - 0
+     - 531.2
+     - 69.6
 
-The tightest bus at SS is the return bus of the east pair with 143.0 ps of setup slack, and the tightest at FF the return bus of the east pair with 35.6 ps of hold slack.
+The tightest bus at SS is the fill bus of the east pair with 134.6 ps of setup slack, and the tightest at FF the miss bus of the east pair with 40.2 ps of hold slack.
 
 Each station's registers are placed as follows (origins in um, the mean and the extent):
 
@@ -263,40 +263,40 @@ Each station's registers are placed as follows (origins in um, the mean and the 
      - y extent
    * - ``u_fill_station_west``
      - 268
-     - 311.5
-     - 60.5
-     - 36.2 to 472.9
-     - 42.9 to 85.3
+     - 226.9
+     - 59.3
+     - 209.1 to 244.9
+     - 55.6 to 62.6
    * - ``u_miss_station_west``
      - 82
-     - 409.7
-     - 51.5
-     - 351.5 to 472.4
-     - 18.9 to 92.3
+     - 252.0
+     - 59.2
+     - 246.2 to 256.6
+     - 55.6 to 62.9
    * - ``u_request_station_east``
      - 65
-     - 63.5
-     - 59.3
-     - 28.2 to 116.5
-     - 49.1 to 98.8
+     - 261.5
+     - 59.1
+     - 257.9 to 265.6
+     - 55.6 to 62.6
    * - ``u_request_station_west``
      - 65
-     - 63.2
-     - 58.8
-     - 28.2 to 117.3
-     - 49.4 to 96.7
+     - 132.7
+     - 59.1
+     - 128.7 to 136.5
+     - 55.6 to 62.9
    * - ``u_return_station_east``
      - 279
-     - 350.9
-     - 60.0
-     - 12.2 to 471.3
-     - 11.9 to 100.4
+     - 287.5
+     - 59.3
+     - 268.0 to 304.4
+     - 55.6 to 62.6
    * - ``u_return_station_west``
      - 279
-     - 82.7
-     - 58.8
-     - 11.2 to 258.4
-     - 40.5 to 97.2
+     - 156.5
+     - 59.3
+     - 137.8 to 175.3
+     - 55.6 to 62.9
 
 .. End of generated part buses.
 
@@ -340,7 +340,7 @@ by the removed case.
 
 .. Generated part coupling, written by make bus-plan. Edit flow/bus_plan.py, not this part.
 
-The figures of this part come from route1 (layouts of commit 10c34e3, snapshot), flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 43 drivers have no parasitics in the flat run.
+The figures of this part come from route2 of both levels (bank layout of commit 0f2a6e9, top layout of commit 817726b), flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 9 drivers have no parasitics in the flat run.
 
 The wires of the two buses on each layer, from the routed DEF (lengths and extents in um, the band holding the middle 90% of the length of a layer's horizontal wires):
 
@@ -356,150 +356,150 @@ The wires of the two buses on each layer, from the routed DEF (lengths and exten
      - x extent
    * - return, west pair
      - M2
-     - 9268
-     - 40.1 to 66.8
-     - 54.9 to 64.4
-     - 30.1 to 259.6
+     - 8870
+     - 54.0 to 74.4
+     - 54.5 to 64.5
+     - 56.9 to 259.9
    * - return, west pair
      - M3
-     - 2539
-     - 40.0 to 80.3
+     - 2617
+     - 42.2 to 79.0
      - -
-     - 30.3 to 259.4
+     - 56.9 to 259.6
    * - return, west pair
      - M4
-     - 5227
-     - 38.8 to 80.3
-     - 54.6 to 64.4
-     - 30.3 to 257.9
+     - 5604
+     - 42.2 to 79.0
+     - 54.4 to 64.4
+     - 56.8 to 259.5
    * - return, west pair
      - M5
-     - 2250
-     - 29.6 to 81.4
+     - 2462
+     - 42.0 to 79.8
      - -
-     - 30.4 to 253.6
+     - 56.8 to 259.4
    * - return, west pair
      - M6
-     - 6072
-     - 27.9 to 93.7
-     - 31.2 to 85.7
-     - 30.4 to 253.6
+     - 7330
+     - 12.5 to 103.9
+     - 24.7 to 88.2
+     - 57.1 to 258.1
    * - return, west pair
      - M7
-     - 2350
-     - 27.9 to 93.7
+     - 4479
+     - 12.5 to 103.9
      - -
-     - 32.7 to 252.5
+     - 58.7 to 256.6
    * - fill, west pair
      - M2
-     - 16150
-     - 43.1 to 85.4
-     - 54.6 to 64.0
-     - 35.8 to 475.3
+     - 6342
+     - 54.0 to 64.8
+     - 54.4 to 64.0
+     - 50.2 to 246.7
    * - fill, west pair
      - M3
-     - 3437
-     - 43.1 to 85.4
+     - 2454
+     - 54.0 to 64.8
      - -
-     - 37.0 to 475.2
+     - 50.2 to 246.2
    * - fill, west pair
      - M4
-     - 12478
-     - 43.2 to 83.6
-     - 54.9 to 64.1
-     - 37.8 to 475.2
+     - 5446
+     - 54.1 to 64.7
+     - 54.9 to 64.0
+     - 50.2 to 244.9
    * - fill, west pair
      - M5
-     - 2318
-     - 38.1 to 88.4
+     - 2046
+     - 54.0 to 64.8
      - -
-     - 39.9 to 473.7
+     - 50.2 to 244.6
    * - fill, west pair
      - M6
-     - 16313
-     - 27.8 to 94.3
-     - 42.5 to 85.2
-     - 42.2 to 472.9
+     - 9858
+     - 14.9 to 105.2
+     - 24.8 to 96.0
+     - 50.9 to 241.3
    * - fill, west pair
      - M7
-     - 4421
-     - 27.8 to 94.3
+     - 6091
+     - 14.9 to 105.2
      - -
-     - 47.2 to 470.9
+     - 50.9 to 241.3
    * - return, east pair
      - M2
-     - 3264
-     - 12.0 to 101.1
-     - 55.0 to 64.2
-     - 32.7 to 473.8
+     - 9888
+     - 54.0 to 64.8
+     - 55.2 to 63.0
+     - 269.0 to 464.6
    * - return, east pair
      - M3
-     - 2202
-     - 12.0 to 101.1
+     - 2329
+     - 54.0 to 64.8
      - -
-     - 29.2 to 473.6
+     - 269.0 to 464.6
    * - return, east pair
      - M4
-     - 1917
-     - 12.0 to 101.0
+     - 8997
+     - 54.1 to 64.7
+     - 55.5 to 63.4
+     - 269.2 to 464.6
+   * - return, east pair
+     - M5
+     - 2827
+     - 54.0 to 64.8
+     - -
+     - 270.2 to 464.6
+   * - return, east pair
+     - M6
+     - 7085
+     - 30.0 to 94.7
+     - 46.3 to 77.5
+     - 270.4 to 464.3
+   * - return, east pair
+     - M7
+     - 2180
+     - 30.0 to 94.7
+     - -
+     - 271.5 to 436.2
+   * - fill, east pair
+     - M2
+     - 10946
+     - 17.2 to 77.0
      - 54.3 to 64.6
-     - 29.2 to 473.6
-   * - return, east pair
-     - M5
-     - 2099
-     - 14.8 to 101.0
-     - -
-     - 30.1 to 473.5
-   * - return, east pair
-     - M6
-     - 6227
-     - 14.8 to 100.9
-     - 31.2 to 85.6
-     - 31.0 to 473.5
-   * - return, east pair
-     - M7
-     - 2736
-     - 14.8 to 100.9
-     - -
-     - 32.7 to 470.9
-   * - fill, east pair
-     - M2
-     - 7023
-     - 10.1 to 113.5
-     - 54.3 to 64.7
-     - 160.6 to 479.4
+     - 210.1 to 478.4
    * - fill, east pair
      - M3
-     - 2260
-     - 10.1 to 113.6
+     - 2340
+     - 15.8 to 84.4
      - -
-     - 160.6 to 479.1
+     - 210.1 to 478.6
    * - fill, east pair
      - M4
-     - 7411
-     - 10.2 to 113.6
-     - 54.2 to 67.5
-     - 160.6 to 479.1
+     - 11886
+     - 15.8 to 84.4
+     - 54.4 to 64.5
+     - 210.6 to 478.6
    * - fill, east pair
      - M5
-     - 3240
-     - 10.6 to 108.8
+     - 2610
+     - 15.8 to 85.7
      - -
-     - 162.5 to 478.3
+     - 210.6 to 477.6
    * - fill, east pair
      - M6
-     - 16425
-     - 11.7 to 108.8
-     - 29.3 to 103.3
-     - 162.5 to 478.3
+     - 20390
+     - 17.7 to 100.0
+     - 33.7 to 78.9
+     - 210.6 to 477.6
    * - fill, east pair
      - M7
-     - 7519
-     - 11.7 to 108.8
+     - 6054
+     - 17.7 to 100.0
      - -
-     - 163.2 to 478.3
+     - 211.9 to 476.8
 
-The top's parasitics hold 1,157,102 coupling entries, each written once for each of its two nets, and 40,794 of them join a return net to a fill net. The capacitance between the buses, each entry counted once:
+The top's parasitics hold 1,100,152 coupling entries, each written once for each of its two nets, and 62,560 of them join a return net to a fill net. The capacitance between the buses, each entry counted once:
 
 .. list-table::
    :header-rows: 1
@@ -512,24 +512,19 @@ The top's parasitics hold 1,157,102 coupling entries, each written once for each
      - Coupling (fF)
    * - return, west pair
      - fill, west pair
-     - 9138
-     - 868
-     - 341.07
+     - 12514
+     - 1302
+     - 394.16
    * - return, west pair
      - fill, east pair
-     - 659
-     - 72
-     - 25.10
-   * - return, east pair
-     - fill, west pair
-     - 6068
-     - 614
-     - 198.35
+     - 1128
+     - 164
+     - 42.96
    * - return, east pair
      - fill, east pair
-     - 4532
-     - 481
-     - 158.34
+     - 17638
+     - 1974
+     - 816.60
 
 For scale, the total capacitance of each bus's nets on the top, and the part of it that is coupling to any other net:
 
@@ -542,21 +537,21 @@ For scale, the total capacitance of each bus's nets on the top, and the part of 
      - Total (fF)
      - Coupling (fF)
    * - fill, west pair
-     - 1215
-     - 11952.22
-     - 6084.84
+     - 816
+     - 6334.29
+     - 2742.00
    * - fill, east pair
-     - 852
-     - 8424.55
-     - 3944.17
+     - 838
+     - 11385.84
+     - 5852.18
    * - return, west pair
-     - 1041
-     - 5831.50
-     - 2618.24
+     - 963
+     - 6598.42
+     - 2958.15
    * - return, east pair
-     - 1518
-     - 3643.45
-     - 1560.50
+     - 1125
+     - 7451.43
+     - 3803.17
 
 Worst slack of each bus with the coupling between the two buses removed, as extracted (grounded at its full value), and doubled, in ps:
 
@@ -572,35 +567,35 @@ Worst slack of each bus with the coupling between the two buses removed, as extr
      - Hold, grounded
      - Hold, doubled
    * - return, west pair
-     - 165.0
-     - 158.3
-     - 134.2
-     - 56.2
-     - 61.0
-     - 62.2
+     - 163.1
+     - 148.2
+     - 110.7
+     - 52.0
+     - 52.0
+     - 52.0
    * - return, east pair
-     - 151.9
-     - 143.0
-     - 134.5
-     - 30.3
-     - 35.6
-     - 42.6
+     - 181.7
+     - 169.1
+     - 103.4
+     - 46.6
+     - 48.0
+     - 48.0
    * - fill, west pair
-     - 164.1
-     - 147.7
-     - 117.7
-     - 73.4
-     - 73.4
-     - 73.4
+     - 157.4
+     - 147.3
+     - 97.7
+     - 58.3
+     - 58.3
+     - 58.3
    * - fill, east pair
-     - 178.0
-     - 172.1
-     - 166.6
-     - 86.5
-     - 86.5
-     - 86.5
+     - 161.3
+     - 134.6
+     - 110.0
+     - 86.6
+     - 88.8
+     - 91.1
 
-Doubling the coupling costs at most 30.0 ps of setup (fill, west pair), and removing it at most 5.3 ps of hold (return, east pair), and every bus keeps positive slack in every case.
+Doubling the coupling costs at most 65.7 ps of setup (return, east pair), and removing it at most 2.2 ps of hold (fill, east pair), and every bus keeps positive slack in every case.
 
 .. End of generated part coupling.
 

@@ -112,4 +112,6 @@ What was not checked
 - Only the default draw was run. Another ``--seed`` was not tried.
 - Banks 1 to 3 are read in 46 ordered age pairs each, not all 552, so an age
   select mutant drawn in those banks at the top may survive.
-- The two older models were not rerun, since neither changed.
+- The models were run with 3 threads. A whole ``make model`` on commit
+  ``e3650a1`` passed all four (``lock_messages`` 3,636,162 states in 166 s,
+  ``bank_pipeline`` 255,300 states in 94 s, 4 min 26 s in all).

@@ -373,6 +373,12 @@ carries everything that crosses the bank. Each 64-bit slice of the fill and
 return data stays next to its SRAM, and only the row and the enables cross.
 All bank pins are on the spine edge, the slices' pins near their SRAMs.
 
+The channel between the two SRAMs of a pair is 10 um, enough for the
+slices' registers and the hold buffers at the SRAM inputs. The band below
+each inner SRAM is the only way from a channel to the logic in the middle,
+so it is kept free of cells by a soft placement blockage and left to the
+wires. Its rows, taps and rails stay, and fill closes them.
+
 One abstract must serve both orientations, so the outline is on a grid:
 
 - The height is a multiple of 2.16 um. That is the least common multiple of
@@ -453,8 +459,11 @@ The banks and the reorder buffer SRAMs stand at these origins:
 Spine buses
 ===========
 
-The spine buses run east and west on M6 over the partitions, with M7 for the
-short runs down to stations and bank pins. Widths follow from the bank ports.
+The spine buses run east and west along the spine and over the partitions on
+M2 to M7. Held to M6 and M7, as first planned, they took the tracks of the
+clock trunk and the upper tree levels, which run there too, and the clock
+arrived 90 ps later (run record of route2), so the router keeps all layers
+for them. Widths follow from the bank ports.
 As built, both pairs have a request station and a return station, and only
 the west pair has a fill station and a miss station.
 
@@ -502,6 +511,24 @@ the west pair has a fill station and a miss station.
      - 1 per bank
      - one pulse per east FIFO entry freed
      - in the fill station for the west pair
+
+Each station stands in a fence of spine rows that the floorplan script
+derives from this table. A station exists to cut its bus in two, so it sits
+where that happens:
+
+- A bus between a block and the pair next to it (request and return of the
+  west pair) has its station beside that pair's control pins, centred on
+  them, at x 128.7 to 176.7 um in the layout of route2.
+- A bus between a block and the far pair (fill and miss of the west pair,
+  request and return of the east pair) has its station at the boundary
+  between the pairs, centred on the pair channel, at x 209.1 to 305.9 um.
+  Each run of about 420 um across the strip is then cut into two halves of
+  about 210 um.
+
+Each fence is wide enough for its station's cells at 35%, and leaves 1.08 um
+of rows free at the top and bottom of the spine for the repeaters and the
+ways up to M6. Left to the placer, the stations spread along the whole strip
+(see the run record of route2).
 
 Every bank gets its requests through one station and its returns through one
 station, so the hit latency is the same in all four banks. The fill and miss

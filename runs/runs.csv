@@ -18,3 +18,14 @@ signoff0,espoo_tex,sign-off,,,-1.9,0,,,"layout before the grid and pin-edge chan
 signoff1,espoo_tex,sign-off,24.5,0,2.0,0,0,4449.0,"SIGNOFF FAIL on gatesim, structure and record, all pending; IR 1.95 % VDD, 2.38 % VSS at 170.3 mW with four banks at 34.52 mW; port skew 18.4 ps; no marker beyond the stock rules"
 signoff2,espoo_tex,sign-off,24.5,0,2.0,0,0,4449.0,"29 of 30 checks pass after the assertion and [[allow]] fixes (gatesim 24 of 24, structure); record failed only on its stale pending row; figures recorded with --record"
 signoff3,espoo_tex,sign-off,24.5,0,2.0,0,0,4449.0,"SIGNOFF PASS, 30 checks; layout of route1 on the bank of route1"
+place3,l1_bank,global placement,42.9,0,,,,10726.2,"10 um SRAM channels and soft blockages below the inner SRAMs; 19,004 cells, utilization 56.7%, SLVT 11.4%; core area in area_um2"
+cts2,l1_bank,clock tree,29.3,0,10.0,,,3499.9,"SRAM clock buffers fed from a leaf in the channel that each SRAM faces; SRAMs +7.4 to +8.6 ps from the mean at SS; skew 16.5 ps at SS"
+grt2,l1_bank,global route,22.0,0,10.1,0,,3553.1,"router's default draw; draws 3 and 7 also ended with zero overflow (+22.9 and +23.2 ps)"
+route2,l1_bank,detailed route,29.5,0,10.1,0,0,3553.1,"extracted, read for each corner; skew 13.7 ps at SS, port registers within 8.5 ps, SRAMs +1.1 to +4.2 ps at SS and +5.4 to +7.2 ps at FF"
+route2,l1_bank,sign-off,35.8,0,9.3,0,0,3510.3,"--only layout,timing,logic,decks,goals: 22 checks pass; IR 0.50% on VSS at SRAM 2's clock buffer (limit 0.5%), 34.60 mW, port skew 8.4 ps; die 10,839 um2"
+place3,espoo_tex,global placement,-305.4,-1887.9,,,,3800.8,"station fences at 35% with 1.08 um free above and below; 18,649 cells; far station hops of 210 um not yet repaired on ideal clocks; top cells and SRAMs in area_um2"
+cts2,espoo_tex,clock tree,20.9,0,10.0,,,3547.8,"delay cells HB1xp67 to HB4xp67 free for hold repair, 10 ps hold margin; skew 24.4 ps at SS and 16.7 ps at FF, port registers within 9.7 ps; 20,290 cells"
+grt2-m6m7,espoo_tex,global route,-119.5,-401.7,4.8,6,,3785.5,"2,091 spine nets held to M6 and M7: mean clock arrival +90 ps, skew 59.4 ps at SS; not kept"
+grt2-m4m7,espoo_tex,global route,30.7,0,0.6,4,,,"149 nets over 100 um held to M4 to M7 (judging run): skew 56.8 ps; not kept"
+grt2,espoo_tex,global route,15.5,0,10.1,0,,3763.6,"default draw, one full route; no edge over the tracks, 6 one track into the 5% reserve; draws 3 and 7: 2 and 5 (+25.0 and -3.7 ps); skew 29.1 ps at SS"
+route2,espoo_tex,detailed route,29.6,0,9.4,0,0,3763.6,"extracted, read for each corner; 22,906 cells with 3,474 hold buffers (7,195 at route1); skew 44.2 ps at SS and 32.4 ps at FF, port registers within 23.9 ps; flat timing +41.6 ps setup at SS, +3.2 ps hold at FF"

@@ -7,7 +7,9 @@ working concrete cases through it and recomputing its budgets. Every finding
 below has its failing case, its severity, the fix now in *ESPOO-TEX design
 specification*, and the test or run that covers it. Rows R15 and R16 come
 from the same kind of review of the later change of the return path from
-credits to slots, and R17 from a second review of the plan.
+credits to slots, and R17 from a second review of the plan. Rows R18 to R26
+come from reading the layouts of route1 as a hand-off, and name the run that
+closes each, or what stays open.
 
 Bench runs are named by their ``+test=`` argument. The three reset runs are
 repeated from random start states. ``lock_messages`` and ``bank_pipeline``
@@ -204,3 +206,75 @@ run except those from random start states.
      - the top's sign-off ``power`` and ``ir``: in run ``signoff1`` each bank
        counts 34.52 mW (its own run ``signoff2``), the top draws 170.3 mW in
        all, and the drop is 2.38% against 2.5%
+   * - R18
+     - The spine stations stood where global placement dropped them: the
+       east pair's return station spread from x 12 to 471 um, the west
+       pair's miss station sat inside the east pair, and the miss bus of
+       ``u_bank0`` took 546.7 ps of its 545 ps top-side budget.
+     - serious
+     - A fence of spine rows for each station, derived from the bus table:
+       beside the pair's control pins for a near pair, at the boundary
+       between the pairs for a far one.
+     - route2 of the top: the miss bus of ``u_bank0`` meets its budget
+       (*ESPOO-TEX port budgets*), the long buses carry 1,418 repeaters and
+       hold buffers against 2,744 (*ESPOO-TEX spine buses*). The return bus
+       of ``u_bank2`` takes 551.1 ps of its top-side budget and stays open.
+   * - R19
+     - Hold at FF at the top was +2.0 ps after 7,195 hold buffers, most of
+       them on the return buses, because the stations' gated trees reached
+       over the whole strip and put capture 50 to 70 ps after launch.
+     - serious
+     - The station fences (R18), the platform's delay cells HB1xp67 to
+       HB4xp67 free for hold repair, and a hold margin of 10 ps.
+     - route2 of the top: 3,474 hold buffers, hold +9.4 ps at FF in the
+       flow and +3.2 ps in flat timing, the twenty worst hold paths listed by
+       ``make hold-paths``
+   * - R20
+     - The bank routed without overflow only on router draw 5. Its 20 um
+       SRAM channels stayed nearly empty while tag and queue flops filled
+       the band below the inner SRAMs, the only way across them.
+     - moderate
+     - 10 um channels and a soft placement blockage over the band below each
+       inner SRAM; no draw is set.
+     - route2 of the bank: zero overflow on the default draw and on draws 3
+       and 7
+   * - R21
+     - The top looped over eight router seeds until one routed, which an
+       ECO would break.
+     - moderate
+     - One full route on the default draw; the make rule stops on edges over
+       the tracks.
+     - route2 of the top: no edge over the tracks, but 6 edges one track
+       into the 5% reserve (draws 3 and 7: 2 and 5). Open as
+       ``route-reserve-espoo_tex``.
+   * - R22
+     - The spine buses ran 29 to 52% of their wire on M2 and M4, against
+       the plan's M6 and M7.
+     - minor
+     - Kept on M2 to M7: held to M6 and M7 they took the clock trunk's
+       tracks and delayed the clock by 90 ps.
+     - judging runs ``grt2-m6m7`` and ``grt2-m4m7`` of the top
+   * - R23
+     - SRAM 2 of the bank was clocked 12 ps after the mean at SS and 15 ps
+       at FF. Its clock buffer was fed from a leaf on the far side of the
+       SRAM, whose wire ran round it.
+     - minor
+     - Each SRAM clock buffer is fed from a leaf in the channel that its
+       pins face.
+     - route2 of the bank: SRAMs +1.1 to +4.2 ps at SS, +5.4 to +7.2 ps at
+       FF
+   * - R24
+     - The project's clock report had not been run on the top, and it did
+       not count the banks' registers.
+     - minor
+     - The report adds each hardened block's registers at its clock pin
+       plus the tree inside it from its timing view.
+     - ``make check-clocks`` on route2: port registers within 24.0 ps at SS
+       and 20.2 ps at FF, banks 8 to 14 ps before the mean
+   * - R25
+     - The bank's static drop rose to 0.50% on VSS at SRAM 2's clock
+       buffer, at the top of the narrower east channel.
+     - minor
+     - Open. The limit is met (0.4963% against 0.5%) with no margin.
+     - sign-off of the bank, route2
+

@@ -29,3 +29,6 @@ grt2-m6m7,espoo_tex,global route,-119.5,-401.7,4.8,6,,3785.5,"2,091 spine nets h
 grt2-m4m7,espoo_tex,global route,30.7,0,0.6,4,,,"149 nets over 100 um held to M4 to M7 (judging run): skew 56.8 ps; not kept"
 grt2,espoo_tex,global route,15.5,0,10.1,0,,3763.6,"default draw, one full route; no edge over the tracks, 6 one track into the 5% reserve; draws 3 and 7: 2 and 5 (+25.0 and -3.7 ps); skew 29.1 ps at SS"
 route2,espoo_tex,detailed route,29.6,0,9.4,0,0,3763.6,"extracted, read for each corner; 22,906 cells with 3,474 hold buffers (7,195 at route1); skew 44.2 ps at SS and 32.4 ps at FF, port registers within 23.9 ps; flat timing +41.6 ps setup at SS, +3.2 ps hold at FF"
+mutants2,l1_bank,mutants,,,,,,,"sign-off mutants check, default draw, bench f3e94f5: 29 of 30 all, 20 of 20 control (19 before); survivor 25 proved unreachable by model reset_and_invalidate"
+mutants2,espoo_tex,mutants,,,,,,,"sign-off mutants check, default draw, bench f3e94f5: 29 of 30 all, 18 of 20 control; 91 and 97 proved unreachable by models, 26 (lock count 32) open"
+latency1,espoo_tex,bench,,,,,,,"L1 hit 10 cycles in every bank (farthest u_bank3), L0 hit 3; RTL in Verilator and the simulator, and the routed netlists of route1 (snap_route1) without timing; bench f3e94f5"

@@ -10,10 +10,11 @@ design specification*, and the files we deliver in *ESPOO-TEX hand-off
 views*.
 
 Unless a figure names another run, the figures in these notes come from
-route1 of both levels, the layouts made at commit ``10c34e3`` and signed off
-by the bank's run ``signoff2`` and the top's run ``signoff3`` (records at
-commit ``c96b0a8``). They will change with the final layouts. The generated
-tables are rewritten from the new DEF by ``make pin-table``.
+route2 of both levels, the final layouts: the bank's layout of commit
+``0f2a6e9`` and the top's of commit ``817726b``, both on the RTL of commit
+``e344ed0``. They were signed off by the bank's whole run ``signoff3`` and
+the top's whole run ``signoff4``, and both passed. The generated tables are
+written from the top's DEF by ``make pin-table``.
 
 
 Outline
@@ -60,7 +61,7 @@ M5 at the north edge. The south edge has no pins.
 
 .. Generated part pins, written by make pin-table. Edit flow/pin_table.py, not this part.
 
-The pins below are those of route1 of both levels (commit c96b0a8, layouts from commit 10c34e3), read from the top's DEF (espoo_tex.def). Positions are pin centres in um from the lower left corner of the die, along the edge: x on the north and south edges, y on the west and east edges. The first pin is the one nearest the origin, and the bit order is taken along the edge. The router's pin placer ordered the west and east edges, so the bits of most buses there are mixed, and the DEF or LEF gives the place of each pin.
+The pins below are those of route2 of both levels (bank layout of commit 0f2a6e9, top layout of commit 817726b), read from the top's DEF (espoo_tex.def). Positions are pin centres in um from the lower left corner of the die, along the edge: x on the north and south edges, y on the west and east edges. The first pin is the one nearest the origin, and the bit order is taken along the edge. The router's pin placer ordered the west and east edges, so the bits of most buses there are mixed, and the DEF or LEF gives the place of each pin.
 
 .. list-table::
    :header-rows: 1
@@ -211,36 +212,20 @@ The pins below are those of route1 of both levels (commit c96b0a8, layouts from 
      - 257.772
      - 
    * - west
-     - ``ret_tag``
-     - 5
+     - ``ret_data``
+     - 128
      - M4
-     - ``ret_tag[0]``
-     - ``ret_tag[2]``
-     - 21.324 to 49.836
-     - mixed
-   * - west
-     - ``req_tag``
-     - 5
-     - M4
-     - ``req_tag[3]``
-     - ``req_tag[2]``
-     - 23.916 to 25.260
+     - ``ret_data[20]``
+     - ``ret_data[119]``
+     - 11.340 to 97.068
      - mixed
    * - west
      - ``req_line``
      - 40
      - M4
-     - ``req_line[22]``
      - ``req_line[8]``
-     - 24.108 to 92.268
-     - mixed
-   * - west
-     - ``ret_data``
-     - 128
-     - M4
-     - ``ret_data[7]``
-     - ``ret_data[126]``
-     - 25.932 to 84.012
+     - ``req_line[25]``
+     - 12.204 to 96.204
      - mixed
    * - west
      - ``req_quad``
@@ -248,87 +233,103 @@ The pins below are those of route1 of both levels (commit c96b0a8, layouts from 
      - M4
      - ``req_quad[0]``
      - ``req_quad[2]``
-     - 44.844 to 62.124
+     - 54.924 to 56.364
      - ascending
    * - west
-     - ``ret_ready``
-     - 1
+     - ``req_tag``
+     - 5
      - M4
-     - ``ret_ready``
-     - 
-     - 50.316
-     - 
-   * - west
-     - ``ret_valid``
-     - 1
-     - M4
-     - ``ret_valid``
-     - 
-     - 54.732
-     - 
-   * - west
-     - ``req_ready``
-     - 1
-     - M4
-     - ``req_ready``
-     - 
-     - 86.700
-     - 
-   * - west
-     - ``req_valid``
-     - 1
-     - M4
-     - ``req_valid``
-     - 
-     - 86.796
-     - 
-   * - east
-     - ``miss_id``
-     - 8
-     - M4
-     - ``miss_id[6]``
-     - ``miss_id[1]``
-     - 3.468 to 116.268
+     - ``req_tag[0]``
+     - ``req_tag[2]``
+     - 89.772 to 92.652
      - mixed
+   * - west
+     - ``ret_tag``
+     - 5
+     - M4
+     - ``ret_tag[3]``
+     - ``ret_tag[4]``
+     - 93.324 to 95.820
+     - mixed
+   * - west
+     - ``ret_valid``
+     - 1
+     - M4
+     - ``ret_valid``
+     - 
+     - 94.476
+     - 
+   * - west
+     - ``ret_ready``
+     - 1
+     - M4
+     - ``ret_ready``
+     - 
+     - 95.916
+     - 
+   * - west
+     - ``req_ready``
+     - 1
+     - M4
+     - ``req_ready``
+     - 
+     - 98.124
+     - 
+   * - west
+     - ``req_valid``
+     - 1
+     - M4
+     - ``req_valid``
+     - 
+     - 98.316
+     - 
    * - east
      - ``fill_data``
      - 256
      - M4
-     - ``fill_data[43]``
-     - ``fill_data[68]``
-     - 7.884 to 116.460
+     - ``fill_data[16]``
+     - ``fill_data[9]``
+     - 13.548 to 72.588
+     - mixed
+   * - east
+     - ``miss_id``
+     - 8
+     - M4
+     - ``miss_id[2]``
+     - ``miss_id[1]``
+     - 31.500 to 87.180
      - mixed
    * - east
      - ``miss_line``
      - 40
      - M4
-     - ``miss_line[39]``
+     - ``miss_line[2]``
      - ``miss_line[1]``
-     - 25.356 to 116.364
+     - 31.596 to 87.084
      - mixed
-   * - east
-     - ``fill_valid``
-     - 1
-     - M4
-     - ``fill_valid``
-     - 
-     - 62.796
-     - 
    * - east
      - ``fill_id``
      - 8
      - M4
-     - ``fill_id[0]``
      - ``fill_id[5]``
-     - 63.372 to 110.892
+     - ``fill_id[7]``
+     - 48.972 to 72.972
      - mixed
    * - east
+     - ``fill_valid``
+     - 1
+     - M4
+     - ``fill_valid``
+     - 
+     - 58.956
+     - 
+   * - east
      - ``fill_ready``
      - 1
      - M4
      - ``fill_ready``
      - 
-     - 92.748
+     - 73.068
      - 
    * - east
      - ``miss_valid``
@@ -336,7 +337,7 @@ The pins below are those of route1 of both levels (commit c96b0a8, layouts from 
      - M4
      - ``miss_valid``
      - 
-     - 94.476
+     - 74.028
      - 
    * - east
      - ``miss_ready``
@@ -344,7 +345,7 @@ The pins below are those of route1 of both levels (commit c96b0a8, layouts from 
      - M4
      - ``miss_ready``
      - 
-     - 96.876
+     - 80.844
      - 
 
 .. End of generated part pins.
@@ -371,10 +372,10 @@ Power
 
 The block has one supply, ``VDD``, and its ground, ``VSS``, at 0.70 V
 typical (0.63 V at SS, 0.77 V at FF). On the sign-off workload at the
-typical corner it takes 170.3 mW, about 243 mA, of which 158.2 mW is in
-macros: the four banks at 34.52 mW each from the bank's own run, and the two
-reorder buffer SRAMs at 10.06 mW each, 4 mW of that added by the limits.
-The top's own cells take 12.1 mW (``signoff3``).
+typical corner it takes 169.0 mW, about 241 mA, of which 158.5 mW is in
+macros: the four banks at 34.60 mW each from the bank's own run
+(``signoff3``), and the two reorder buffer SRAMs at 10.06 mW each, 4 mW of
+that added by the limits. The top's own cells take 10.5 mW (``signoff4``).
 
 Each rail has 16 um bump pads at a 50 um pitch, and the VSS lattice is offset
 from the VDD lattice by half a pitch in x and in y. A 1.6 um M9 strap runs
@@ -386,7 +387,7 @@ other.
 
 .. Generated part supply, written by make pin-table. Edit flow/pin_table.py, not this part.
 
-The supply pins and bump pads below are those of route1 of both levels (commit c96b0a8, layouts from commit 10c34e3), read from the top's DEF (espoo_tex.def) and the pad lattice of the floorplan. Each pad is 16 um square, centred on a strap of its own net.
+The supply pins and bump pads below are those of route2 of both levels (bank layout of commit 0f2a6e9, top layout of commit 817726b), read from the top's DEF (espoo_tex.def) and the pad lattice of the floorplan. Each pad is 16 um square, centred on a strap of its own net.
 
 .. list-table::
    :header-rows: 1
@@ -419,11 +420,13 @@ The supply pins and bump pads below are those of route1 of both levels (commit c
 
 .. End of generated part supply.
 
-From the pads down, the static drop was 1.95% on VDD and 2.38% on VSS against
-the top's limit of 2.5% (``signoff3``), and the bank's own drop 0.20%
-against its 0.5% (``signoff2``). The hot spot is the west block, which has
-no VSS pad above it. The chip's own drop above the pads is not part of these
-figures, and the 3% budget of the block does not cover it.
+From the pads down, the static drop is 1.94% on VDD and 2.32% on VSS
+against the top's limit of 2.5% (``signoff4``). The bank's own drop is 0.21%
+on VDD and 0.50% on VSS (0.4963%) against its limit of 0.5% (``signoff3``),
+so the bank has no margin left in its share. The top's worst point is on VSS
+at the upper reorder buffer SRAM in the west block, which has no VSS pad
+above it. The chip's own drop above the pads is not part of these figures,
+and the 3% budget of the block does not cover it.
 
 
 Clocks and resets
@@ -443,40 +446,48 @@ The block has two clocks and two resets, all entering on the north edge.
    * - ``clk``
      - 257.484
      - 909 ps
-     - 406.6 / 308.3 / 253.3 ps (the top's 5,484 registers)
-     - 45.0 to 47.6 ps at SS, 21.8 to 23.0 ps at FF, 9.6 fF pin
+     - 373.4 / 286.7 / 238.3 ps (the top's 5,484 registers)
+     - 41.4 to 44.1 ps at SS, 20.2 to 21.4 ps at FF, 8.6 fF pin
    * - ``hclk``
      - 4.140
      - 2.5 ns
-     - 72.1 / 51.9 / 41.2 ps (91 registers)
-     - 6.1 fF pin
+     - 65.5 / 47.6 / 37.9 ps (91 registers)
+     - 4.6 fF pin
    * - ``rst_n``
      - 257.772
      - asynchronous
-     - to the reset synchronizer, 296.2 ps at SS
-     - 42.0 ps at SS, 8.0 fF pin
+     - to the reset synchronizer, 383.5 ps at SS
+     - 45.0 ps at SS, 9.0 fF pin
    * - ``hresetn``
      - 4.332
      - ``hclk``
      - AHB input, 1.25 ns budget
      -
 
-The mean arrivals are the sign-off figures (``signoff3``). The edges are
-those at the pins in route1's final timing, where every input was driven by a
-BUFx4_ASAP7_75t_R cell as the constraints require. The chip's tree should
-give ``clk`` an edge no slower than that, because a slower edge moves the
-insertion delay and with it every port budget.
+The mean arrivals are the sign-off figures (``signoff4``). The edges, the
+pin loads and the reset's arrival come from the top's final timing report in
+route2, where every input was driven by a BUFx4_ASAP7_75t_R cell as the
+constraints require. The chip's tree should give ``clk`` an edge no slower
+than that, because a slower edge moves the insertion delay and with it every
+port budget.
 
 ``clk`` runs from its pin down the pair channel to a root buffer in the
 spine, then west and east to eight taps (four bank pins and four regions).
-In route1 the registers spread from 387.8 to 433.7 ps at SS and from 234.5 to
-288.4 ps at FF, with the registers on port paths within 18.4 ps of the mean.
-The Liberty views carry the insertion delay as clock tree path tables.
+In route2 the top's registers spread from 350.0 to 394.2 ps at SS (44.2 ps of
+skew) and from 216.9 to 249.3 ps at FF (32.4 ps), and the registers on port
+paths lie within 24.0 ps of the mean at SS and 20.2 ps at FF, against a limit
+of 30 ps. Inside each bank the registers arrive on average 188.6 ps after
+the bank's clock pin at SS and 110.7 ps at FF, with 13.8 and 12.7 ps of skew,
+and the bank's port registers lie within 8.5 ps of that mean. These figures
+are from ``make check-clocks`` on route2 with the extracted parasitics of
+each level. The sign-off's own clock check of the top (``signoff4``) reports
+45.9 ps of skew, and port registers within 26.9 ps of its mean at SS. The
+Liberty views carry the insertion delay as clock tree path tables.
 
 Every port budget counts from the block's mean register arrival, not from
 the pin. The chip's clock tree must therefore treat ``clk`` as a sink with
 the mean insertion delay above, so that the neighbours' port registers are
-clocked at the pin's arrival plus 406.6 ps at SS. Any offset between a
+clocked at the pin's arrival plus 373.4 ps at SS. Any offset between a
 neighbour's register and our mean is taken out of that port's budget.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
@@ -547,7 +558,7 @@ handshake stands.
 
 The counts are the crossings that the sign-off ``crossings`` check found in
 the final netlist, 827 in all, each with the structure of its scheme
-(``signoff3``). The chip needs no constraint of its own between the two
+(``signoff4``). The chip needs no constraint of its own between the two
 clocks, and no relation between their phases.
 
 
@@ -588,9 +599,19 @@ difference in delay.
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. Each input was closed
 with a BUFx4_ASAP7_75t_R driving it and each output with a 5 fF load. The
-sign-off ran with setup slack of +24.5 ps at SS and hold slack of +2.0 ps at
-FF (``signoff3``). The bank 0 miss bus uses 546.7 ps of its 545 ps budget on
-the top side in flat timing, although its path has +168.4 ps of slack.
+sign-off ran with setup slack of +30.7 ps at SS and hold slack of +8.6 ps at
+FF (``signoff4``), timing the banks through their Liberty views. Timed flat
+across both levels with the extracted parasitics of each, the functional mode
+of route2 has setup slack of +41.6 ps at SS and hold slack of +3.2 ps at FF
+(``make check-flat-timing``). The worst flat hold paths run from
+``req_line`` and ``req_tag`` into the request stage's skid registers
+(``make hold-paths``), so they rest on the minimum input delay of 0 above.
+
+Inside the block, the return bus of ``u_bank2`` uses 551.1 ps of its 545 ps
+budget on the top side in flat timing of route2, although the outputs of
+``u_bank2`` keep +172.6 ps of setup slack. Every other bus group between the
+banks and the top meets its budget. *ESPOO-TEX port budgets* gives each
+group.
 
 
 Scan
@@ -599,7 +620,8 @@ Scan
 The block has 12 scan chains behind ``scan_en``, ``scan_in[11:0]`` and
 ``scan_out[11:0]``. No chain mixes the two clocks. The two flops of the core
 reset synchronizer are the only registers left out. The lengths below are
-those stitched in route1.
+those of route2, traced from ``scan_in`` to ``scan_out`` through the routed
+netlists of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -627,8 +649,9 @@ In the shift mode ``scan_en`` is held high and both clocks run at 10 ns
 outside the block, from the same mean arrivals as in the functional mode,
 and ``rst_n`` and the crossings are bounded to one shift period. Sign-off
 passed the shift mode with setup slack of +6.34 ns at SS and hold slack of
-+2.0 ps at FF (``signoff3``). A full load of the longest chain takes 2,430
-shifts, 24.3 us.
++8.6 ps at FF (``signoff4``). Flat timing of route2 gives +6.34 ns of setup
+slack as well, and +3.6 ps of hold slack. A full load of the longest chain
+takes 2,430 shifts, 24.3 us.
 
 ``scan_en`` is held low in the functional mode, and the block is not timed
 for a capture at speed. The flow gave ``scan_en`` eleven ``clk`` periods of

@@ -19,28 +19,62 @@ and ``build/handoff/espoo_tex``. It first builds the views of both levels
 whose inputs changed, and then only copies files and hashes them. Each folder
 holds the files below, named after the level, and a manifest.
 
-On a build folder that must not change, such as a frozen copy of a signed-off
-run, the views are taken as they stand::
+On a build folder whose layouts must not change, the views are taken as they
+stand. The hand-off of route2 was made that way from ``build/``, whose
+layouts are final while the flow files move on::
 
-    make BUILD=/var/cache/espoo-tex/snap_route1 HANDOFF_FROM_VIEWS=1 \
-      HANDOFF_DIR=OUT HANDOFF_RUN="route1 of both levels (commit 10c34e3)" handoff
+    make HANDOFF_FROM_VIEWS=1 handoff \
+      HANDOFF_RUN="route2 of both levels (bank layout of commit 0f2a6e9, top layout of commit 817726b)"
 
 ``HANDOFF_FROM_VIEWS=1`` is needed there. The layout rules hash their inputs
-on every call, and the flow files have changed since the copy was made, so
-without it make would redo every stage inside the copy. In this form the
-target refuses a level whose views are missing or older than its final DEF.
-``HANDOFF_DIR`` keeps the output out of the copy, and ``HANDOFF_RUN`` names
-the run in the manifests.
+on every call, so once the flow files have changed, make would otherwise redo
+every stage behind the views. In this form the target refuses a level whose
+views are missing or older than its final DEF. ``HANDOFF_RUN`` names the run
+in the manifests. On a frozen copy of a run, ``BUILD`` points at the copy and
+``HANDOFF_DIR`` keeps the output out of it.
 
 The manifest (``manifest.txt``) lists every file with its size and sha256,
 the commit of the repository, and each changed file if the work tree was
 dirty. ``SHA256SUMS`` holds the same hashes for ``sha256sum -c``. The script
 that writes them also reads the top's GDS and stops unless every bank
 instance refers to a structure with the same records as the bank's own GDS.
-For route1 it found 4 placements of ``l1_bank``, whose structure has 193,162
-shapes and 266,602 cell placements, equal to the bank's GDS and not an empty
-abstract. The bank files of route1's hand-off have the same sha256 as those
-the top's sign-off run ``signoff3`` read.
+
+The hand-off of route2 holds these folders:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 16 30
+
+   * - Level
+     - Folder
+     - Files
+     - Bytes
+     - Largest files
+   * - ``l1_bank``
+     - ``build/handoff/l1_bank``
+     - 10
+     - 79,995,255
+     - GDS 27.8 MB, DEF 23.6 MB, SPEF 20.8 MB
+   * - ``espoo_tex``
+     - ``build/handoff/espoo_tex``
+     - 10
+     - 188,126,540
+     - GDS 75.9 MB, SPEF 64.7 MB, DEF 39.5 MB
+
+The file counts leave out the manifest and ``SHA256SUMS``. In the top's GDS
+the script found 4 placements of ``l1_bank``, whose structure has 194,311
+shapes and 266,975 cell placements, the same records as the bank's GDS and
+not an empty abstract. Both GDS files place the SRAMs without a structure
+(see What the views do not cover). The manifests name commit ``d9380fe``
+with three files of notes and run records changed in the work tree, none of
+which a view is made from.
+
+Every hand-off file that a sign-off run read has the same sha256 as in that
+run. The bank's DEF, GDS and constraints are those of its run ``signoff3``,
+and the top's DEF, GDS and constraints, with the bank's GDS, LEF and Liberty
+views that the top was closed on, are those of the top's run ``signoff4``.
+Both runs passed. Sign-off reads the synthesis netlists, which are not part
+of the hand-off.
 
 
 Views
@@ -99,7 +133,7 @@ Views
 One SPEF serves all three corners because the ASAP7 kit has a single set of
 extraction rules, with one density model and no minimum or maximum RC
 variant. Sign-off does the same: its parasitics of the top at SS, TT and FF
-in ``signoff3`` are byte-identical, with 91.23 pF of wire capacitance at
+in ``signoff4`` are byte-identical, with 85.08 pF of wire capacitance at
 each corner. Extracting per corner would give three equal files.
 
 The SDC files source the sign-off command's ``sdc.tcl``, whose

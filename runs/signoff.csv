@@ -3,20 +3,26 @@ espoo_tex,bench_cycles,5450
 espoo_tex,bench_hit_accepts_per_cycle,1
 espoo_tex,bench_hit_returns_per_cycle,1
 espoo_tex,bench_l0_hit_latency_cycles,3
+espoo_tex,bench_l1_farthest_bank,3
 espoo_tex,bench_l1_hit_latency_cycles,10
-espoo_tex,cell_area_um2,4449.04
+espoo_tex,bench_l1_hit_latency_cycles_bank0,10
+espoo_tex,bench_l1_hit_latency_cycles_bank1,10
+espoo_tex,bench_l1_hit_latency_cycles_bank2,10
+espoo_tex,bench_l1_hit_latency_cycles_bank3,10
+espoo_tex,bench_l1_hit_latency_cycles_farthest,10
+espoo_tex,cell_area_um2,3699.94
 espoo_tex,core_area_um2,54648.2
 espoo_tex,die_area_um2,57223.6
 espoo_tex,excepted_endpoints,845
 espoo_tex,exceptions,15
-espoo_tex,hold_slack_ns,0.002009
+espoo_tex,hold_slack_ns,0.008629
 espoo_tex,max_delays_ns,13.068
 espoo_tex,period_ns,0.909
-espoo_tex,power_mw,170.314
-espoo_tex,setup_slack_ns,0.024487
+espoo_tex,power_mw,169.022
+espoo_tex,setup_slack_ns,0.030701
 espoo_tex,synth_cells,13969
 espoo_tex,timed_endpoints,25954
-espoo_tex,wire_length_um,507245
+espoo_tex,wire_length_um,478089
 l1_bank,bench_cycles,5450
 l1_bank,bench_hit_accepts_per_cycle,1
 l1_bank,bench_hit_returns_per_cycle,1

@@ -116,10 +116,9 @@ cell models, the bench's SRAM models and no timing, in the simulator. The
 target is ``make bench-netlist-latency``. Its netlists default to the
 ``final`` folders of both levels (``BENCH_NETLIST_TOP``,
 ``BENCH_NETLIST_BANK``), so it can be repeated on later layouts. It was run on
-the frozen layouts of ``route1``::
-
-    make bench-netlist-latency BUILD=/var/cache/espoo-tex/snap_route1 \
-      BENCH_NETLIST_DIR=/var/cache/espoo-tex/h1/netlist
+the frozen layouts of ``route1`` (``latency1``) and again with
+``make bench-netlist-latency`` on the layouts of ``route2`` (``latency2``),
+with the same figures.
 
 .. list-table:: L1 hit latency in cycles (limit 12)
    :header-rows: 1
@@ -168,7 +167,8 @@ the frozen layouts of ``route1``::
 
 Every L1 hit of a bank took the same number of cycles in all three runs. All
 figures come from the bench of commit ``f3e94f5``, the netlist figures on the
-layouts of ``route1`` (``runs/latency1.rst``).
+layouts of ``route1`` (``runs/latency1.rst``) and of ``route2`` (run
+``latency2`` in ``runs/runs.csv``).
 
 
 Mutants

@@ -35,3 +35,4 @@ latency1,espoo_tex,bench,,,,,,,"L1 hit 10 cycles in every bank (farthest u_bank3
 signoff3,l1_bank,sign-off,35.8,0,9.3,0,0,3510.3,"SIGNOFF PASS, 28 checks, 13.5 minutes; layout of route2; IR 0.50% on VSS (limit 0.5%), 34.60 mW, port skew 8.4 ps; mutants 29 of 30 and 20 of 20"
 signoff4,espoo_tex,sign-off,30.7,0,8.6,0,0,3699.9,"SIGNOFF PASS, 29 checks, 31.7 minutes; layout of route2 on the bank of signoff3; IR 2.32% VSS and 1.94% VDD at 169.0 mW; port skew 26.9 ps; mutants 29 of 30 and 18 of 20"
 latency2,espoo_tex,bench,,,,,,,"make bench-netlist-latency on the routed netlists of route2 (both levels, no timing): L1 hit 10 cycles in every bank (farthest u_bank3), L0 hit 3; BENCH PASS"
+signoff_clean1,both,sign-off,30.7,0,8.6,0,0,,"make signoff from a clean checkout of f7c7f0b with build/ empty: both levels rebuilt, SIGNOFF PASS at both with their record checks, project checks pass; 70 minutes"

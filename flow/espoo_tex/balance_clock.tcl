@@ -5,8 +5,9 @@ source [file join [file dirname [info script]] clock_latency.tcl]
 # plus the tree inside it from its timing view, so that the bank's registers count like the top's own. The
 # latest branch sets the target at each corner. A buffer is added while it brings its branch nearer the target at
 # the worse of the two corners. The script in update brings the parasitics up to date after each round of new
-# buffers.
-proc balance_clock {update} {
+# buffers. A list of branches in only limits the new buffers to them. With towards = mean, the target is the
+# mean arrival of the top's registers, as the port budgets count it, in place of the latest branch.
+proc balance_clock {update {only {}} {towards latest}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   global below target
@@ -28,6 +29,7 @@ proc balance_clock {update} {
     } else {
       set tap_net [[[$block findInst $tap] findITerm Y] getNet]
       set pins [lmap name [clock_sinks [$tap_net getName]] { sta::find_pin $name }]
+      set sinks($branch) [llength $pins]
       foreach corner $::env(CORNERS) {
         set below($branch,$corner) [expr {[mean [lmap pin $pins { clock_arrival $pin $corner }]] - \
           [clock_arrival [get_pins $tap/A] $corner]}]
@@ -42,14 +44,33 @@ proc balance_clock {update} {
   unset_dont_touch $trunk_nets
 
   foreach corner $::env(CORNERS) {
-    set target($corner) [tcl::mathfunc::max {*}[lmap {branch tap} $branches { branch_latency $branch $tap $corner }]]
+    if {$towards eq "mean"} {
+      set total 0.0
+      set count 0
+      foreach {branch tap} $branches {
+        if {[info exists sinks($branch)]} {
+          set total [expr {$total + $sinks($branch) * [branch_latency $branch $tap $corner]}]
+          incr count $sinks($branch)
+        }
+      }
+      set target($corner) [expr {$total / $count}]
+    } elseif {$towards eq "latest"} {
+      set target($corner) [tcl::mathfunc::max {*}[lmap {branch tap} $branches { branch_latency $branch $tap $corner }]]
+    } else {
+      error "balance_clock: towards is latest or mean, not $towards"
+    }
   }
   # A BUFx2 of LVT with its short wire adds about 22 ps at SS and 12 ps at FF; the first buffer of each branch
   # is judged by that, the others by what the first one added.
   set first_step {slow 22.0 fast 12.0}
   set delays {}
   set steps [dict create]
-  set active [dict keys $branches]
+  set active [expr {[llength $only] ? $only : [dict keys $branches]}]
+  foreach branch $active {
+    if {![dict exists $branches $branch]} {
+      error "balance_clock: no clock branch $branch"
+    }
+  }
   while {[llength $active]} {
     set next {}
     foreach branch $active {

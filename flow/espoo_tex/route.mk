@@ -32,7 +32,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
 
 # DETAILED ROUTE
+# route_clock.tcl, the hook after detailed routing, delays the clock branches named here towards the mean
+# register arrival on the extracted routes, and repairs hold there where it falls below the margin.
+# Detailed routing takes about 20 ps from both spine regions against the banks and the blocks. The east
+# region holds only the east pair's request and return stations, and the return station's capture needs that
+# time back. The west region stays early: its fill station launches the fill bus into the west pair, whose
+# top side meets its budget only so.
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/detail_route.tcl
+export ROUTE_BALANCE_BRANCHES = spine_east
+export ROUTE_HOLD_MARGIN = 5
 export GRT_SETUP_LIMIT = -10
 
 # FILL

@@ -117,7 +117,7 @@ ORFS_ROUTE_espoo_tex = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) TOP_SDC_FILE=$(abspath $(SDC_espoo_tex)) \
   L1_BANK_VIEWS=$(abspath $(L1_BANK_VIEWS)) L1_BANK_GDS=$(abspath $(L1_BANK_GDS)) \
   FLOORPLAN_NUMBERS=$(abspath $(FLOORPLAN_espoo_tex)) ROUTER_SETTINGS_TCL=$(abspath tools/layout_settings.tcl) \
-  POST_DETAIL_ROUTE_TCL=$(abspath tools/finish_route.tcl)
+  POST_DETAIL_ROUTE_TCL=$(abspath flow/espoo_tex/route_clock.tcl) FINISH_ROUTE_TCL=$(abspath tools/finish_route.tcl)
 write_def_espoo_tex = ODB_FILE=$(RESULTS_espoo_tex)/$(1) DEF_FILE=$(2) $(LAYPNR) -exit -no_init -threads $(THREADS) \
   $(FLOW_HOME)/scripts/write_def.tcl
 
@@ -125,7 +125,8 @@ CTS_INPUTS_espoo_tex = tools/layout_settings.tcl flow/espoo_tex/route.mk flow/es
   flow/espoo_tex/balance_clock.tcl flow/espoo_tex/scan_enable.tcl \
   flow/espoo_tex/clock_latency.tcl flow/espoo_tex/report_timing.tcl
 GRT_INPUTS_espoo_tex = flow/espoo_tex/pre_global_route.tcl flow/espoo_tex/global_route.tcl flow/espoo_tex/balance_clock.tcl
-ROUTE_INPUTS_espoo_tex = flow/espoo_tex/detail_route.tcl tools/finish_route.tcl flow/espoo_tex/fill.tcl
+ROUTE_INPUTS_espoo_tex = flow/espoo_tex/detail_route.tcl tools/finish_route.tcl flow/espoo_tex/fill.tcl \
+  flow/espoo_tex/route_clock.tcl flow/espoo_tex/balance_clock.tcl flow/espoo_tex/clock_latency.tcl
 FINAL_INPUTS_espoo_tex = flow/espoo_tex/final_layers.tcl flow/espoo_tex/final_report.tcl flow/espoo_tex/image.tcl
 
 $(BUILD)/espoo_tex/cts/inputs.sha: $(BUILD)/espoo_tex/place/espoo_tex.def FORCE

@@ -33,7 +33,7 @@ are the worst over the bus's paths in both banks of the pair.
 
 .. Generated part buses, written by make bus-plan. Edit flow/bus_plan.py, not this part.
 
-The figures of this part come from route2 of both levels (bank layout of commit 0f2a6e9, top layout of commit 817726b), flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 9 drivers have no parasitics in the flat run.
+The figures of this part come from route7 of both levels (bank layout of commit 0f2a6e9, top layout of commit 6e33610), flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 9 drivers have no parasitics in the flat run.
 
 .. list-table::
    :header-rows: 1
@@ -64,8 +64,8 @@ The figures of this part come from route2 of both levels (bank layout of commit 
      - ``u_request_station_east``
      - 98
      - 0
-     - 144.1
-     - 136.6
+     - 125.0
+     - 146.0
    * - release, west pair
      - W to E
      - 6 and a valid per bank
@@ -82,8 +82,8 @@ The figures of this part come from route2 of both levels (bank layout of commit 
      - ``u_request_station_east``
      - 0
      - 0
-     - 330.3
-     - 123.3
+     - 311.2
+     - 132.7
    * - invalidate, west pair
      - W to E
      - 1 per bank
@@ -100,8 +100,8 @@ The figures of this part come from route2 of both levels (bank layout of commit 
      - ``u_request_station_east``
      - 0
      - 0
-     - 421.6
-     - 128.6
+     - 402.4
+     - 138.0
    * - grant, west pair
      - W to E
      - 1 per bank
@@ -118,8 +118,8 @@ The figures of this part come from route2 of both levels (bank layout of commit 
      - ``u_request_station_east``
      - 1
      - 0
-     - 326.7
-     - 118.1
+     - 307.5
+     - 127.5
    * - dispatch credit, west pair
      - E to W
      - 1 per bank
@@ -136,8 +136,8 @@ The figures of this part come from route2 of both levels (bank layout of commit 
      - ``u_return_station_east``
      - 0
      - 0
-     - 558.8
-     - 64.3
+     - 575.6
+     - 53.7
    * - miss credit, west pair
      - E to W
      - 1 per bank
@@ -173,7 +173,7 @@ The figures of this part come from route2 of both levels (bank layout of commit 
      - 386
      - 0
      - 134.6
-     - 88.8
+     - 98.2
    * - return, west pair
      - E to W
      - 270 and a valid per bank
@@ -190,8 +190,8 @@ The figures of this part come from route2 of both levels (bank layout of commit 
      - ``u_return_station_east``
      - 261
      - 47
-     - 169.1
-     - 48.0
+     - 185.9
+     - 37.3
    * - miss, west pair
      - W to E
      - 40 and a valid per bank
@@ -226,8 +226,8 @@ The figures of this part come from route2 of both levels (bank layout of commit 
      - ``u_return_station_east``
      - 0
      - 0
-     - 508.2
-     - 84.3
+     - 525.0
+     - 73.6
    * - hit and miss counts, west pair
      - E to W
      - 2 per bank
@@ -244,10 +244,10 @@ The figures of this part come from route2 of both levels (bank layout of commit 
      - ``u_return_station_east``
      - 0
      - 0
-     - 531.2
-     - 69.6
+     - 547.9
+     - 59.0
 
-The tightest bus at SS is the fill bus of the east pair with 134.6 ps of setup slack, and the tightest at FF the miss bus of the east pair with 40.2 ps of hold slack.
+The tightest bus at SS is the request bus of the east pair with 125.0 ps of setup slack, and the tightest at FF the return bus of the east pair with 37.3 ps of hold slack.
 
 Each station's registers are placed as follows (origins in um, the mean and the extent):
 
@@ -340,7 +340,7 @@ by the removed case.
 
 .. Generated part coupling, written by make bus-plan. Edit flow/bus_plan.py, not this part.
 
-The figures of this part come from route2 of both levels (bank layout of commit 0f2a6e9, top layout of commit 817726b), flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 9 drivers have no parasitics in the flat run.
+The figures of this part come from route7 of both levels (bank layout of commit 0f2a6e9, top layout of commit 6e33610), flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 9 drivers have no parasitics in the flat run.
 
 The wires of the two buses on each layer, from the routed DEF (lengths and extents in um, the band holding the middle 90% of the length of a layer's horizontal wires):
 
@@ -550,8 +550,8 @@ For scale, the total capacitance of each bus's nets on the top, and the part of 
      - 2958.15
    * - return, east pair
      - 1125
-     - 7451.43
-     - 3803.17
+     - 7451.45
+     - 3803.16
 
 Worst slack of each bus with the coupling between the two buses removed, as extracted (grounded at its full value), and doubled, in ps:
 
@@ -574,12 +574,12 @@ Worst slack of each bus with the coupling between the two buses removed, as extr
      - 52.0
      - 52.0
    * - return, east pair
-     - 181.7
-     - 169.1
-     - 103.4
-     - 46.6
-     - 48.0
-     - 48.0
+     - 198.5
+     - 185.9
+     - 120.2
+     - 35.9
+     - 37.3
+     - 37.3
    * - fill, west pair
      - 157.4
      - 147.3
@@ -591,9 +591,9 @@ Worst slack of each bus with the coupling between the two buses removed, as extr
      - 161.3
      - 134.6
      - 110.0
-     - 86.6
-     - 88.8
-     - 91.1
+     - 96.0
+     - 98.2
+     - 100.6
 
 Doubling the coupling costs at most 65.7 ps of setup (return, east pair), and removing it at most 2.2 ps of hold (fill, east pair), and every bus keeps positive slack in every case.
 

@@ -7,9 +7,10 @@ working concrete cases through it and recomputing its budgets. Every finding
 below has its failing case, its severity, the fix now in *ESPOO-TEX design
 specification*, and the test or run that covers it. Rows R15 and R16 come
 from the same kind of review of the later change of the return path from
-credits to slots, and R17 from a second review of the plan. Rows R18 to R26
-come from reading the layouts of route1 as a hand-off, and name the run that
-closes each, or what stays open.
+credits to slots, and R17 from a second review of the plan. Rows R18 to R25
+come from reading the layouts of route1 as a hand-off, and R26 from reading
+those of route2 the same way. Each names the run that closes it, or what
+stays open.
 
 Bench runs are named by their ``+test=`` argument. The three reset runs are
 repeated from random start states. ``lock_messages`` and ``bank_pipeline``
@@ -218,7 +219,7 @@ run except those from random start states.
      - route2 of the top: the miss bus of ``u_bank0`` meets its budget
        (*ESPOO-TEX port budgets*), the long buses carry 1,418 repeaters and
        hold buffers against 2,744 (*ESPOO-TEX spine buses*). The return bus
-       of ``u_bank2`` takes 551.1 ps of its top-side budget and stays open.
+       of ``u_bank2`` took 551.1 ps of its top-side budget (R26).
    * - R19
      - Hold at FF at the top was +2.0 ps after 7,195 hold buffers, most of
        them on the return buses, because the stations' gated trees reached
@@ -245,7 +246,8 @@ run except those from random start states.
      - One full route on the default draw; the make rule stops on edges over
        the tracks.
      - route2 of the top: no edge over the tracks, but 6 edges one track
-       into the 5% reserve (draws 3 and 7: 2 and 5). Open as
+       into the 5% reserve (draws 3 and 7: 2 and 5). Five more attempts in
+       the run record of route7 (1 to 10 edges). Open as
        ``route-reserve-espoo_tex``.
    * - R22
      - The spine buses ran 29 to 52% of their wire on M2 and M4, against
@@ -277,4 +279,18 @@ run except those from random start states.
      - minor
      - Open. The limit is met (0.4963% against 0.5%) with no margin.
      - sign-off of the bank, route2
-
+   * - R26
+     - After detailed routing both spine regions were clocked about 20 ps
+       before the mean register arrival at SS, 12 ps earlier than global
+       route had them, and the east pair's return station captured the
+       return bus of ``u_bank2`` that early: 551.1 ps of its 545 ps top-side
+       budget.
+     - moderate
+     - A hook after detailed routing extracts the top and delays the east
+       spine region towards the mean with one buffer at its tap. The west
+       region stays early, since its fill station launches the fill bus,
+       which meets its budget only so.
+     - route7 of the top: return 534.6 ps, fill 535.7 ps, dispatch 503.4 ps
+       of 545 on the top side, top-side hold of the return bus +3.9 ps
+       (*ESPOO-TEX port budgets*); runs route3 to route7 compared in their
+       record

@@ -61,7 +61,7 @@ M5 at the north edge. The south edge has no pins.
 
 .. Generated part pins, written by make pin-table. Edit flow/pin_table.py, not this part.
 
-The pins below are those of route2 of both levels (bank layout of commit 0f2a6e9, top layout of commit 817726b), read from the top's DEF (espoo_tex.def). Positions are pin centres in um from the lower left corner of the die, along the edge: x on the north and south edges, y on the west and east edges. The first pin is the one nearest the origin, and the bit order is taken along the edge. The router's pin placer ordered the west and east edges, so the bits of most buses there are mixed, and the DEF or LEF gives the place of each pin.
+The pins below are those of route7 of both levels (bank layout of commit 0f2a6e9, top layout of commit 6e33610), read from the top's DEF (espoo_tex.def). Positions are pin centres in um from the lower left corner of the die, along the edge: x on the north and south edges, y on the west and east edges. The first pin is the one nearest the origin, and the bit order is taken along the edge. The router's pin placer ordered the west and east edges, so the bits of most buses there are mixed, and the DEF or LEF gives the place of each pin.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +387,7 @@ other.
 
 .. Generated part supply, written by make pin-table. Edit flow/pin_table.py, not this part.
 
-The supply pins and bump pads below are those of route2 of both levels (bank layout of commit 0f2a6e9, top layout of commit 817726b), read from the top's DEF (espoo_tex.def) and the pad lattice of the floorplan. Each pad is 16 um square, centred on a strap of its own net.
+The supply pins and bump pads below are those of route7 of both levels (bank layout of commit 0f2a6e9, top layout of commit 6e33610), read from the top's DEF (espoo_tex.def) and the pad lattice of the floorplan. Each pad is 16 um square, centred on a strap of its own net.
 
 .. list-table::
    :header-rows: 1

@@ -582,6 +582,15 @@ the bank's clock latency from its timing views, because the port budgets
 count from the mean arrival and the port registers sit at both ends of the
 strip.
 
+The branches are evened out with delay buffers ahead of the taps, after the
+tree on placement estimates and again on the first global route. Detailed
+routing then leaves both spine regions about 12 ps earlier against the rest,
+so the east spine region, which holds only the east pair's request and
+return stations, gets one more delay buffer towards the mean arrival on the
+extracted routes. The west spine region stays early on purpose. Its fill
+station launches the fill bus into the west pair, whose top side meets its
+budget only so.
+
 Registers on port paths (request register, output register, fill input
 register, miss output register, AHB port registers) have no clock gates and
 use data enables instead. They must lie within 30 ps of the mean clock

@@ -36,3 +36,10 @@ signoff3,l1_bank,sign-off,35.8,0,9.3,0,0,3510.3,"SIGNOFF PASS, 28 checks, 13.5 m
 signoff4,espoo_tex,sign-off,30.7,0,8.6,0,0,3699.9,"SIGNOFF PASS, 29 checks, 31.7 minutes; layout of route2 on the bank of signoff3; IR 2.32% VSS and 1.94% VDD at 169.0 mW; port skew 26.9 ps; mutants 29 of 30 and 18 of 20"
 latency2,espoo_tex,bench,,,,,,,"make bench-netlist-latency on the routed netlists of route2 (both levels, no timing): L1 hit 10 cycles in every bank (farthest u_bank3), L0 hit 3; BENCH PASS"
 signoff_clean1,both,sign-off,30.7,0,8.6,0,0,,"make signoff from a clean checkout of f7c7f0b with build/ empty: both levels rebuilt, SIGNOFF PASS at both with their record checks, project checks pass; 70 minutes"
+route3,espoo_tex,detailed route,29.6,0,9.4,0,0,3764.1,"hook after detailed routing delays every trunk branch towards the latest on the extracted routes (8 buffers): skew 33.3/15.6 ps, port registers within 11.0 ps; fill bus of u_bank0 over its top-side budget by 13.9 ps; not kept"
+route4,espoo_tex,detailed route,33.9,0,11.8,1,0,3807.8,"fences at 30%, east spine region towards the latest, hold repaired to 10 ps in the hook (1,400 buffers): budgets met but the return bus's top-side hold margin -8.7 ps, port registers 25.4 ps off the mean; 1 edge in the route reserve; not kept"
+route5,espoo_tex,detailed route,16.0,0,11.8,1,0,3768.3,"fences at 30%, every branch but the west spine region towards the latest, 720 hold buffers in the hook; port registers 28.1 ps off the mean; not kept"
+route6,espoo_tex,detailed route,29.6,0,7.4,6,0,3763.7,"fences at 35%, east spine region towards the latest (2 buffers): budgets met but the return bus's top-side hold margin -6.5 ps; not kept"
+route7,espoo_tex,detailed route,29.6,0,9.4,6,0,3763.6,"fences at 35%, east spine region one buffer towards the mean on the extracted routes; every bank port budget met (return 534.6, fill 535.7 of 545 ps); skew 41.3/30.8 ps, port registers within 21.3/16.1 ps at SS/FF; 6 edges in the route reserve"
+grt7-vias,espoo_tex,global route,-13.2,-13.2,6.0,6,,,"rail via stacks of the M5 straps kept at every third pair inside the spine: the edges stay at x 297 um; not kept"
+grt7-east,espoo_tex,global route,-27.9,-27.9,6.2,10,,,"request and return stations of the east pair beside its control pins: edges move to the new station ends; not kept"

@@ -19,14 +19,16 @@ and ``build/handoff/espoo_tex``. It first builds the views of both levels
 whose inputs changed, and then only copies files and hashes them. Each folder
 holds the files below, named after the level, and a manifest.
 
-On a build folder whose layouts must not change, the views are taken as they
-stand. The hand-off of route2 was made that way from ``build/``, whose
-layouts are final while the flow files move on::
+The hand-off of release 1.0 was made this way in the clean checkout of the
+release commit, right after its ``make signoff`` and ``signoff run
+--release`` (run ``release1``)::
 
-    make HANDOFF_FROM_VIEWS=1 handoff \
-      HANDOFF_RUN="route2 of both levels (bank layout of commit 0f2a6e9, top layout of commit 817726b)"
+    make handoff \
+      HANDOFF_RUN="release1, route7 of both levels (bank layout of commit 0f2a6e9, top layout of commit 6e33610)"
 
-``HANDOFF_FROM_VIEWS=1`` is needed there. The layout rules hash their inputs
+On a build folder whose layouts must not change while the flow files move
+on, the views are taken as they stand with ``HANDOFF_FROM_VIEWS=1``, which
+is needed there. The layout rules hash their inputs
 on every call, so once the flow files have changed, make would otherwise redo
 every stage behind the views. In this form the target refuses a level whose
 views are missing or older than its final DEF. ``HANDOFF_RUN`` names the run
@@ -39,7 +41,7 @@ dirty. ``SHA256SUMS`` holds the same hashes for ``sha256sum -c``. The script
 that writes them also reads the top's GDS and stops unless every bank
 instance refers to a structure with the same records as the bank's own GDS.
 
-The hand-off of route2 holds these folders:
+The hand-off of ``release1`` holds these folders:
 
 .. list-table::
    :header-rows: 1
@@ -58,22 +60,21 @@ The hand-off of route2 holds these folders:
    * - ``espoo_tex``
      - ``build/handoff/espoo_tex``
      - 10
-     - 188,126,540
+     - 188,130,783
      - GDS 75.9 MB, SPEF 64.7 MB, DEF 39.5 MB
 
 The file counts leave out the manifest and ``SHA256SUMS``. In the top's GDS
 the script found 4 placements of ``l1_bank``, whose structure has 194,311
 shapes and 266,975 cell placements, the same records as the bank's GDS and
 not an empty abstract. Both GDS files place the SRAMs without a structure
-(see What the views do not cover). The manifests name commit ``d9380fe``
-with three files of notes and run records changed in the work tree, none of
-which a view is made from.
+(see What the views do not cover). The manifests name commit ``6e33610``
+with a clean work tree.
 
 Every hand-off file that a sign-off run read has the same sha256 as in that
-run. The bank's DEF, GDS and constraints are those of its run ``signoff3``,
-and the top's DEF, GDS and constraints, with the bank's GDS, LEF and Liberty
-views that the top was closed on, are those of the top's run ``signoff4``.
-Both runs passed. Sign-off reads the synthesis netlists, which are not part
+run. The bank's DEF, GDS and constraints are those of its release run, and
+the top's DEF, GDS and constraints, with the bank's GDS, LEF and Liberty
+views that the top was closed on, are those of the top's release run. Both
+runs passed (``runs/release1.rst``). Sign-off reads the synthesis netlists, which are not part
 of the hand-off.
 
 
@@ -133,7 +134,7 @@ Views
 One SPEF serves all three corners because the ASAP7 kit has a single set of
 extraction rules, with one density model and no minimum or maximum RC
 variant. Sign-off does the same: its parasitics of the top at SS, TT and FF
-in ``signoff4`` are byte-identical, with 85.08 pF of wire capacitance at
+in ``release1`` are byte-identical, with 85.08 pF of wire capacitance at
 each corner. Extracting per corner would give three equal files.
 
 The SDC files source the sign-off command's ``sdc.tcl``, whose

@@ -10,10 +10,10 @@ design specification*, and the files we deliver in *ESPOO-TEX hand-off
 views*.
 
 Unless a figure names another run, the figures in these notes come from
-route2 of both levels, the final layouts: the bank's layout of commit
-``0f2a6e9`` and the top's of commit ``817726b``, both on the RTL of commit
-``e344ed0``. They were signed off by the bank's whole run ``signoff3`` and
-the top's whole run ``signoff4``, and both passed. The generated tables are
+route7 of both levels, the final layouts: the bank's layout of commit
+``0f2a6e9`` and the top's of commit ``6e33610``, both on the RTL of commit
+``e344ed0``. They were rebuilt from a clean checkout of ``6e33610`` and
+signed off by the whole runs of ``release1``, where both passed. The generated tables are
 written from the top's DEF by ``make pin-table``.
 
 
@@ -374,8 +374,8 @@ The block has one supply, ``VDD``, and its ground, ``VSS``, at 0.70 V
 typical (0.63 V at SS, 0.77 V at FF). On the sign-off workload at the
 typical corner it takes 169.0 mW, about 241 mA, of which 158.5 mW is in
 macros: the four banks at 34.60 mW each from the bank's own run
-(``signoff3``), and the two reorder buffer SRAMs at 10.06 mW each, 4 mW of
-that added by the limits. The top's own cells take 10.5 mW (``signoff4``).
+(``release1``), and the two reorder buffer SRAMs at 10.06 mW each, 4 mW of
+that added by the limits. The top's own cells take 10.5 mW (``release1``).
 
 Each rail has 16 um bump pads at a 50 um pitch, and the VSS lattice is offset
 from the VDD lattice by half a pitch in x and in y. A 1.6 um M9 strap runs
@@ -421,8 +421,8 @@ The supply pins and bump pads below are those of route7 of both levels (bank lay
 .. End of generated part supply.
 
 From the pads down, the static drop is 1.94% on VDD and 2.32% on VSS
-against the top's limit of 2.5% (``signoff4``). The bank's own drop is 0.21%
-on VDD and 0.50% on VSS (0.4963%) against its limit of 0.5% (``signoff3``),
+against the top's limit of 2.5% (``release1``). The bank's own drop is 0.21%
+on VDD and 0.50% on VSS (0.4963%) against its limit of 0.5% (``release1``),
 so the bank has no margin left in its share. The top's worst point is on VSS
 at the upper reorder buffer SRAM in the west block, which has no VSS pad
 above it. The chip's own drop above the pads is not part of these figures,
@@ -446,7 +446,7 @@ The block has two clocks and two resets, all entering on the north edge.
    * - ``clk``
      - 257.484
      - 909 ps
-     - 373.4 / 286.7 / 238.3 ps (the top's 5,484 registers)
+     - 374.7 / 287.7 / 239.1 ps (the top's 5,484 registers)
      - 41.4 to 44.1 ps at SS, 20.2 to 21.4 ps at FF, 8.6 fF pin
    * - ``hclk``
      - 4.140
@@ -464,30 +464,33 @@ The block has two clocks and two resets, all entering on the north edge.
      - AHB input, 1.25 ns budget
      -
 
-The mean arrivals are the sign-off figures (``signoff4``). The edges, the
+The mean arrivals are the sign-off figures (``release1``). The edges, the
 pin loads and the reset's arrival come from the top's final timing report in
 route2, where every input was driven by a BUFx4_ASAP7_75t_R cell as the
-constraints require. The chip's tree should give ``clk`` an edge no slower
+constraints require. route7 changed only the tap of the east spine region,
+not the inputs or the reset path. The chip's tree should give ``clk`` an edge no slower
 than that, because a slower edge moves the insertion delay and with it every
 port budget.
 
 ``clk`` runs from its pin down the pair channel to a root buffer in the
 spine, then west and east to eight taps (four bank pins and four regions).
-In route2 the top's registers spread from 350.0 to 394.2 ps at SS (44.2 ps of
-skew) and from 216.9 to 249.3 ps at FF (32.4 ps), and the registers on port
-paths lie within 24.0 ps of the mean at SS and 20.2 ps at FF, against a limit
-of 30 ps. Inside each bank the registers arrive on average 188.6 ps after
+In route7 the top's registers spread from 352.9 to 394.2 ps at SS (41.3 ps of
+skew) and from 218.5 to 249.3 ps at FF (30.8 ps), and the registers on port
+paths lie within 21.3 ps of the mean at SS and 16.1 ps at FF, against a limit
+of 30 ps. The west spine region is clocked about 20 ps before the mean on
+purpose, so that the fill bus into the west pair meets its budget, and its
+return station's output register is the port register furthest off. Inside each bank the registers arrive on average 188.6 ps after
 the bank's clock pin at SS and 110.7 ps at FF, with 13.8 and 12.7 ps of skew,
 and the bank's port registers lie within 8.5 ps of that mean. These figures
-are from ``make check-clocks`` on route2 with the extracted parasitics of
-each level. The sign-off's own clock check of the top (``signoff4``) reports
-45.9 ps of skew, and port registers within 26.9 ps of its mean at SS. The
+are from ``make check-clocks`` on route7 with the extracted parasitics of
+each level. The sign-off's own clock check of the top (``release1``) reports
+43.5 ps of skew, and port registers within 25.2 ps of its mean at SS. The
 Liberty views carry the insertion delay as clock tree path tables.
 
 Every port budget counts from the block's mean register arrival, not from
 the pin. The chip's clock tree must therefore treat ``clk`` as a sink with
 the mean insertion delay above, so that the neighbours' port registers are
-clocked at the pin's arrival plus 373.4 ps at SS. Any offset between a
+clocked at the pin's arrival plus 374.7 ps at SS. Any offset between a
 neighbour's register and our mean is taken out of that port's budget.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
@@ -558,7 +561,7 @@ handshake stands.
 
 The counts are the crossings that the sign-off ``crossings`` check found in
 the final netlist, 827 in all, each with the structure of its scheme
-(``signoff4``). The chip needs no constraint of its own between the two
+(``release1``). The chip needs no constraint of its own between the two
 clocks, and no relation between their phases.
 
 
@@ -599,18 +602,19 @@ difference in delay.
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. Each input was closed
 with a BUFx4_ASAP7_75t_R driving it and each output with a 5 fF load. The
-sign-off ran with setup slack of +30.7 ps at SS and hold slack of +8.6 ps at
-FF (``signoff4``), timing the banks through their Liberty views. Timed flat
+sign-off ran with setup slack of +34.8 ps at SS and hold slack of +8.6 ps at
+FF (``release1``), timing the banks through their Liberty views. Timed flat
 across both levels with the extracted parasitics of each, the functional mode
-of route2 has setup slack of +41.6 ps at SS and hold slack of +3.2 ps at FF
-(``make check-flat-timing``). The worst flat hold paths run from
-``req_line`` and ``req_tag`` into the request stage's skid registers
-(``make hold-paths``), so they rest on the minimum input delay of 0 above.
+of route7 has setup slack of +41.0 ps at SS and hold slack of +3.3 ps at FF
+(``make check-flat-timing`` in ``release1``). In route2 the worst flat hold
+paths ran from ``req_line`` and ``req_tag`` into the request stage's skid
+registers (``make hold-paths``), so they rest on the minimum input delay of
+0 above.
 
-Inside the block, the return bus of ``u_bank2`` uses 551.1 ps of its 545 ps
-budget on the top side in flat timing of route2, although the outputs of
-``u_bank2`` keep +172.6 ps of setup slack. Every other bus group between the
-banks and the top meets its budget. *ESPOO-TEX port budgets* gives each
+Inside the block, every bus group between the banks and the top meets its
+budget on both sides in flat timing of route7. The return bus of ``u_bank2``
+uses 534.6 ps and the fill bus of ``u_bank0`` 535.7 ps of their 545 ps on
+the top side. *ESPOO-TEX port budgets* gives each
 group.
 
 
@@ -620,8 +624,8 @@ Scan
 The block has 12 scan chains behind ``scan_en``, ``scan_in[11:0]`` and
 ``scan_out[11:0]``. No chain mixes the two clocks. The two flops of the core
 reset synchronizer are the only registers left out. The lengths below are
-those of route2, traced from ``scan_in`` to ``scan_out`` through the routed
-netlists of both levels.
+those of route7, traced from ``scan_in`` to ``scan_out`` through the routed
+netlists of both levels by the shift check of ``release1``.
 
 .. list-table::
    :header-rows: 1
@@ -649,8 +653,8 @@ In the shift mode ``scan_en`` is held high and both clocks run at 10 ns
 outside the block, from the same mean arrivals as in the functional mode,
 and ``rst_n`` and the crossings are bounded to one shift period. Sign-off
 passed the shift mode with setup slack of +6.34 ns at SS and hold slack of
-+8.6 ps at FF (``signoff4``). Flat timing of route2 gives +6.34 ns of setup
-slack as well, and +3.6 ps of hold slack. A full load of the longest chain
++8.6 ps at FF (``release1``). Flat timing of route7 gives +6.34 ns of setup
+slack as well, and +3.5 ps of hold slack. A full load of the longest chain
 takes 2,430 shifts, 24.3 us.
 
 ``scan_en`` is held low in the functional mode, and the block is not timed

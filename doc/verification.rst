@@ -117,8 +117,8 @@ target is ``make bench-netlist-latency``. Its netlists default to the
 ``final`` folders of both levels (``BENCH_NETLIST_TOP``,
 ``BENCH_NETLIST_BANK``), so it can be repeated on later layouts. It was run on
 the frozen layouts of ``route1`` (``latency1``) and again with
-``make bench-netlist-latency`` on the layouts of ``route2`` (``latency2``),
-with the same figures.
+``make bench-netlist-latency`` on the layouts of ``route2`` (``latency2``)
+and of ``route7`` (``latency3``), with the same figures.
 
 .. list-table:: L1 hit latency in cycles (limit 12)
    :header-rows: 1
@@ -167,8 +167,8 @@ with the same figures.
 
 Every L1 hit of a bank took the same number of cycles in all three runs. All
 figures come from the bench of commit ``f3e94f5``, the netlist figures on the
-layouts of ``route1`` (``runs/latency1.rst``) and of ``route2`` (run
-``latency2`` in ``runs/runs.csv``).
+layouts of ``route1`` (``runs/latency1.rst``), ``route2`` and ``route7``
+(runs ``latency2`` and ``latency3`` in ``runs/runs.csv``).
 
 
 Mutants

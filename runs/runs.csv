@@ -43,3 +43,6 @@ route6,espoo_tex,detailed route,29.6,0,7.4,6,0,3763.7,"fences at 35%, east spine
 route7,espoo_tex,detailed route,29.6,0,9.4,6,0,3763.6,"fences at 35%, east spine region one buffer towards the mean on the extracted routes; every bank port budget met (return 534.6, fill 535.7 of 545 ps); skew 41.3/30.8 ps, port registers within 21.3/16.1 ps at SS/FF; 6 edges in the route reserve"
 grt7-vias,espoo_tex,global route,-13.2,-13.2,6.0,6,,,"rail via stacks of the M5 straps kept at every third pair inside the spine: the edges stay at x 297 um; not kept"
 grt7-east,espoo_tex,global route,-27.9,-27.9,6.2,10,,,"request and return stations of the east pair beside its control pins: edges move to the new station ends; not kept"
+latency3,espoo_tex,bench,,,,,,,"make bench-netlist-latency on the routed netlists of route7 (both levels, no timing): L1 hit 10 cycles in every bank (farthest u_bank3), L0 hit 3; BENCH PASS"
+release1,l1_bank,sign-off,35.8,0,9.3,0,0,3510.3,"make signoff from a clean checkout of 6e33610 (56 min for both levels): SIGNOFF PASS, 29 checks; then signoff run --release: SIGNOFF PASS (5 min); IR 0.50% VSS, 34.60 mW, port skew 8.4 ps; mutants 29 of 30 and 20 of 20"
+release1,espoo_tex,sign-off,34.8,0,8.6,0,0,3700.0,"make signoff from a clean checkout of 6e33610: SIGNOFF PASS, 30 checks, project checks pass; then signoff run --release: SIGNOFF PASS (14 min); layout of route7; IR 2.32% VSS and 1.94% VDD at 169.0 mW; port skew 25.2 ps; mutants 29 of 30 and 18 of 20; 6 edges in the route reserve"

@@ -1,0 +1,91 @@
+=============================
+ESPOO-TEX release notes
+=============================
+
+Release 1.0
+===========
+
+Release 1.0 of ESPOO-TEX, the texture cache with the partition ``l1_bank``
+placed four times in the top ``espoo_tex``, is commit ``6e33610``. Its
+layouts are route7 of both levels on the RTL frozen at commit ``e344ed0``.
+
+From a clean checkout of that commit with ``build/`` empty, ``make
+signoff`` rebuilt both levels to GDS and signed them off in one pass of
+56 minutes, and ``signoff run --release`` then passed on both levels (run
+``release1``, recorded in ``runs/release1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Run
+     - ``l1_bank``
+     - ``espoo_tex``
+   * - ``make signoff``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 29 checks, 5 min
+     - SIGNOFF PASS, 30 checks, 14 min
+   * - project checks
+     - scan shift (2 chains), reset X check, clock report, SLVT share
+     - scan shift (12 chains), reset X check, clock report, SLVT share,
+       flat timing of both levels in both modes
+
+Setup slack at SS is +35.8 ps in the bank and +34.8 ps at the top, hold
+slack at FF +9.3 and +8.6 ps. The static drop is 0.50% in the bank and
+2.32% at the top. The L1 hit takes 10 cycles in every bank and the L0 hit 3.
+Every bank port group meets its budget on both sides. The README gives
+every target with its figure.
+
+The hand-off views of both levels (``make handoff``) were built in the same
+checkout. Their manifests name commit ``6e33610`` with a clean work tree,
+and the files that the release runs read have the same sha256 there
+(*ESPOO-TEX hand-off views*).
+
+Open items
+==========
+
+None of these is a check of the sign-off command, and none fails a release
+bar. Each stays open with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Item
+     - Reason
+     - Where
+   * - Route reserve of the top
+     - Global route ends with no gcell edge over the tracks, but 6 edges
+       one track into the 5% reserve, where the spine buses end at the
+       return stations' fences. Five attempts moved the edges or traded
+       them against clock skew and hold buffers. Detailed routing ends
+       with no marker.
+     - ``route-reserve-espoo_tex`` in ``signoff/pending``, run record of
+       route7
+   * - Bank IR drop at its limit
+     - 0.4963% on VSS against 0.5%, at the clock buffer of SRAM 2 at the
+       top of the east channel. No margin is left in the bank's share.
+     - review row R25
+   * - Top mutant 26
+     - A lock count of exactly 32 on one line needs the pending queue and
+       the L0 to hold that line together, which the bench does not reach.
+       It is neither caught nor proved unreachable. The mutant bars pass
+       (29 of 30, 18 of 20).
+     - run record ``mutants2``
+   * - SRAM timing
+     - The SRAMs have typical-only timing views, derated by 10%, so every
+       path through them is an estimate.
+     - *ESPOO-TEX hand-off views*
+
+Changes since the first full pass
+=================================
+
+- Station fences in the spine, derived from the bus table (route2).
+- Hold repair with the platform's delay cells and a 10 ps margin (route2).
+- The bank's SRAM channels at 10 um with soft blockages below the inner
+  SRAMs, and one global route on the router's default draw at both levels
+  (route2).
+- The east spine region balanced again on the extracted routes after
+  detailed routing, which closed the return budget of ``u_bank2`` (route7).

@@ -9,6 +9,8 @@ all: place
 
 include tools/tools.mk
 -include tools/top.mk
+-include flow/eco1.mk
+-include tools/eco.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include flow/ci.mk

@@ -483,22 +483,39 @@ CTRL is reset only by ``hresetn`` and keeps its value over a core reset.
 Counters
 --------
 
-The counters are 32 bits on ``clk`` and wrap at 2^32. They are cleared by CMD
-clear and by a core reset. An invalidate and a fabric reset leave them alone.
+The counters are 32 bits on ``clk``. They are cleared by CMD clear and by a
+core reset. An invalidate and a fabric reset leave them alone.
 
 - Every event is registered once before it is added, so it is counted one
   cycle after it happens, and only if count_enable is 1 in the core at that
   point.
 - L1_HITS and L1_MISSES can add up to four in one cycle, one for each bank.
-  A bank counts each request once, when its lookup completes.
-- A counter write loads the written value, so that a wrap can be tested. A
-  load, or a clear, replaces the count at one ``clk`` edge, and the events
-  that would have been added to that counter at that edge are dropped.
+  A bank counts each request once, when its lookup completes. L0_HITS and
+  REQUESTS add at most one a cycle.
+- A counter write loads the written value, so that the top of the range can
+  be tested. A load, or a clear, replaces the count at one ``clk`` edge, and
+  the events that would have been added to that counter at that edge are
+  dropped.
 - A counter read returns one snapshot of the count, taken at one ``clk``
   edge between the address phase and the end of the access.
 
+Release 1.1 and later: every counter saturates.
+
+- An addition that would carry past 0xFFFF_FFFF leaves the counter at
+  0xFFFF_FFFF, whether the cycle adds 1, 2, 3 or 4.
+- A saturated counter stays at 0xFFFF_FFFF until a clear, a load or a core
+  reset. A load or a clear still wins over the events of its cycle, and a
+  load of 0xFFFF_FFFF is saturated at once.
+- Reset values, wait states, snapshots and error responses are as in
+  release 1.0.
+
+Release 1.0 wraps instead: the count is kept modulo 2^32, so that
+0xFFFF_FFFF plus 2 reads 1. At 1.1 GHz REQUESTS wraps after 3.9 s, and
+L1_HITS, with four events a cycle, after about one second at full rate.
+
 With count_enable held at 1, the counters cleared together and the unit idle,
-REQUESTS equals L0_HITS + L1_HITS + L1_MISSES.
+REQUESTS equals L0_HITS + L1_HITS + L1_MISSES. From release 1.1 this holds
+only while no counter has saturated.
 
 
 AHB errors

@@ -757,6 +757,150 @@ The top's outline counts each bank by its own cells and SRAMs, and 52% of
 the strip's core is reached at the first placement (52.2%).
 
 
+
+Release 1.1 ECO
+===============
+
+Release 1.1 makes the four event counters saturate (see *ESPOO-TEX
+interface*, Counters). Release 1.0 is frozen, so the change is made as a
+functional ECO on its routed top rather than by a new build. ``rtl/``,
+``tb/``, the model and the flow of release 1.0 stay as they are, and
+``make`` still rebuilds release 1.0. The RTL, model and testbench changes
+stand as patches in ``eco/``, which ``make eco1-src`` applies to a copy under
+``build/espoo_tex_eco1/src``. The bank is not touched: the top keeps release
+1.0's ``l1_bank`` GDS and timing views.
+
+In RTL the change is one line of ``hit_counters``: the next count is
+``sum[32] ? 32'hFFFF_FFFF : sum[31:0]``, with ``sum`` the 33-bit sum of the
+count and its increment. The clock gate's enable is unchanged, since a
+saturated count with events still takes a clock and loads 0xFFFF_FFFF again.
+
+Logic
+-----
+
+The ECO is written from register outputs, so that it does not depend on how
+synthesis built the adder. The flops have only an inverted output, so every
+tap is a QN net. For each counter, ``saturate`` is high when the count plus
+its increment carries out of bit 31, the core is out of reset, count_enable
+is 1, and neither a load of this counter nor a clear comes in the cycle. Each
+of the 32 D inputs then takes ``D | saturate``. This gives 0xFFFF_FFFF
+exactly where release 1.1 wants it, and leaves the start D logic in place.
+
+- The count is all ones when no QN of the count is high: OR4 cells over four
+  bits each, and two OR4 cells over those.
+- L1_HITS and L1_MISSES add three bits. Their carry out of bits 2:0 is a
+  ripple of one OR2 and two majority cells, which work on inverted inputs as
+  on true ones because majority is self-dual. Bit 3 then joins the carry in
+  one OR2.
+- L0_HITS and REQUESTS add one bit, which joins the blocking term.
+- ``operation = request && !acknowledge && fabric running`` is rebuilt from
+  the synchronized request, the counter acknowledge and the synchronized
+  fabric reset, and decoded with the operation and index registers into
+  ``clear`` and one ``load`` for each counter.
+- The core reset is taken from the reset tree at the net nearest the
+  counters that has no wire above M5, with one inverter where that net is
+  low in reset.
+
+Taps
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Registers
+     - QN nets
+     - Used for
+   * - ``u_control.u_counters.g_counter[0..3].count[31:0]``
+     - 128
+     - all ones, and the carry out of bits 2:0
+   * - ``u_control.u_counters.l0_hit_event``, ``request_event``,
+       ``l1_hit_event[2:0]``, ``l1_miss_event[2:0]``
+     - 8
+     - the increments
+   * - ``u_control.u_counter_request_sync.stage2``,
+       ``u_control.u_counters.counter_acknowledge``,
+       ``u_control.u_fabric_reset_sync.stage2``
+     - 3
+     - ``operation``
+   * - ``u_control.u_ahb.counter_operation[1:0]``,
+       ``u_control.u_ahb.counter_index[1:0]``
+     - 4
+     - ``clear`` and ``load``
+   * - ``u_control.u_control_sync.stage2[2]``
+     - 1
+     - count_enable
+   * - ``u_reset_sync.stage2``, through its tree
+     - 1
+     - core reset
+
+Size estimate
+-------------
+
+The estimate was made from the logic above before the first ECO run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Cells
+     - New nets
+     - Nets rerouted
+   * - shared operation decode (4 INV for the acknowledge, operation and
+       index bits, NOR3, 2 AND3)
+     - 8
+     - 8
+     - 8
+   * - reset inverter, where the tap is low in reset
+     - 0 or 1
+     - 0 or 1
+     - 0 or 1
+   * - L0_HITS and REQUESTS, each: 8 + 2 OR4, AND3 load, OR5 blocking term,
+       NOR3, BUFx6f, 32 OR2
+     - 2 x 46
+     - 2 x 46
+     - 2 x 46
+   * - L1_HITS and L1_MISSES, each: OR2 and 2 MAJ for the carry, OR2 for bit
+       3, 7 + 2 OR4, AND3 load, OR4 blocking term, NOR3, BUFx6f, 32 OR2
+     - 2 x 49
+     - 2 x 49
+     - 2 x 49
+   * - taps: 128 count QN, 8 increment QN, 8 control QN, 1 reset tree net
+     -
+     -
+     - 145
+   * - D nets of the 128 count flops, which now end at an OR2
+     -
+     -
+     - 128
+   * - Total
+     - 198 or 199
+     - 198 or 199
+     - 471 or 472
+
+No register or clock cell is added, so the clock tree and the scan chains
+stay as they are. The ECO's own targets, bounds on the frozen figures, are
+1.5 times the estimate with the inverter: at most 298 cells added and 708
+nets rerouted, with no start cell moved or removed. Timing repair is not
+planned: the new logic is four to six gates from the registers, and every
+counter path had more than 100 ps of setup slack at SS in release 1.0.
+
+Placement and routing
+---------------------
+
+The ECO runs on release 1.0's final top database with the flow's settings
+of the later stages and a fixed thread count. Each OR2 is placed at its
+flop, and the other cells at the mean place of the cells on their nets. The
+fill and decap cells in a box 2 um round those places are taken out, the new
+cells are legalized with every start cell locked, and fill is put back round
+them. Only the nets of the new cells lose their wires, and they are routed
+again by an incremental global route and detailed route on M1 to M5. Two
+tapped nets already run on M6 (``l1_hit_event[1]`` and ``request_event``).
+They keep their wires, and the cells that read them are placed beside their
+flops, so that the new branches join below M6. M6 to M9 then stay exactly as
+in release 1.0.
+
 Protocol models
 ===============
 

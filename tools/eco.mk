@@ -53,7 +53,8 @@ $(ECO1)/final/espoo_tex.def: $(ECO1)/final/inputs.sha
 	mkdir -p $(@D)
 	cp $(ECO1_RESULTS)/6_final.gds $(@D)/espoo_tex.gds
 	cp $(ECO1_RESULTS)/6_final.v $(@D)/espoo_tex.v
-	cp $(ECO1_REPORTS)/eco1.rpt $(ECO1_REPORTS)/espoo_tex_final_*.rpt $(@D)/
+	cp $(ECO1_REPORTS)/eco1.rpt $(ECO1_REPORTS)/eco1_paths.rpt $(ECO1_REPORTS)/eco1_nets.txt \
+	  $(ECO1_REPORTS)/espoo_tex_final_*.rpt $(@D)/
 	cp $(ECO1_RESULTS)/6_final.def $@
 
 .PHONY: eco1

@@ -43,9 +43,10 @@ doc-images:
 
 # SIGN-OFF
 # Every level is rebuilt from its sources to GDS, the sign-off command runs on each, the bank first because the
-# top's run reads the bank's, and then the project's own checks. Each step runs even when an earlier one failed,
-# so that one pass shows every failure, and the target fails at the end.
-SIGNOFF_STEPS = signoff-l1_bank signoff-espoo_tex checks
+# top's run reads the bank's, then on the ECO of release 1.1 made on the rebuilt top, and then the project's own
+# checks on release 1.0 and on the ECO. Each step runs even when an earlier one failed, so that one pass shows
+# every failure, and the target fails at the end.
+SIGNOFF_STEPS = signoff-l1_bank signoff-espoo_tex signoff-espoo_tex_eco1 checks checks-eco1
 
 signoff:
 	@status=0; \

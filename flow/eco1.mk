@@ -21,3 +21,38 @@ $(ECO1_DESIGN): $(ECO1_SRC)/inputs.sha
 	  patch -p1 -F0 --no-backup-if-mismatch -d $(ECO1_SRC) < $$patch || exit 1; \
 	done
 	python3 flow/eco_design.py design.json $(ECO1_SRC) $@
+
+# ECO 1 SIGN-OFF
+# The ECO's level is signed off on its own configuration, after release 1.0's two levels.
+.PHONY: signoff-espoo_tex_eco1 checks-eco1
+signoff-espoo_tex_eco1: eco1
+	signoff run signoff/espoo_tex_eco1.toml -j $(SIGNOFF_JOBS)
+
+# The project's checks run again on the ECO's top, with release 1.0's bank, in a folder of their own: the SLVT
+# share, the scan shift through all chains, the reset X checks on the patched RTL and on the netlists, flat
+# timing in both modes at SS and FF, and the clock report of the top.
+ECO1_CHECKS = CHECKS_OUT=$(BUILD)/checks_eco1 \
+  CHECKS_SLVT_NETLISTS="$(BUILD)/l1_bank/final/l1_bank.v $(ECO1)/final/espoo_tex.v" \
+  CHECKS_SHIFT_espoo_tex="$(ECO1)/final/espoo_tex.v $(BUILD)/l1_bank/final/l1_bank.v" \
+  CHECKS_XPROP_NETLISTS="$(ECO1)/final/espoo_tex.v $(BUILD)/l1_bank/final/l1_bank.v" \
+  CHECKS_RTL="$(ECO1_RTL)" CHECKS_FINAL_espoo_tex=$(ECO1)/final/espoo_tex.v \
+  CHECKS_SPEF_espoo_tex=$(ECO1_RESULTS)/6_final.spef checks_tree_def=$(ECO1)/final/espoo_tex.def
+
+checks-eco1: eco1
+	$(MAKE) --no-print-directory $(ECO1_CHECKS) check-slvt check-shift-espoo_tex check-xprop check-xprop-netlist \
+	  check-flat-timing check-clocks-espoo_tex-SS check-clocks-espoo_tex-FF
+
+# ECO 1 IN CI
+# Sources, bench and mutants of the patched copy.
+.PHONY: ci-sources-espoo_tex_eco1
+ci-sources-espoo_tex_eco1: eco1-src
+	signoff run signoff/espoo_tex_eco1.toml --only lock,design,bench,mutants --out $(CI_OUT)/espoo_tex_eco1 -j $(THREADS)
+
+# ECO 1 PICTURE
+# The new cells and the rerouted nets over the counters' corner of the west block.
+.PHONY: picture-eco1
+picture-eco1: eco1
+	$(PICTURES)/eco_map.py --def $(ECO1)/final/espoo_tex.def --nets $(ECO1)/final/eco1_nets.txt --prefix eco1_ \
+	  --lef $(PICTURES_TECH_LEF) $(PICTURES_CELL_LEFS) $(PICTURES_MACRO_LEFS_espoo_tex) --area 10 84 50 118.8 \
+	  --title "espoo_tex_eco1 new cells and rerouted nets" --run "$(PICTURES_RUN)" \
+	  --out $(PICTURES_OUT)/espoo_tex_eco1.png

@@ -433,6 +433,9 @@ dict for {name net} $touched {
   odb::dbWire_destroy $wire
 }
 puts $eco_report "nets     [dict size $touched] touched"
+set net_list [open $::env(REPORTS_DIR)/eco1_nets.txt w]
+puts $net_list [join [lsort [dict keys $touched]] "\n"]
+close $net_list
 global_route -end_incremental
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco1_maze.log \

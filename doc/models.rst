@@ -202,6 +202,73 @@ What the model leaves out:
   is stricter than needed.
 
 
+Lock bound model
+================
+
+``model/lock_bound.m`` was written after the RTL to bound one line's lock
+count. It follows the lock holders of one bank in message steps: L0 entries
+with their line and quad, the requests between the L0 lookup and their
+return in order, the pending queue, and the release that an installing
+request sends when it replaces a valid entry. Both lines are valid in L1 and
+never replaced, since a count is 0 whenever its way is reallocated. A release
+travels with the request that caused it and may reach the counter at any
+time before that request's lookup, which covers the RTL: the release
+register is loaded at the L0 allocation edge, one stage ahead of the
+dispatch register, and reaches the counter one edge before the earliest
+lookup of that request or of any later one. An installing request to
+another bank carries only its release through this bank's path. A looked-up
+request reads at once or takes a pending entry, and stalls on a full queue,
+and any pending entry may be read, which covers slots, grants and fills.
+
+.. list-table:: Lock bound model sizes
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - lines
+     - 2
+     - 64 a bank
+   * - quads of a line
+     - 3
+     - 8
+   * - L0 entries
+     - 4
+     - 12
+   * - pending queue
+     - 3
+     - 24
+   * - requests in flight to the bank
+     - 4
+     - 64
+
+It checks in every state:
+
+- the count of every line equals its plain pending entries, plus its
+  installing requests past their lookup, plus its valid L0 entries, plus the
+  releases in flight to it
+- each quad of a line holds at most one lock from L0 (a valid entry, an
+  installing request past its lookup or a release in flight)
+- no count exceeds the pending queue depth plus the quads of a line
+- a count at that bound only comes with a full pending queue
+
+Covers show that the bound is reached, also with a release in flight and
+with an install returning. With the design's sizes the bound is 24 + 8 = 32,
+reached only when all 24 pending entries of the bank are plain requests on
+that line and L0 holds a lock for each of its eight quads.
+
+What the model leaves out:
+
+- allocation rule 3, the LRU order, l0_enable and L0 hits. A request may go
+  plain at any time and any entry that is not pending may be the victim,
+  which only adds behaviour.
+- misses, fills and return slots. They decide when an entry is read, and
+  the model lets any entry be read at any time.
+- the lookup's use of the locked flags. In the RTL both the victim choice and
+  the stall on a fully locked set act only in a lookup that has a free
+  pending entry, so no lookup reads the flag of a count at the bound.
+
+
 Results
 =======
 
@@ -229,10 +296,18 @@ Rumur 2025.02.02 (Debian package 2025.02.02-1), 4 threads, from two runs of
      - 2,298,121
      - 75 to 85 s
      - no error
+   * - ``lock_bound``
+     - 129 bits
+     - 1,548,615
+     - 7,366,500
+     - 52 to 62 s
+     - no error
 
 The pipeline time includes the liveness pass, which takes about half of it.
 A whole ``make model`` with generation and compilation took 3 min 40 s and
 4 min 6 s.
+The ``lock_bound`` figures come from a later ``make model`` with all five
+models, which took 5 min 7 s, and from one run of its checker alone.
 Larger message models did not finish within the limit: 5 L0 entries with 2
 quads reached 15.6 million states in 10 minutes, and 4 entries with 2 quads
 12.4 million in 8 minutes.
@@ -281,6 +356,16 @@ removed in a second copy to reach the symptom that the RTL would show.
      - ``bank_pipeline``
      - assertion "victim is locked" (200,557 states, 17 s)
      - flag written from the next count
+   * - allocation rule 1 dropped (a second entry for a line and quad)
+     - ``lock_bound``
+     - invariant "at most one L0 lock a quad" (1,919 states); without it,
+       "count at the bound only with a full queue" (191,696 states, 3 s)
+     - rule 1 keeps the count within 32
+   * - a release may reach the counter after its request's lookup
+     - ``lock_bound``
+     - invariant "count at the bound only with a full queue" (169,214
+       states, 5 s)
+     - the release runs ahead of its request
 
 
 Decisions the models forced
@@ -332,6 +417,13 @@ These are fixed by the models and belong in the design specification:
   plus the releases in flight to its way, since an L0 entry holds one lock,
   either as its request's pending entry, as its return in flight, or as a
   valid entry.
+- The lock bound model tightens this: a count is at most the pending queue
+  depth plus the quads of a line, 32 in the design, because rule 1 gives L0
+  one lock a quad and a release reaches the counter before the lookup of any
+  request allocated after it. A count of 32 comes only with a full pending
+  queue, in which no lookup allocates, so the zero test of the locked flag
+  never decides anything at 32. Six bits remain needed for the count itself
+  and its assertions.
 
 
 Tests from the counterexamples
@@ -359,3 +451,10 @@ Tests from the counterexamples
   with a miss looked up at each offset around it. The second miss must not
   take the way the first one allocated, and the released way must be taken
   at the edge after the release and not before.
+- Count at the bound: plain requests on a line whose fill is held take all
+  24 pending entries of the bank, and eight installing requests on the
+  line's eight quads wait behind them. After the last beat each installing
+  request reads in a granted slot and keeps its lock, and plain requests on
+  the pending quads read in their own slots and hold the count at 32. Every
+  request must return its own data, the eight quads must then be L0 hits,
+  and after L0 is flushed all four ways of the set must take a miss.

@@ -301,17 +301,26 @@ at least 8 edges after its dispatch, after the hit has left at D+6.
 Lock counter width
 ------------------
 
-The count of one line is at most the sum of:
+The count of one line is the number of its holders: plain pending-queue
+entries on it, installing requests past their lookup, valid L0 entries of
+its quads, and releases still in flight. It is at most 32:
 
 - the pending queue, up to ``PQ_DEPTH`` <= 24 entries,
 - the L0 entries on the line, at most 8 because each holds another quad
-  (allocation rule 1),
-- releases still in flight on the release bus, at most one a cycle over its
-  few stages, fewer than 12.
+  (allocation rule 1).
 
-This stays below 44 for every allowed depth, so 6 bits (63) hold it. Five bits
-(31) would not, because 24 queued requests and 8 L0 quads of one line already
-reach 32.
+A release in flight does not add to this. When L0 replaces the entry of a
+quad, its release is applied to the counter three edges later, and a new
+request for that quad cannot reach its lookup before five edges, so the two
+never overlap on one quad. The count reaches 32 only when all 24 entries of
+the bank's queue are plain requests on that line, and then no lookup reads
+the locked flags, since victim choice and the all-locked stall both wait
+for room in the queue. The protocol model ``lock_bound`` checks these
+rules at reduced sizes (see *Protocol models*).
+
+Six bits (63) hold the count. Five bits (31) would not, because 24 queued
+requests and 8 L0 quads of one line reach 32, which the testbench case
+*count at the bound* drives and the counter assertions check.
 
 Pending queue
 -------------

@@ -44,7 +44,8 @@ are unchanged.
      - uncontended L1 hits in each bank, L0 hits and the latency figures
    * - ``locks``
      - line locks: L0 holders, held fills, victim order, the lock ladder up to
-       16 locks on a way, release timing at each offset
+       16 locks on a way, release timing at each offset, a line's count at
+       its bound of 32
    * - ``hitmix``
      - mixes of L0 and L1 hits at full rate, fairness of woken entries
    * - ``limits``
@@ -82,6 +83,10 @@ top's, above the 40 s that the sign-off command advises for mutants and
 gate-level runs. Most of the growth is the pending age case, which took the
 ``limits`` run from about 8,800 to 28,258 cycles. ``locks`` (28,021 cycles)
 is the other long run.
+
+The case that drives a line's count to 32 adds 1,095 cycles to ``locks``
+(29,116 cycles). On a loaded machine the sign-off command's twelve runs took
+71 s without it and 72 s with it, so the runs are still above 40 s.
 
 
 Latency measurements
@@ -256,23 +261,45 @@ and pointer are reset at the second edge, so nothing outside sees the
 difference. The mutant stays a survivor.
 
 Lock count at 32 (``espoo_tex``, mutant 26). Bit 5 of the count of line 21 in
-``u_bank1`` is ignored when the flag of an unchanged count is written, which
-differs from the design only with 32 or more locks on that way. A way holds
-at most 8 L0 entries (one a quad), 24 pending entries and one release in
-flight, so 32 needs nearly every pending entry of the bank as a ready plain
-request on one valid line, with L0 holding its quads. Such entries are read
-in the first free slot that no fast hit takes, so a case would have to queue
-them in cycles without a slot or with the SRAM port taken by fill beats, and
-the beats themselves need pending entries of their own. No sequence that
-reaches 32 was found. The bench reaches 16 locks on a way (the lock
-ladder). Neither a case that kills this mutant nor a proof
-that it cannot be reached was made, and it stays open.
+``u_bank1`` is ignored when the flag of an unchanged count is written, so a
+count of exactly 32 reads as unlocked. The count of a way is the number of
+its holders: plain pending entries on it, installing requests past their
+lookup, valid L0 entries and releases in flight. L0 holds at most one of
+these for each quad of the line. Allocation rule 1 allows one entry a quad,
+and the release of a replaced entry leaves L0 one stage ahead of the request
+that replaced it, so it reaches the counter before any later request on that
+quad is looked up. A way therefore holds at most 24 + 8 = 32 locks, and 32
+only when all 24 pending entries of the bank are plain requests on its line.
+The locked flags are read by the victim choice and by the stall on a fully
+locked set, and both act only in a lookup that has a free pending entry, so
+no lookup ever reads the flag of a count of 32. The mutant is equivalent.
+The model ``lock_bound`` proves both steps at reduced sizes, and its
+invariants fail when rule 1 is dropped or when a release may arrive after its
+request's lookup (see *Protocol models*, section Lock bound model).
+
+The bound is reached. The case ``count_at_the_bound`` in ``locks`` fills the
+pending queue of bank 2 with 24 plain requests on a line whose fill is held,
+and eight installing requests on its eight quads wait behind them. After the
+last beat each of them reads in a granted slot and keeps its lock, and plain
+requests behind them read in their own slots and hold the count at 32 for 24
+edges. With the mutant applied to every line in a scratch copy of the RTL, the
+flag of that line reads 0 in those 24 cycles and all twelve runs still pass in
+the simulator. With the count held to five bits in a scratch copy, the counter
+underflow assertion fails in ``locks``, while all twelve runs of the bench
+without the case pass on that copy. A five-bit count would wrap to 0 only in
+cycles in which no lookup reads the flag, so it would not show at the ports
+either. The six bits keep the count exact and its assertions true. The command
+cannot prove the mutant equivalent within its time, so it stays a survivor.
+Two steps of this argument are not model-checked: the step from the model's
+reduced sizes to 24 entries and 8 quads rests on the written argument, and
+that the flags are read only with a free pending entry is read from the
+lookup RTL, which the model does not contain.
 
 Protocol models
 ---------------
 
-Two models were added to ``make model``. Both pass, and each was seen to fail
-on a seeded fault.
+Three models were added to ``make model``. All pass, and each was seen to
+fail on a seeded fault.
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +325,15 @@ on a seeded fault.
      - 549
      - invalidate without the drain: first invariant fails; a one-stage
        synchronizer: "a core reset of one edge" fails
+   * - ``lock_bound``
+     - the lock holders of one bank with L0 entries by line and quad and the
+       release ahead of its request: at most one L0 lock a quad, no count
+       above the queue depth plus the quads of a line, a count at that bound
+       only with a full queue
+     - 1,548,615
+     - rule 1 dropped: "at most one L0 lock a quad" fails; a release after
+       its request's lookup: "count at the bound only with a full queue"
+       fails
 
 The request path in ``reset_and_invalidate`` may stall at every stage but
 never move faster than the design's pipeline, since a later request only

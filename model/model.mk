@@ -1,6 +1,6 @@
 # MODEL CHECKING
 MODEL_BUILD := $(BUILD)/model
-MODEL_NAMES := lock_messages bank_pipeline input_buffer reset_and_invalidate
+MODEL_NAMES := lock_messages bank_pipeline input_buffer reset_and_invalidate lock_bound
 MODEL_THREADS := 4
 MODEL_SECONDS := 300
 MODEL_SOURCES := $(MODEL_NAMES:%=$(MODEL_BUILD)/%.c)

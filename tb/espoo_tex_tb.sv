@@ -1507,6 +1507,57 @@ module espoo_tex_tb;
     end
   endtask
 
+  // LOCK COUNT AT ITS BOUND
+  // A line holds at most one lock for each pending entry and one for each of its
+  // eight quads from L0, so 32 in all. Plain requests on a held fill take all 24
+  // entries of the pending queue, and eight installing requests wait behind them
+  // in the input buffer. After the last beat each of them reads in a granted slot
+  // ahead of the ready entries and keeps its lock, which brings the count to 32.
+  // The plain requests behind them, on quads whose entries are pending, read at
+  // once in their own slots and hold the count there.
+  task automatic count_at_the_bound(int bank, int set);
+    logic [39:0] line;
+    int unsigned last;
+    int unsigned misses_before;
+    int          latency;
+    int          misses;
+    flush_l0();
+    line = fresh_line(bank, set);
+
+    // pending queue full of plain requests
+    ctrl_write(CTRL_ENABLE | CTRL_COUNT_ENABLE);
+    @(negedge clk);
+    l2_held_lines.push_back(line);
+    misses_before = miss_total;
+    for (int index = 0; index < 24; index++)
+      last = push_request(line, 3'(index));
+    wait_misses(misses_before + 1, 100, "count at the bound: miss");
+    wait_accepted(last, 100, "count at the bound: plain requests");
+    ctrl_write(CTRL_RESET_VALUE);
+
+    // installing requests behind the full queue, and plain ones after them
+    @(negedge clk);
+    for (int quad = 0; quad < 8; quad++)
+      last = push_request(line, 3'(quad));
+    for (int index = 0; index < 24; index++)
+      void'(push_request(line, 3'(index)));
+    wait_accepted(last, 100, "count at the bound: installing requests");
+    clk_cycles(10);
+    release_line(line);
+    wait_idle(600, "count at the bound");
+    if (miss_total != misses_before + 1)
+      fail($sformatf("count at the bound: %0d misses for one line", miss_total - misses_before));
+
+    // every quad installed, and no lock left after the evictions
+    for (int quad = 0; quad < 8; quad++) begin
+      request_wait(line, 3'(quad), latency, misses);
+      if (latency > L0_HIT_LIMIT)
+        fail($sformatf("count at the bound: quad %0d is no L0 hit (latency %0d)", quad, latency));
+    end
+    flush_l0();
+    check_set_usable(bank, set, "count at the bound");
+  endtask
+
   // LOCKS
   task automatic test_locks();
     logic [39:0] held [0:4];
@@ -1630,6 +1681,7 @@ module espoo_tex_tb;
     four_lines_of_a_set(0, 6, 1'b1);
     back_to_back_misses(11);
     release_offsets();
+    count_at_the_bound(2, 10);
 
     // stalled set in a random stream
     traffic_random();

@@ -59,3 +59,26 @@ $(ECO1)/final/espoo_tex.def: $(ECO1)/final/inputs.sha
 
 .PHONY: eco1
 eco1: $(ECO1)/final/espoo_tex.def $(ECO1)/synth/netlist.done
+
+# ECO 1 VIEWS
+# As the top's: an abstract and a timing view for each corner in a session of its own, from the functional
+# constraints without their driving cells, with the ECO's netlist, extraction and constraints.
+ECO1_VIEWS = $(ECO1)/views
+ECO1_VIEW_RUN = LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(ECO1)/final/espoo_tex.def SPEF_FILE=$(ECO1_RESULTS)/6_final.spef \
+  SDC_FILE=$(ECO1_VIEWS)/espoo_tex_views.sdc $(LAYPNR) -exit -no_init -threads $(THREADS) flow/espoo_tex/views.tcl
+
+$(ECO1_VIEWS)/views.done: $(ECO1)/final/espoo_tex.def flow/espoo_tex/views.tcl flow/constraints/espoo_tex_func.sdc
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' flow/constraints/espoo_tex_func.sdc > $(@D)/espoo_tex_views.sdc
+	VIEW_CORNER= VIEW_FILE=$(@D)/espoo_tex.lef $(ECO1_VIEW_RUN) > $(@D)/espoo_tex_lef.log 2>&1 \
+	  || { tail -20 $(@D)/espoo_tex_lef.log; exit 1; }
+	$(foreach corner,SS TT FF,VIEW_CORNER=$(corner) VIEW_FILE=$(@D)/espoo_tex_$(corner).lib \
+	  VIEW_LIBS="$(call view_libs_espoo_tex,$(corner))" $(ECO1_VIEW_RUN) > $(@D)/espoo_tex_$(corner).log 2>&1 \
+	  || { tail -20 $(@D)/espoo_tex_$(corner).log; exit 1; };)
+	cp $(ECO1)/final/espoo_tex.v $(ECO1)/final/espoo_tex.gds $(@D)/
+	cp $(ECO1_RESULTS)/6_final.spef $(@D)/espoo_tex.spef
+	cp $(ECO1_RESULTS)/6_final.sdc $(@D)/espoo_tex.sdc
+	touch $@
+
+.PHONY: views-eco1
+views-eco1: $(ECO1_VIEWS)/views.done

@@ -57,6 +57,6 @@ signoff:
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF, DEF and the SDC of each mode of both levels, with a manifest,
-# under build/handoff/LEVEL. On a frozen build folder, add HANDOFF_FROM_VIEWS=1 (see flow/handoff.mk).
+# under build/handoff/LEVEL, and the same of the ECO top of release 1.1. On a frozen build folder, add HANDOFF_FROM_VIEWS=1 (see flow/handoff.mk).
 .PHONY: handoff
-handoff: handoff-l1_bank handoff-espoo_tex
+handoff: handoff-l1_bank handoff-espoo_tex handoff-espoo_tex_eco1

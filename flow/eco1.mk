@@ -56,3 +56,21 @@ picture-eco1: eco1
 	  --lef $(PICTURES_TECH_LEF) $(PICTURES_CELL_LEFS) $(PICTURES_MACRO_LEFS_espoo_tex) --area 10 84 50 118.8 \
 	  --title "espoo_tex_eco1 new cells and rerouted nets" --run "$(PICTURES_RUN)" \
 	  --out $(PICTURES_OUT)/espoo_tex_eco1.png
+
+# ECO 1 HAND-OFF
+# The ECO's top under $(HANDOFF_DIR)/espoo_tex_eco1, with the same files and manifest as the top of release 1.0.
+.PHONY: handoff-espoo_tex_eco1
+handoff-espoo_tex_eco1: $(if $(HANDOFF_FROM_VIEWS),,views-eco1) \
+  $(foreach mode,$(HANDOFF_MODES),flow/constraints/espoo_tex_$(mode).sdc) flow/handoff_manifest.py
+	@test -f $(ECO1)/views/views.done || { echo "no views of espoo_tex_eco1 in $(BUILD)"; exit 1; }
+	@if [ $(ECO1)/final/espoo_tex.def -nt $(ECO1)/views/views.done ]; then \
+	  echo "the views of espoo_tex_eco1 in $(BUILD) are older than its final layout"; exit 1; fi
+	rm -rf $(HANDOFF_DIR)/espoo_tex_eco1 && mkdir -p $(HANDOFF_DIR)/espoo_tex_eco1
+	$(foreach pair,$(call handoff_sources,espoo_tex), \
+	  cp $(ECO1)/$(word 2,$(subst :, ,$(pair))) $(HANDOFF_DIR)/espoo_tex_eco1/$(word 1,$(subst :, ,$(pair))) &&) true
+	$(foreach mode,$(HANDOFF_MODES),cp flow/constraints/espoo_tex_$(mode).sdc $(HANDOFF_DIR)/espoo_tex_eco1/ &&) true
+	python3 -B flow/handoff_manifest.py $(HANDOFF_DIR)/espoo_tex_eco1 --design espoo_tex --layouts $(ECO1) \
+	  --abstract-only $(HANDOFF_ABSTRACT_espoo_tex) $(HANDOFF_MACROS_espoo_tex) \
+	  --note "release 1.1: the ECO of the saturating counters on release 1.0's top, with release 1.0's l1_bank" \
+	  --note "one SPEF serves SS, TT and FF: the kit has a single set of extraction rules" \
+	  $(if $(HANDOFF_RUN),--note "layouts of $(HANDOFF_RUN)")

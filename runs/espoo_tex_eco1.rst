@@ -125,6 +125,15 @@ and none ran. The worst counter path after the ECO runs from
 ``l1_hit_event[1]`` through the adder and ``eco1_l1_hits_d31`` into
 ``count[31]`` of L1_HITS.
 
+The stage ends with a guard: it stops when a path falls below both its
+margin (5 ps of setup, 5 ps of hold, the top's route margins) and its slack
+at the start, or when a count flop falls below its margin, so that a repair
+is written for exactly what the ECO breaks. On ``eco1-4`` it passed (``repair
+none needed``). Run on a scratch copy with the setup margin at 100 ps, above
+the counters' +87.5 ps, it stopped as it should::
+
+    Error: eco.tcl, 497 the ECO breaks timing, which needs a repair: count flops setup +87.5 ps, hold +58.9 ps
+
 Not checked here
 ================
 

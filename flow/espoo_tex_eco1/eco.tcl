@@ -22,6 +22,11 @@ proc report_timing_round {label} {
   }
 }
 report_timing_round "start"
+set start_slack [dict create]
+foreach corner $::env(CORNERS) {
+  dict set start_slack $corner max [worst_slack -max -scene $corner]
+  dict set start_slack $corner min [worst_slack -min -scene $corner]
+}
 
 # REGISTERS
 # Instance names in the database carry escaped brackets. The lookup takes the plain name.
@@ -170,6 +175,7 @@ proc report_counter_paths {label net_names} {
     $::env(REPORTS_DIR)/eco1_paths.rpt
   report_checks -path_delay min -to $pins -scene fast -format full_clock_expanded >> \
     $::env(REPORTS_DIR)/eco1_paths.rpt
+  return [list $setup $hold]
 }
 
 set d_start_nets {}
@@ -467,7 +473,29 @@ foreach inst $added {
     lappend d_eco_nets "[$inst getName]_net"
   }
 }
-report_counter_paths eco $d_eco_nets
+lassign [report_counter_paths eco $d_eco_nets] counter_setup counter_hold
+
+# REPAIR
+# The ECO may cost the counter paths slack but must not break a path: no path may fall more than 0.1 ps below
+# both its margin and its start. Where one would, or a count flop falls below its margin, the stage stops, and the
+# repair is added here for the paths that it names.
+set broken {}
+foreach corner $::env(CORNERS) {
+  foreach {kind margin} [list max $::env(SETUP_SLACK_MARGIN) min $::env(ROUTE_HOLD_MARGIN)] {
+    set slack [worst_slack -$kind -scene $corner]
+    if {$slack < $margin && $slack < [dict get $start_slack $corner $kind] - 0.1} {
+      lappend broken [format "%s %s %+.1f ps" $corner [expr {$kind eq "max" ? "setup" : "hold"}] $slack]
+    }
+  }
+}
+if {$counter_setup < $::env(SETUP_SLACK_MARGIN) || $counter_hold < $::env(ROUTE_HOLD_MARGIN)} {
+  lappend broken [format "count flops setup %+.1f ps, hold %+.1f ps" $counter_setup $counter_hold]
+}
+if {[llength $broken]} {
+  close $eco_report
+  error "the ECO breaks timing, which needs a repair: [join $broken {, }]"
+}
+puts $eco_report "repair   none needed: no path below its margin that was above it at the start"
 close $eco_report
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

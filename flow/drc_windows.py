@@ -106,24 +106,36 @@ def window_of(x, y, die):
 
 # DRC RUNS
 def checked_windows(folder, die):
-    """Each window GDS of a run holds the cells round one window; its window is the one at their centre."""
+    """Each window GDS of a run holds the shapes round one window, whole, so some reach into the neighbours. Its
+    window is the one that most of its shapes of under 20 um overlap, by a fifth more than any other, and no two
+    files may give the same one."""
     import klayout.db as db
     files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
     if not files:
         raise Failure(f"{folder}: no window GDS")
+    columns, rows = math.ceil(die[0] / WINDOW_UM), math.ceil(die[1] / WINDOW_UM)
+    width, height = die[0] / columns, die[1] / rows
     windows = set()
     for path in files:
         layout = db.Layout()
         layout.read(path)
-        top = layout.top_cell()
-        index = layout.find_layer(*ACTIVE_LAYER)
-        if index is None:
-            raise Failure(f"{path}: no active layer")
-        box = db.Region(top.begin_shapes_rec(index)).bbox()
-        if box.empty():
-            raise Failure(f"{path}: empty active layer")
-        centre = box.center()
-        windows.add(window_of(centre.x * layout.dbu, centre.y * layout.dbu, die))
+        votes = {}
+        for index in layout.layer_indexes():
+            for item in layout.top_cell().begin_shapes_rec(index).each():
+                box = item.shape().bbox().transformed(item.trans())
+                left, bottom = box.left * layout.dbu, box.bottom * layout.dbu
+                right, top = box.right * layout.dbu, box.top * layout.dbu
+                if right - left > 20.0 or top - bottom > 20.0:
+                    continue
+                for column in range(max(int(left / width), 0), min(int(right / width), columns - 1) + 1):
+                    for row in range(max(int(bottom / height), 0), min(int(top / height), rows - 1) + 1):
+                        votes[(column, row)] = votes.get((column, row), 0) + 1
+        if not votes:
+            raise Failure(f"{path}: no shapes")
+        ranked = sorted(votes, key=lambda window: (-votes[window], window))
+        if len(ranked) > 1 and votes[ranked[0]] < 1.2 * votes[ranked[1]]:
+            raise Failure(f"{path}: windows {ranked[0]} and {ranked[1]} hold nearly as many of its shapes")
+        windows.add(ranked[0])
     if len(windows) != len(files):
         raise Failure(f"{folder}: {len(files)} window files fall in only {len(windows)} windows")
     return windows, len(files)

@@ -338,3 +338,60 @@ fail on a seeded fault.
 The request path in ``reset_and_invalidate`` may stall at every stage but
 never move faster than the design's pipeline, since a later request only
 widens the margin. The fabric may move ``inv_request`` at any time.
+
+
+Release 1.1 bench
+=================
+
+Release 1.1's bench is release 1.0's with ``eco/eco1_bench.patch``, which
+``make eco1-src`` applies to a copy. Every case of release 1.0 stays except
+the three wrap cases of the ``ahb`` run, which become saturation cases:
+
+- L0_HITS and REQUESTS from 0xFFFF_FFFD, one event at a time with a read
+  after each, then six L0 hits in consecutive cycles from 0xFFFF_FFFE.
+- Bursts of one, two, three and four L1 events in one cycle, each twice,
+  with L1_MISSES from 0xFFFF_FFFE and L1_HITS from 0xFFFF_FFFD and then the
+  other way round. Each counter is loaded while still saturated from the
+  burst before, which covers a load while saturated.
+- Four events at one edge from 0xFFFF_FFFB, for misses and for hits, which
+  must read 0xFFFF_FFFF on the next edge.
+- More events after saturation, the four counters loaded with 0xFFFF_FFFF
+  (saturated at once) and then given a miss, an L1 hit and an L0 hit, a
+  load and a clear while saturated, and a core reset of saturated counters
+  at the end of ``reset_core``.
+- Reads timed onto the edge that saturates REQUESTS and the edges on
+  either side. The slave raises its counter request two ``hclk`` edges
+  after the address phase and the core takes the snapshot at its third
+  edge after that, so the bench starts such a read only where the request
+  edge lies at least 0.1 ns from a core edge, and knows the snapshot's cycle.
+
+Dispatch sends one request a cycle, so four lookups complete in one cycle
+only where held lookups are let go together. Banks 1 and 2 each hold a miss
+behind a full miss queue with ``miss_ready`` low, bank 0 holds a miss to a
+set whose four ways are locked (one by the oldest L0 entry), and bank 3
+gets a fresh miss whose L0 allocation releases that lock. When the miss
+port opens, banks 1 and 2 get their credits in the same cycle as bank 0's
+release and bank 3's lookup. A probe in a scratch copy of the bench saw
+bursts of 2, 2, 3, 3, 4, 4, 4 and 4 misses in one cycle with as many hits in
+the next, for bench seeds 1, 2, 3 and 7, and every timed read on its
+predicted edge. Release 1.0's bench never had more than two events in a
+cycle. ``counters_against_scoreboard`` checks REQUESTS = L0_HITS + L1_HITS
++ L1_MISSES only while no counter reads 0xFFFF_FFFF. The model saturates
+too (``eco/eco1_model.patch``), and the case generator still writes the
+committed case files byte for byte.
+
+On the patched RTL the sign-off bench passes 16 of 16 items. On release
+1.0's RTL the ``ahb`` run fails at its first saturation case (an L0 hit
+from 0xFFFF_FFFD reads 0). A scratch run that goes on after failures showed
+every check that depends on the wrap failing there. The mutant bars hold
+on the patched RTL (29 of 30, 19 of 20 in control); none of the drawn
+mutants falls in the new logic, and eleven mutants of it made by hand (a
+wrap, a stuck saturation, a wrong top value, the carry taken from bit 31,
+lost increment bits and others) are all caught by ``ahb``. Release 1.0's
+bench passed with bit 2 of both L1 event registers stuck at 0, which the
+new bench catches. Coverage is 753 of 755 lines and 260 of 263 branches.
+
+The bursts and timed reads depend on the RTL's timing: the west station,
+the shared request station, the arbiter's turn order and the crossing.
+Where these change, ``ahb`` fails with its message, and the schedule has to
+be worked out again. The ``ahb`` run grows from 2,898 to 8,140 cycles.

@@ -107,15 +107,17 @@ def window_of(x, y, die):
 # DRC RUNS
 def checked_windows(folder, die):
     """Each window GDS of a run holds the shapes round one window, whole, so some reach into the neighbours. Its
-    window is the one that most of its shapes of under 20 um overlap, by a fifth more than any other, and no two
-    files may give the same one."""
+    window is the one that most of its shapes of under 20 um overlap, by a fifth more than any other. A file
+    without such a window, or two files that give the same one, count for no window, so that the count never
+    claims a window that was not checked."""
     import klayout.db as db
     files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
     if not files:
         raise Failure(f"{folder}: no window GDS")
     columns, rows = math.ceil(die[0] / WINDOW_UM), math.ceil(die[1] / WINDOW_UM)
     width, height = die[0] / columns, die[1] / rows
-    windows = set()
+    found = {}
+    unknown = []
     for path in files:
         layout = db.Layout()
         layout.read(path)
@@ -130,15 +132,14 @@ def checked_windows(folder, die):
                 for column in range(max(int(left / width), 0), min(int(right / width), columns - 1) + 1):
                     for row in range(max(int(bottom / height), 0), min(int(top / height), rows - 1) + 1):
                         votes[(column, row)] = votes.get((column, row), 0) + 1
-        if not votes:
-            raise Failure(f"{path}: no shapes")
         ranked = sorted(votes, key=lambda window: (-votes[window], window))
-        if len(ranked) > 1 and votes[ranked[0]] < 1.2 * votes[ranked[1]]:
-            raise Failure(f"{path}: windows {ranked[0]} and {ranked[1]} hold nearly as many of its shapes")
-        windows.add(ranked[0])
-    if len(windows) != len(files):
-        raise Failure(f"{folder}: {len(files)} window files fall in only {len(windows)} windows")
-    return windows, len(files)
+        if not ranked or (len(ranked) > 1 and votes[ranked[0]] < 1.2 * votes[ranked[1]]):
+            unknown.append(os.path.basename(path))
+            continue
+        found.setdefault(ranked[0], []).append(os.path.basename(path))
+    windows = {window for window, paths in found.items() if len(paths) == 1}
+    unknown += [path for paths in found.values() if len(paths) > 1 for path in paths]
+    return windows, len(files), sorted(unknown)
 
 
 def main():
@@ -164,10 +165,12 @@ def main():
         lines.append(f"windows that hold a new or moved cell, or a new wire or via of a listed net: {len(touched)}")
     for run in options.runs:
         seed, _, folder = run.partition("=")
-        windows, count = checked_windows(folder, die)
+        windows, count, unknown = checked_windows(folder, die)
         union |= windows
-        lines.append(f"seed {seed}: {count} windows checked, {len(windows & touched)} of them changed by the ECO, "
-                     f"union {len(union)}")
+        lines.append(f"seed {seed}: {count} windows checked, {len(windows)} of them told, "
+                     f"{len(windows & touched)} changed by the ECO, union {len(union)}")
+        if unknown:
+            lines.append(f"seed {seed}: not told apart and not counted: {' '.join(unknown)}")
     lines.append(f"union of windows checked: {len(union)} of {columns * rows}")
     missing = sorted(touched - union)
     if options.start:

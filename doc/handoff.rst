@@ -26,6 +26,12 @@ release commit, right after its ``make signoff`` and ``signoff run
     make handoff \
       HANDOFF_RUN="release1, route7 of both levels (bank layout of commit 0f2a6e9, top layout of commit 6e33610)"
 
+Release 1.1 hands off the ECO top as a third folder,
+``build/handoff/espoo_tex_eco1``, with the same files named ``espoo_tex.*``
+and its own manifest (target ``handoff-espoo_tex_eco1``). Its views are made
+from the ECO's final layout as the top's are (``views-eco1``), and its GDS
+holds release 1.0's bank merged in. The bank's folder is release 1.0's.
+
 On a build folder whose layouts must not change while the flow files move
 on, the views are taken as they stand with ``HANDOFF_FROM_VIEWS=1``, which
 is needed there. The layout rules hash their inputs

@@ -910,6 +910,11 @@ They keep their wires, and the cells that read them are placed beside their
 flops, so that the new branches join below M6. M6 to M9 then stay exactly as
 in release 1.0.
 
+The stage ends by extracting the result and timing it at SS and FF. It stops
+where a path falls below both the route margins (5 ps of setup and of hold)
+and its slack at the start, or where a count flop falls below a margin, so
+that a repair is added only for what the ECO breaks.
+
 Protocol models
 ===============
 

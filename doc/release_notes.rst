@@ -2,6 +2,76 @@
 ESPOO-TEX release notes
 =============================
 
+Release 1.1
+===========
+
+Release 1.1 makes the four event counters saturate at 0xFFFF_FFFF instead
+of wrapping (*ESPOO-TEX interface*, Counters). It is made as a functional
+ECO on release 1.0's routed top, and the bank is release 1.0's. The design
+of release 1.0 is frozen: ``rtl/``, the model and the flow are unchanged,
+and the change stands as patches in ``eco/``. The bench of release 1.0
+gained one case on main, a line's lock count at its bound of 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 (``espoo_tex_eco1``)
+   * - setup at SS, top
+     - +34.8 ps
+     - +35.4 ps
+   * - hold at FF, top
+     - +8.6 ps
+     - +8.6 ps
+   * - setup into the count flops at SS (flow timing)
+     - +128.3 ps
+     - +87.5 ps
+   * - static drop, top
+     - 2.32% VSS, 1.94% VDD
+     - 2.32% VSS, 1.94% VDD
+   * - power, top with the banks
+     - 169.0 mW
+     - 169.0 mW
+   * - cells added, removed, moved
+     -
+     - 199, 0, 0 (targets at most 298, 0, 0)
+   * - nets rerouted
+     -
+     - 474 (target at most 708)
+   * - layers changed
+     -
+     - M1 to M5 and their vias; V5 and M6 to M9 unchanged
+   * - mutants caught
+     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+
+The ECO adds 199 combinational cells beside the counters, written from
+register outputs, and routes their 472 nets again. The router also moved
+the pin access of two untouched nets beside new cells. No timing repair
+was needed. The record of the ECO runs is ``runs/espoo_tex_eco1.rst``.
+
+DRC of release 1.1. The sign-off command runs the deck on a sample of 10 um
+windows: 118 of the top's 588 in each run, and 36 of the bank's 126.
+Further seeds were run on the ECO top until the sample stopped adding
+windows that the ECO changed. Of its 11 changed windows, 10 were checked
+(seeds default, 1, 2 and 5, whose union is 218 of the 588 windows). Window (4, 11) was drawn by no seed. Its changed shapes lie
+within 0.7 um of its west edge and were inside the file of window (3, 11)
+on which the deck ran, which stands in for it and is listed as open.
+
+Open items of release 1.1
+-------------------------
+
+- ``drc-windows-espoo_tex_eco1`` in ``signoff/pending``: window (4, 11) of
+  the ECO top was not drawn by the drc check (above).
+- The open items of release 1.0 below stand, except top mutant 26, which is
+  now shown to change no output: a line's count reaches 32 only with its
+  bank's pending queue full, and then no lookup reads the locked flags
+  (*ESPOO-TEX verification*, Survivors and their answers). It stays a
+  survivor of the sign-off command's draw.
+
+
 Release 1.0
 ===========
 
@@ -37,6 +107,10 @@ slack at FF +9.3 and +8.6 ps. The static drop is 0.50% in the bank and
 2.32% at the top. The L1 hit takes 10 cycles in every bank and the L0 hit 3.
 Every bank port group meets its budget on both sides. The README gives
 every target with its figure.
+
+DRC of release 1.0 was run by the sign-off command on a sample of 10 um
+windows, 36 of the bank's 126 and 118 of the top's 588, and found no marker
+in them. The rest of each die was not checked by the deck.
 
 The hand-off views of both levels (``make handoff``) were built in the same
 checkout. Their manifests name commit ``6e33610`` with a clean work tree,

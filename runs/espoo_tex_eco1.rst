@@ -134,6 +134,46 @@ the counters' +87.5 ps, it stopped as it should::
 
     Error: eco.tcl, 497 the ECO breaks timing, which needs a repair: count flops setup +87.5 ps, hold +58.9 ps
 
+DRC windows
+===========
+
+The drc check of the sign-off command runs the deck on a sample of the
+die's 10 um windows, 118 of the top's 588 (the bank: 36 of 126), and
+``--seed`` draws another sample. ``flow/drc_windows.py`` counts which
+windows a run's files hold (each file is told by the window that most of its
+shapes overlap; a file that no window wins clearly counts for none) against
+the windows that hold a new or moved cell, or a new wire or via of a
+rerouted net, against release 1.0's DEF. The ECO changed 11 windows.
+
+Each run is ``signoff run signoff/espoo_tex_eco1.toml --only drc --seed N``
+with its own ``--out``, on the final layout of ``eco1-4``. The window files
+are written at the start of a run, so a seed whose windows added no changed
+window was stopped then and is not counted as checked.
+
+=======  ========  =============  ===============================  =========
+seed     verdict   windows told   changed windows it holds         union
+=======  ========  =============  ===============================  =========
+default  PASS      118            7                                118
+1        PASS      118            8                                168
+2        PASS      118            7                                201
+5        PASS      118            8, among them (4, 10)            218
+3, 4     stopped                  neither (4, 10) nor (4, 11)
+6 to 16  stopped                  (4, 11) in none
+=======  ========  =============  ===============================  =========
+
+The four complete runs checked 218 of the 588 windows and 10 of the 11
+changed ones, with no marker beyond the 16 stock rules that the check does
+not judge. Window (4, 11) was drawn by none of the 17 samples. Its changed
+shapes (parts of twelve rerouted nets, the longest a 0.85 um M3 segment) lie
+at x = 39.32 to 40.02 um, within 0.7 um of its west edge, and were inside
+the file of window (3, 11) in the default run, which extends to x = 41.04
+um. Whether the check reports a marker found outside a window's own tile is
+not stated by the command, so the window stays open in ``signoff/pending``
+as ``drc-windows-espoo_tex_eco1``, with a ``tool:`` reason. The counting
+script failed on its own first version, which took a file's window from the
+centre of its cells and gave 117 windows for 118 files in seed 1; it now
+counts such a file for no window.
+
 Not checked here
 ================
 

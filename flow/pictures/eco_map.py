@@ -126,7 +126,7 @@ def main():
         canvas.fill(x, legend + 5, x + 24, legend + 9, color)
         canvas.text(x + 30, legend, layer, size=16)
         x += 90
-    canvas.text(margin, legend + 28, f"{len(names)} rerouted nets, drawn as their wire centre lines; other cells "
+    canvas.text(margin, legend + 28, f"the {len(names)} nets of the new cells, drawn as their wire centre lines; other cells "
                 f"grey, fill and taps left out; window {args.area[0]:g}-{args.area[2]:g} x "
                 f"{args.area[1]:g}-{args.area[3]:g} um", size=15)
     canvas.write_png(args.out)

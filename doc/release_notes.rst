@@ -45,7 +45,39 @@ gained one case on main, a line's lock count at its bound of 32.
      - M1 to M5 and their vias; V5 and M6 to M9 unchanged
    * - mutants caught
      - 29 of 30, 18 of 20
-     - 29 of 30, 19 of 20
+     - 29 of 30, 18 of 20
+
+Release 1.1 is commit ``50a2436``. From a clean checkout of it with
+``build/`` empty, ``make signoff`` rebuilt release 1.0, made the ECO on its
+top and signed off all three configurations in one pass of 85 minutes, and
+``signoff run signoff/espoo_tex_eco1.toml --release`` then passed (run
+``release1.1``, recorded in ``runs/release1.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Run
+     - ``l1_bank``
+     - ``espoo_tex``
+     - ``espoo_tex_eco1``
+   * - ``make signoff``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+   * - ``signoff run --release``
+     - release 1.0's run
+     - release 1.0's run
+     - SIGNOFF PASS, 31 checks, 30 min
+   * - project checks
+     - as at release 1.0
+     - as at release 1.0
+     - scan shift (12 chains), reset X checks on the patched RTL and the
+       netlists, clock report, SLVT share, flat timing in both modes
+
+The hand-off views of all three were built in the same checkout
+(``build/handoff/espoo_tex_eco1`` for the ECO top), with manifests that
+name commit ``50a2436`` and a clean work tree.
 
 The ECO adds 199 combinational cells beside the counters, written from
 register outputs, and routes their 472 nets again. The router also moved

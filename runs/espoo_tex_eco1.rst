@@ -80,6 +80,10 @@ The edits, legalization, routing and extraction take seconds. The whole
 stage, with the flow's final report and GDS merge, took under two minutes,
 and a second run gave the same DEF (sha256 ``2a46af6d...`` both times).
 
+The new cells and the nets that they touch are drawn over the counters'
+corner of the west block in ``doc/images/espoo_tex_eco1.png`` (``make
+picture-eco1``).
+
 Taps
 ====
 
@@ -116,6 +120,16 @@ them.
 
 Timing
 ======
+
+From the sign-off's slack check, release 1.0's top (``release1``) against
+the ECO (``eco1-signoff``, and the same in ``release1.1``):
+
+======================  ===========  ===========
+figure                  release 1.0  ECO
+======================  ===========  ===========
+setup at SS, worst      +34.8 ps     +35.4 ps
+hold at FF, worst       +8.6 ps      +8.6 ps
+======================  ===========  ===========
 
 The worst setup and hold of the top are those of release 1.0 at both
 corners, since no worst path passes the counters. Into the count flops,

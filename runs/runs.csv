@@ -46,3 +46,10 @@ grt7-east,espoo_tex,global route,-27.9,-27.9,6.2,10,,,"request and return statio
 latency3,espoo_tex,bench,,,,,,,"make bench-netlist-latency on the routed netlists of route7 (both levels, no timing): L1 hit 10 cycles in every bank (farthest u_bank3), L0 hit 3; BENCH PASS"
 release1,l1_bank,sign-off,35.8,0,9.3,0,0,3510.3,"make signoff from a clean checkout of 6e33610 (56 min for both levels): SIGNOFF PASS, 29 checks; then signoff run --release: SIGNOFF PASS (5 min); IR 0.50% VSS, 34.60 mW, port skew 8.4 ps; mutants 29 of 30 and 20 of 20"
 release1,espoo_tex,sign-off,34.8,0,8.6,0,0,3700.0,"make signoff from a clean checkout of 6e33610: SIGNOFF PASS, 30 checks, project checks pass; then signoff run --release: SIGNOFF PASS (14 min); layout of route7; IR 2.32% VSS and 1.94% VDD at 169.0 mW; port skew 25.2 ps; mutants 29 of 30 and 18 of 20; 6 edges in the route reserve"
+eco1-1,espoo_tex_eco1,eco,29.6,0,9.4,,,,"first ECO run on route7's final top: 198 cells, 471 nets touched, routes on M2-M7; frozen check: new nets named like their cells stopped its netlist reader, then M6 changed on 5 nets and M7 on 1 (475 nets rerouted); not kept"
+eco1-2,espoo_tex_eco1,eco,29.6,0,9.4,,,,"new routes held to M2-M5: M6 and M7 still changed on three tapped nets that had wire there (476 rerouted); not kept"
+eco1-3,espoo_tex_eco1,eco,29.6,0,9.4,,,,"reset tap at a tree net with no wire above M5 (199 cells), two event nets keep their M6 wires: M6 changed by one via (474 rerouted); not kept"
+eco1-4,espoo_tex_eco1,eco,29.6,0,9.4,,,,"cells that read kept nets placed beside their flops: M6-M9 unchanged; 199 cells added, 474 nets rerouted, none moved or removed; count flops setup +128.3 -> +87.5 ps, hold +42.9 -> +58.9 ps (flow timing); kept as release 1.1"
+eco1-signoff,espoo_tex_eco1,sign-off,35.4,0,8.6,0,0,3718.6,"signoff run --record on eco1-4 (commit e948a52 sources): 29 checks pass, levels failed on a bank report left from a run before the ECO's limits were copied; IR 2.32% VSS, 169.0 mW, mutants 29/30 and 19/20, port skew 25.2 ps"
+eco1-drc,espoo_tex_eco1,drc,,,,,0,,"drc check with seeds default, 1, 2, 5 (complete, PASS): 218 of 588 windows, 10 of the 11 windows that the ECO changed; window (4, 11) drawn by none of 17 samples (seeds 3, 4, 6-16 stopped once their windows were known)"
+release1.1,espoo_tex_eco1,sign-off,35.4,0,8.6,0,0,3718.6,"make signoff from a clean checkout of 50a2436 (85 min for bank, top and ECO): SIGNOFF PASS at all three, 29/30/31 checks, project checks pass on both tops; then signoff run --release on the ECO: SIGNOFF PASS (30 min); frozen 199 cells added, 474 nets rerouted, 0 moved or removed; IR 2.32% VSS, 169.0 mW; mutants 29/30 and 18/20"

@@ -40,6 +40,7 @@ package espoo_tex_tb_pkg;
   localparam int L0_ENTRIES          = 12;
   localparam int CORE_RESET_CYCLES   = 16;
   localparam int FABRIC_RESET_CYCLES = 4;
+  localparam logic [31:0] SATURATED_COUNT = 32'hFFFF_FFFF;
 
   // CASE RECORDS
   localparam logic [7:0] CASE_END      = 8'h00;

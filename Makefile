@@ -9,8 +9,6 @@ all: place
 
 include tools/tools.mk
 -include tools/top.mk
--include flow/eco1.mk
--include tools/eco.mk
 -include tools/sim.mk
 -include tools/checks.mk
 -include flow/ci.mk
@@ -43,10 +41,9 @@ doc-images:
 
 # SIGN-OFF
 # Every level is rebuilt from its sources to GDS, the sign-off command runs on each, the bank first because the
-# top's run reads the bank's, then on the ECO of release 1.1 made on the rebuilt top, and then the project's own
-# checks on release 1.0 and on the ECO. Each step runs even when an earlier one failed, so that one pass shows
-# every failure, and the target fails at the end.
-SIGNOFF_STEPS = signoff-l1_bank signoff-espoo_tex signoff-espoo_tex_eco1 checks checks-eco1
+# top's run reads the bank's, and then the project's own checks. Each step runs even when an earlier one failed,
+# so that one pass shows every failure, and the target fails at the end.
+SIGNOFF_STEPS = signoff-l1_bank signoff-espoo_tex checks
 
 signoff:
 	@status=0; \
@@ -57,6 +54,6 @@ signoff:
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, netlist, SPEF, DEF and the SDC of each mode of both levels, with a manifest,
-# under build/handoff/LEVEL, and the same of the ECO top of release 1.1. On a frozen build folder, add HANDOFF_FROM_VIEWS=1 (see flow/handoff.mk).
+# under build/handoff/LEVEL. On a frozen build folder, add HANDOFF_FROM_VIEWS=1 (see flow/handoff.mk).
 .PHONY: handoff
-handoff: handoff-l1_bank handoff-espoo_tex handoff-espoo_tex_eco1
+handoff: handoff-l1_bank handoff-espoo_tex

@@ -770,150 +770,176 @@ the strip's core is reached at the first placement (52.2%).
 Release 1.1 ECO
 ===============
 
-Release 1.1 makes the four event counters saturate (see *ESPOO-TEX
-interface*, Counters). Release 1.0 is frozen, so the change is made as a
-functional ECO on its routed top rather than by a new build. ``rtl/``,
-``tb/``, the model and the flow of release 1.0 stay as they are, and
-``make`` still rebuilds release 1.0. The RTL, model and testbench changes
-stand as patches in ``eco/``, which ``make eco1-src`` applies to a copy under
-``build/espoo_tex_eco1/src``. The bank is not touched: the top keeps release
-1.0's ``l1_bank`` GDS and timing views.
+Release 1.1 made the four event counters saturate (see *ESPOO-TEX
+interface*, Counters) as a functional ECO on release 1.0's routed top: 199
+combinational cells legalized into sites freed from fill, 474 nets
+rerouted on M1 to M5, the bank untouched. Its RTL, bench and model changes
+stood as patches, and its stage and sign-off configuration live at commit
+``50a2436`` (see the README's release table). Release 1.2 carries the same
+function in the RTL.
 
-In RTL the change is one line of ``hit_counters``: the next count is
-``sum[32] ? 32'hFFFF_FFFF : sum[31:0]``, with ``sum`` the 33-bit sum of the
-count and its increment. The clock gate's enable is unchanged, since a
-saturated count with events still takes a clock and loads 0xFFFF_FFFF again.
 
-Logic
------
+Release 1.2
+===========
 
-The ECO is written from register outputs, so that it does not depend on how
-synthesis built the adder. The flops have only an inverted output, so every
-tap is a QN net. For each counter, ``saturate`` is high when the count plus
-its increment carries out of bit 31, the core is out of reset, count_enable
-is 1, and neither a load of this counter nor a clear comes in the cycle. Each
-of the 32 D inputs then takes ``D | saturate``. This gives 0xFFFF_FFFF
-exactly where release 1.1 wants it, and leaves the start D logic in place.
+Release 1.2 rebuilds both levels from an RTL with release 1.1's counters,
+with spare cells in both levels, so that a later fix can be made in metal
+alone.
 
-- The count is all ones when no QN of the count is high: OR4 cells over four
-  bits each, and two OR4 cells over those.
-- L1_HITS and L1_MISSES add three bits. Their carry out of bits 2:0 is a
-  ripple of one OR2 and two majority cells, which work on inverted inputs as
-  on true ones because majority is self-dual. Bit 3 then joins the carry in
-  one OR2.
-- L0_HITS and REQUESTS add one bit, which joins the blocking term.
-- ``operation = request && !acknowledge && fabric running`` is rebuilt from
-  the synchronized request, the counter acknowledge and the synchronized
-  fabric reset, and decoded with the operation and index registers into
-  ``clear`` and one ``load`` for each counter.
-- The core reset is taken from the reset tree at the net nearest the
-  counters that has no wire above M5, with one inverter where that net is
-  low in reset.
+RTL freeze
+----------
 
-Taps
-----
+The RTL is frozen again at commit ``e13ada5``, which applies release 1.1's
+three patches to ``rtl/``, ``tb/`` and the model unchanged. The bank's RTL
+is the same as at ``e344ed0``. An RTL change after this commit needs a
+reason from a report, the review table or a failing test.
+
+Spare cells
+-----------
+
+A metal-only fix can only use cells that are already placed. The spares are
+drawn from what a fix in this design needs. Release 1.1's change took
+inverters, NOR3, AND3, OR2, OR4, OR5, majority gates and a strong buffer. A
+fix that adds state needs a flop, and a fix on a bus bit needs a buffer that
+drives a long wire.
+
+The spares stand in clusters of 14 cells in two rows, each row with one tie
+cell in its middle. Every cluster holds every kind:
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 15 40
+   :widths: 20 30 10 40
 
-   * - Registers
-     - QN nets
+   * - Kind
+     - Cell
+     - Per cluster
      - Used for
-   * - ``u_control.u_counters.g_counter[0..3].count[31:0]``
-     - 128
-     - all ones, and the carry out of bits 2:0
-   * - ``u_control.u_counters.l0_hit_event``, ``request_event``,
-       ``l1_hit_event[2:0]``, ``l1_miss_event[2:0]``
-     - 8
-     - the increments
-   * - ``u_control.u_counter_request_sync.stage2``,
-       ``u_control.u_counters.counter_acknowledge``,
-       ``u_control.u_fabric_reset_sync.stage2``
-     - 3
-     - ``operation``
-   * - ``u_control.u_ahb.counter_operation[1:0]``,
-       ``u_control.u_ahb.counter_index[1:0]``
-     - 4
-     - ``clear`` and ``load``
-   * - ``u_control.u_control_sync.stage2[2]``
+   * - inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - polarity, since every flop has only QN
+   * - or2
+     - ``OR2x2_ASAP7_75t_L``
+     - 2
+     - forcing a D input, the commonest fix in release 1.1
+   * - nand2, nor2
+     - ``NAND2x1``, ``NOR2x1`` (L)
+     - 1 each
+     - small decode
+   * - nor3, and3
+     - ``NOR3x1``, ``AND3x1`` (L)
+     - 1 each
+     - operation and index decode
+   * - or4, or5
+     - ``OR4x1``, ``OR5x1`` (L)
+     - 1 each
+     - wide detects (all ones, blocking terms)
+   * - majority
+     - ``MAJx2_ASAP7_75t_L``
      - 1
-     - count_enable
-   * - ``u_reset_sync.stage2``, through its tree
+     - carry
+   * - ao22
+     - ``AO22x1_ASAP7_75t_L``
      - 1
-     - core reset
+     - a select between two sources
+   * - buffer
+     - ``BUFx6f_ASAP7_75t_L``
+     - 1
+     - a bus bit or a wide fanout
+   * - flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - new state, a scan flop so that full scan can be kept
+   * - tie
+     - ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - holds every input of its row low
 
-Size estimate
--------------
+The gates are LVT, the faster of the two flavours that synthesis maps to,
+since a fix lengthens the path it lands on. The flop is RVT like every
+other register.
 
-The estimate was made from the logic above before the first ECO run.
+The count is about 2% of each level's logic cells. The bank's synthesis has
+17,612 cells, so 26 clusters (364 spares and 52 tie cells). The top's own
+logic has about 14,000 cells, so 20 clusters (280 spares and 40 tie cells).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
+Places
+------
 
-   * - Part
-     - Cells
-     - New nets
-     - Nets rerouted
-   * - shared operation decode (4 INV for the acknowledge, operation and
-       index bits, NOR3, 2 AND3)
-     - 8
-     - 8
-     - 8
-   * - reset inverter, where the tap is low in reset
-     - 0 or 1
-     - 0 or 1
-     - 0 or 1
-   * - L0_HITS and REQUESTS, each: 8 + 2 OR4, AND3 load, OR5 blocking term,
-       NOR3, BUFx6f, 32 OR2
-     - 2 x 46
-     - 2 x 46
-     - 2 x 46
-   * - L1_HITS and L1_MISSES, each: OR2 and 2 MAJ for the carry, OR2 for bit
-       3, 7 + 2 OR4, AND3 load, OR4 blocking term, NOR3, BUFx6f, 32 OR2
-     - 2 x 49
-     - 2 x 49
-     - 2 x 49
-   * - taps: 128 count QN, 8 increment QN, 8 control QN, 1 reset tree net
-     -
-     -
-     - 145
-   * - D nets of the 128 count flops, which now end at an OR2
-     -
-     -
-     - 128
-   * - Total
-     - 198 or 199
-     - 198 or 199
-     - 471 or 472
+The clusters stand on a lattice over each level's standard-cell rows and at
+the logic most likely to change. A lattice point that falls on no row (on
+an SRAM, say) is dropped. Each cluster takes the free two-row place nearest
+its point, within 6 um.
 
-No register or clock cell is added, so the clock tree and the scan chains
-stay as they are. The ECO's own targets, bounds on the frozen figures, are
-1.5 times the estimate with the inverter: at most 298 cells added and 708
-nets rerouted, with no start cell moved or removed. Timing repair is not
-planned: the new logic is four to six gates from the registers, and every
-counter path had more than 100 ps of setup slack at SS in release 1.0.
+- Bank: a lattice of 30 x 12.8 um over the core, two points down each
+  channel between facing SRAMs, and two clusters each at the centroids of
+  the lock counters (``u_locks``), the LRU state that allocation reads
+  (``u_tags.lru``) and the pending queue (``u_pending``). The bands below
+  the inner SRAMs stay free, since they carry the wires out of the
+  channels. In the middle of the bank no standard cell should be more
+  than about 22 um (Manhattan) from a cluster. Beside the SRAMs it is
+  farther, because the lattice points on the SRAMs are dropped.
+- Top: lattices of 20 x 28.6 um over the west block and 10 x 28.6 um over
+  the east block, and clusters at the AHB slave, two at the counters and
+  one at the control synchronizers. The spine gets none. Outside the
+  station fences its rows are kept for the repeaters and the ways up to M6,
+  and the route reserve at the end of release 1.0 lay where the buses enter
+  the return stations. Inside the fences the stations' registers line up
+  with their buses, and in a trial with two clusters in each long fence
+  the return and fill buses lost 41 ps at global route. No cluster comes
+  within 4 um in x or four rows in y of a fence. A fix in a station, a
+  plain register stage, takes its spares from the nearer block, so the
+  station cells are the farthest from a cluster, up to about 170 um.
 
-Placement and routing
+The measured figures are in the spare list of each level's hand-off views
+and in the run records.
+
+Clocking a spare flop
 ---------------------
 
-The ECO runs on release 1.0's final top database with the flow's settings
-of the later stages and a fixed thread count. Each OR2 is placed at its
-flop, and the other cells at the mean place of the cells on their nets. The
-fill and decap cells in a box 2 um round those places are taken out, the new
-cells are legalized with every start cell locked, and fill is put back round
-them. Only the nets of the new cells lose their wires, and they are routed
-again by an incremental global route and detailed route on M1 to M5. Two
-tapped nets already run on M6 (``l1_hit_event[1]`` and ``request_event``).
-They keep their wires, and the cells that read them are placed beside their
-flops, so that the new branches join below M6. M6 to M9 then stay exactly as
-in release 1.0.
+A spare flop's clock input is tied low like its other inputs. A fix that
+uses it cuts the tie on M1 or M2 and joins the clock pin to the nearest
+leaf net of the clock tree, or to a clock gate's output where the new state
+belongs to a gated group. The lattice spreads the clusters over the rows
+where the registers stand, so each spare flop lies beside leaf buffers; the
+spare list gives the distance from each spare flop to the nearest leaf
+driver and to the nearest clock gate. One more sink on a leaf adds a few
+picoseconds there, which a fix must time.
 
-The stage ends by extracting the result and timing it at SS and FF. It stops
-where a path falls below both the route margins (5 ps of setup and of hold)
-and its slack at the start, or where a count flop falls below a margin, so
-that a repair is added only for what the ECO breaks.
+How the flow keeps them
+-----------------------
+
+The spares are created after global placement and scan stitching, so no
+spare flop is on a chain, and are placed FIXED. The gates, the tie cells and
+the tie nets are dont_touch, so that repair neither resizes nor buffers
+them. The flops are not dont_touch, because a dont_touch flop stops the
+clock tree builder. With their clock tied low they have no timing path, so
+no repair touches them either, and the spare check shows that none moved or
+changed master. The flow's own constraint check leaves out only the tied
+clock pins of the spare flops.
+
+The spares count in every figure: cells, utilization, power and IR drop.
+The starting utilization of each level is reported with and without them.
+The bank's outline stays as in release 1.0. The top's west block is sized
+from the synthesized area as before, and release 1.2's counters make it one
+0.432 um step wider (482.112 x 118.8 um die). The spares add about 47 um2 to
+the bank and 37 um2 to the top, 0.4 and 0.1 points of starting
+utilization.
+
+SRAM clock buffers and the bank's drop
+--------------------------------------
+
+Release 1.0's bank dropped 0.4963% on VSS against its 0.5% share, at
+``sram_clock_buffer_2``. Each SRAM clock buffer (``BUFx12f``) draws about
+20 uW at TT, the most of any standard cell in the bank. In the channel
+between SRAMs 2 and 3 the rows run from 184.41 to 190.35 um, and the VSS
+strap of the west pair stands at 184.26 to 184.38 um, just outside the rows,
+so the channel's VSS rails have a via stack at one strap only. Both buffers
+of that channel sat on one VSS rail, one of them 2.5 um from its only via.
+In release 1.2 each SRAM clock buffer is fixed over a strap pair whose VDD
+and VSS straps both cross its row, in a row that shares no rail with another
+SRAM clock buffer.
+
 
 Protocol models
 ===============

@@ -28,6 +28,88 @@ if {![llength $leaves]} {
   error "the clock tree has no ungated leaf buffer"
 }
 
+# SRAM CLOCK BUFFER PLACES
+# Each SRAM clock buffer draws about 20 uW at TT, the most of any cell, and stands in a channel between SRAMs
+# where only some strap pairs land on the rows: in the channel between SRAMs 2 and 3 one VSS strap falls
+# 0.03 um outside the rows, so its rails had a single via stack, and both buffers on one rail put the bank's
+# worst drop (0.50% on VSS) there. Each buffer is therefore fixed over a strap pair whose VDD and VSS straps
+# both cross its row, in a row that shares no rail with another SRAM clock buffer.
+set ::sram_clock_rails {}
+
+proc supply_straps {block net layer} {
+  set straps {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq $layer && [$box yMax] - [$box yMin] > [$box xMax] - [$box xMin]} {
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  return [lsort -integer -unique $straps]
+}
+
+proc sram_buffer_place {buffer x y channel_left channel_right} {
+  set block [ord::get_db_block]
+  set width [[$buffer getMaster] getWidth]
+  set vss [supply_straps $block VSS M5]
+  set vdd [supply_straps $block VDD M5]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+      lappend fixed [$inst getBBox]
+    }
+  }
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] < $channel_left || [$box xMin] > $channel_right} {
+      continue
+    }
+    if {[$box yMin] in $::sram_clock_rails || [$box yMax] in $::sram_clock_rails} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    foreach strap $vss {
+      # The pair's VDD strap stands beside the VSS one, and both must lie on the row with room for the cell.
+      set partner ""
+      foreach other $vdd {
+        if {abs($other - $strap) < 500} {
+          set partner $other
+        }
+      }
+      if {$partner eq "" || min($strap, $partner) < [$box xMin] + 200 || max($strap, $partner) > [$box xMax] - 200} {
+        continue
+      }
+      set centre [expr {($strap + $partner) / 2}]
+      set x0 [expr {[$box xMin] + round(($centre - $width / 2 - [$box xMin]) / double($site)) * $site}]
+      set x0 [expr {max([$box xMin], min($x0, [$box xMax] - $width))}]
+      set x1 [expr {$x0 + $width}]
+      set clear 1
+      foreach other $fixed {
+        if {$x0 < [$other xMax] && $x1 > [$other xMin] && [$box yMin] < [$other yMax] && [$box yMax] > [$other yMin]} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+      set distance [expr {abs($x0 + $width / 2 - $x) + abs([$box yMin] - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x0 [$box yMin] [$box yMax] [$row getOrient]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no row with a strap pair in the channel of [$buffer getName]"
+  }
+  lassign $best distance x0 row_bottom row_top orient
+  $buffer setOrient $orient
+  $buffer setLocation $x0 $row_bottom
+  $buffer setPlacementStatus FIRM
+  lappend ::sram_clock_rails $row_bottom $row_top
+}
+
 # SRAM CLOCK PINS
 # Each SRAM gets a buffer of its own, fed from the net that feeds the leaf buffer nearest to its clock pin, so
 # that it is clocked with the registers around it. On a leaf net itself its 25 fF pin slowed that leaf's edges
@@ -84,9 +166,7 @@ foreach name $::sram_clocks {
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
-  # Placed 3 um out from the pin, on the side of the SRAM that the pin faces; legalized below
-  $buffer setLocation [expr {$pin_x + $outward * 3 * $dbu}] [expr {$pin_y - $dbu}]
-  $buffer setPlacementStatus PLACED
+  sram_buffer_place $buffer [expr {$pin_x + $outward * 3 * $dbu}] [expr {$pin_y - $dbu}] $channel_left $channel_right
   puts [format "SRAM %s clocked beside %s" $name [$nearest getName]]
   incr index
 }

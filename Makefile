@@ -16,6 +16,7 @@ include tools/tools.mk
 -include flow/hold_paths.mk
 -include flow/port_budgets.mk
 -include flow/handoff.mk
+-include flow/spares.mk
 -include flow/pictures.mk
 -include flow/flow.mk
 -include model/model.mk
@@ -41,9 +42,9 @@ doc-images:
 
 # SIGN-OFF
 # Every level is rebuilt from its sources to GDS, the sign-off command runs on each, the bank first because the
-# top's run reads the bank's, and then the project's own checks. Each step runs even when an earlier one failed,
+# top's run reads the bank's, and then the project's own checks, the spare-cell checks among them. Each step runs even when an earlier one failed,
 # so that one pass shows every failure, and the target fails at the end.
-SIGNOFF_STEPS = signoff-l1_bank signoff-espoo_tex checks
+SIGNOFF_STEPS = signoff-l1_bank signoff-espoo_tex checks check-spares-l1_bank check-spares-espoo_tex
 
 signoff:
 	@status=0; \
@@ -53,7 +54,8 @@ signoff:
 	exit $$status
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty for each corner, netlist, SPEF, DEF and the SDC of each mode of both levels, with a manifest,
-# under build/handoff/LEVEL. On a frozen build folder, add HANDOFF_FROM_VIEWS=1 (see flow/handoff.mk).
+# GDS, LEF, Liberty for each corner, netlist, SPEF, DEF, the SDC of each mode and the spare-cell list of both
+# levels, with a manifest, under build/handoff/LEVEL. On a frozen build folder, add HANDOFF_FROM_VIEWS=1 (see
+# flow/handoff.mk).
 .PHONY: handoff
 handoff: handoff-l1_bank handoff-espoo_tex

@@ -387,7 +387,9 @@ def check_scan(design, masters, target):
         return (name.startswith("SDF") and pin == "SI") or (name in target["through"] and pin.startswith("scan_in"))
 
     # Scan flops
-    flops = {name for name, component in components.items() if re.match(r"(DFF|SDF|ASYNC)", component["master"])}
+    # Spare flops stay off the chains with every input tied, which the spare-cell check holds them to.
+    flops = {name for name, component in components.items()
+             if re.match(r"(DFF|SDF|ASYNC)", component["master"]) and not name.startswith("spare_")}
     scanned = {name for name in flops if components[name]["master"].startswith("SDF")}
     plain = sorted(name for name in flops - scanned if not any(re.search(pattern, name) for pattern in target["unscanned"]))
     latches = sorted(name for name, component in components.items() if re.match(r"(DHL|DLL)", component["master"]))

@@ -11,7 +11,7 @@ CHECK_FLOORPLAN = python3 flow/check_floorplan.py
 
 ci: ci-lock check-floorplan-selftest ci-sources-l1_bank ci-sources-espoo_tex place-l1_bank equiv-l1_bank \
   ci-early-l1_bank ci-early-espoo_tex check-floorplan-l1_bank check-floorplan-espoo_tex checks-selftest \
-  check-xprop check-slvt check-shift
+  check-xprop check-slvt check-shift check-spares-selftest ci-spares-l1_bank
 
 ci-lock:
 	signoff lock
@@ -26,6 +26,12 @@ ci-early-l1_bank: place-l1_bank
 
 ci-early-espoo_tex: place-espoo_tex
 	signoff run signoff/espoo_tex.toml --early $(BUILD)/espoo_tex/place/espoo_tex.def --out $(CI_OUT)/espoo_tex.early -j $(THREADS)
+
+# Spares of the placed bank against the plan that placement wrote
+.PHONY: ci-spares-l1_bank
+ci-spares-l1_bank: place-l1_bank
+	mkdir -p $(CI_OUT)
+	$(call spares_check,l1_bank,$(BUILD)/l1_bank/place/l1_bank.def,$(BUILD)/l1_bank/place/spares_plan.csv,$(CI_OUT)/l1_bank_spares.csv)
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan-l1_bank: place-l1_bank

@@ -1,5 +1,6 @@
 # HAND-OFF
-# The files are copied from each level's views and final layout, so a hand-off never changes a layout.
+# The files are copied from each level's views and final layout, so a hand-off never changes a layout. The spare
+# list is written by the spare-cell check from the final layout, which must pass.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LEVELS = l1_bank espoo_tex
 HANDOFF_CORNERS = SS TT FF
@@ -40,6 +41,8 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(if $(HANDOFF_FROM_VIEWS),,
 	$(foreach pair,$(call handoff_sources,$*), \
 	  cp $(BUILD)/$*/$(word 2,$(subst :, ,$(pair))) $(HANDOFF_DIR)/$*/$(word 1,$(subst :, ,$(pair))) &&) true
 	$(foreach mode,$(HANDOFF_MODES),cp flow/constraints/$*_$(mode).sdc $(HANDOFF_DIR)/$*/ &&) true
+	$(call spares_check,$*,$(BUILD)/$*/final/$*.def,$(BUILD)/$*/place/spares_plan.csv,$(HANDOFF_DIR)/$*/$*_spares.csv) \
+	  > $(BUILD)/$*/final/$*_spares.txt 2>&1 || { cat $(BUILD)/$*/final/$*_spares.txt; exit 1; }
 	python3 -B flow/handoff_manifest.py $(HANDOFF_DIR)/$* --design $* --layouts $(BUILD) \
 	  --abstract-only $(HANDOFF_ABSTRACT_$*) $(HANDOFF_MACROS_$*) \
 	  --note "one SPEF serves SS, TT and FF: the kit has a single set of extraction rules" \

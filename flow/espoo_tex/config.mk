@@ -44,6 +44,6 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(TOP_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/report_place.tcl

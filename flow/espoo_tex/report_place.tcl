@@ -6,9 +6,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # CONSTRAINT CHECKS
 # An untimed endpoint, an unclocked register or a port without a delay stops the flow here.
-with_output_to_variable gaps {
-  check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_endpoints -loops -generated_clocks
-}
+source [file join [file dirname [info script]] .. untimed.tcl]
+set gaps [untimed_paths]
 if {[string trim $gaps] ne ""} {
   puts $gaps
   error "the constraints leave paths of the placed top untimed"
@@ -88,6 +87,8 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set bank_area 0.0
 set cells 0
+set spares 0
+set spare_area 0.0
 set slvt 0
 set scan 0
 foreach inst [$block getInsts] {
@@ -109,6 +110,11 @@ foreach inst [$block getInsts] {
   }
   dict set area $region [expr {[dict get $area $region] + $size}]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $size}]
+    incr spares
     continue
   }
   incr cells
@@ -138,9 +144,12 @@ foreach name {west east spine} {
     [box_area $box] [expr {100 * [dict get $area $name] / [box_area $box]}]]
 }
 puts $summary [format "cells in channels          %8.1f um2" [dict get $area elsewhere]]
-puts $summary [format "cells                      %8d" $cells]
+puts $summary [format "without spares             %8.1f um2, %.1f %% of the core outside the banks" \
+  [expr {$top_area - $spare_area}] [expr {100 * ($top_area - $spare_area) / ($core_area - $bank_area)}]]
+puts $summary [format "cells                      %8d (spare and tie cells apart)" $cells]
+puts $summary [format "spare and tie cells        %8d, %.1f um2" $spares $spare_area]
 puts $summary [format "scan flops                 %8d" $scan]
-puts $summary [format "SLVT share                 %8.1f %%" [expr {100.0 * $slvt / $cells}]]
+puts $summary [format "SLVT share                 %8.1f %%" [expr {100.0 * $slvt / ($cells + $spares)}]]
 puts $summary "worst hop slacks (ps)      by the bank's view, and by the port budgets with the pin"
 foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
   foreach direction {input output} {

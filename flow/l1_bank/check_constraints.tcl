@@ -1,8 +1,7 @@
 # CONSTRAINT CHECKS
 # An untimed endpoint, an unclocked register or a port without a delay stops the flow.
-with_output_to_variable gaps {
-  check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_endpoints -loops -generated_clocks
-}
+source [file join [file dirname [info script]] .. untimed.tcl]
+set gaps [untimed_paths]
 if {[string trim $gaps] ne ""} {
   puts $gaps
   error "the constraints leave paths of the bank untimed"

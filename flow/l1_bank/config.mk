@@ -45,5 +45,5 @@ export PLACE_PINS_ARGS = -exclude left:* -exclude right:* -exclude top:*
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(BANK_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(BANK_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(BANK_DIR)/report_place.tcl

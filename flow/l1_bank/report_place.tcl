@@ -18,6 +18,8 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
+set spares 0
+set spare_area 0.0
 set slvt 0
 set scan 0
 foreach inst [$block getInsts] {
@@ -29,6 +31,11 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
   if {[$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spares
     continue
   }
   incr cells
@@ -49,9 +56,11 @@ puts $summary [format "core area           %8.1f um2 (%.3f x %.3f um)" $core_are
 puts $summary [format "SRAM area           %8.1f um2" $macro_area]
 puts $summary [format "cell area           %8.1f um2 (taps included)" $cell_area]
 puts $summary [format "utilization         %8.1f %%" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-puts $summary [format "cells               %8d" $cells]
+puts $summary [format "without spares      %8.1f %%" [expr {100 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
+puts $summary [format "cells               %8d (spare and tie cells apart)" $cells]
+puts $summary [format "spare and tie cells %8d, %.1f um2" $spares $spare_area]
 puts $summary [format "scan flops          %8d" $scan]
-puts $summary [format "SLVT share          %8.1f %%" [expr {100.0 * $slvt / $cells}]]
+puts $summary [format "SLVT share          %8.1f %%" [expr {100.0 * $slvt / ($cells + $spares)}]]
 close $summary
 puts [exec cat $reports/l1_bank_place_summary.rpt]
 

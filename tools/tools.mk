@@ -83,9 +83,11 @@ OBJECTS_l1_bank = $(abspath $(BUILD)/l1_bank/objects/asap7/l1_bank/base)
 REPORTS_l1_bank = $(BUILD)/l1_bank/reports/asap7/l1_bank/base
 
 FLOORPLAN_INPUTS_l1_bank = flow/l1_bank/config.mk flow/floorplan_l1_bank.py flow/l1_bank/scan_replace.tcl \
-  flow/l1_bank/floorplan.tcl flow/l1_bank/check_macros.tcl flow/l1_bank/check_constraints.tcl flow/l1_bank/pdn.tcl \
+  flow/l1_bank/floorplan.tcl flow/l1_bank/check_macros.tcl flow/l1_bank/check_constraints.tcl flow/untimed.tcl \
+  flow/l1_bank/pdn.tcl \
   flow/l1_bank/check_supply.tcl
-PLACE_INPUTS_l1_bank = flow/l1_bank/pins.tcl flow/l1_bank/scan_stitch.tcl flow/l1_bank/report_place.tcl
+PLACE_INPUTS_l1_bank = flow/l1_bank/pins.tcl flow/l1_bank/global_place.tcl flow/l1_bank/scan_stitch.tcl \
+  flow/spares.tcl flow/l1_bank/spare_plan.tcl flow/l1_bank/report_place.tcl
 
 $(BUILD)/l1_bank/floorplan/inputs.sha: $(BUILD)/l1_bank/synth/netlist.done FORCE
 	$(call content_stamp,sha256sum $(BUILD)/l1_bank/synth/l1_bank.v $(SDC_l1_bank) $(FLOORPLAN_INPUTS_l1_bank) \
@@ -106,6 +108,7 @@ $(BUILD)/l1_bank/place/inputs.sha: $(BUILD)/l1_bank/floorplan/l1_bank.def FORCE
 
 $(BUILD)/l1_bank/place/l1_bank.def: $(BUILD)/l1_bank/place/inputs.sha
 	$(ORFS_l1_bank) do-place
+	cp $(RESULTS_l1_bank)/spares_plan.csv $(@D)/
 	ODB_FILE=$(RESULTS_l1_bank)/3_place.odb DEF_FILE=$@ $(LAYPNR) -exit -no_init -threads $(THREADS) \
 	  $(FLOW_HOME)/scripts/write_def.tcl
 	cp $(REPORTS_l1_bank)/l1_bank_place_timing.rpt $(REPORTS_l1_bank)/l1_bank_place_summary.rpt $(@D)/

@@ -62,7 +62,8 @@ TOP_LEFS = $(LAYOUT_LEFS) $(ASAP7_LEF)/fakeregfile_64x64.lef $(L1_BANK_VIEWS)/l1
 
 FLOORPLAN_INPUTS_espoo_tex = tools/layout_settings.tcl flow/espoo_tex/config.mk flow/espoo_tex/scan_replace.tcl flow/espoo_tex/floorplan.tcl \
   flow/espoo_tex/check_macros.tcl flow/espoo_tex/tapcell.tcl flow/espoo_tex/pdn.tcl flow/l1_bank/check_supply.tcl
-PLACE_INPUTS_espoo_tex = flow/espoo_tex/pins.tcl flow/espoo_tex/scan_stitch.tcl flow/espoo_tex/scan_enable.tcl \
+PLACE_INPUTS_espoo_tex = flow/espoo_tex/pins.tcl flow/espoo_tex/global_place.tcl flow/espoo_tex/scan_stitch.tcl \
+  flow/espoo_tex/scan_enable.tcl flow/spares.tcl flow/espoo_tex/spare_plan.tcl flow/untimed.tcl \
   flow/espoo_tex/repair_place.tcl \
   flow/espoo_tex/report_place.tcl \
   flow/espoo_tex/image.tcl
@@ -96,6 +97,7 @@ $(BUILD)/espoo_tex/place/inputs.sha: $(BUILD)/espoo_tex/floorplan/espoo_tex.def 
 # report_place.tcl stops at an unconstrained endpoint and at a cell off the supply grid.
 $(BUILD)/espoo_tex/place/espoo_tex.def: $(BUILD)/espoo_tex/place/inputs.sha
 	$(ORFS_espoo_tex) do-place
+	cp $(RESULTS_espoo_tex)/spares_plan.csv $(@D)/
 	ODB_FILE=$(RESULTS_espoo_tex)/3_place.odb DEF_FILE=$@ $(LAYPNR) -exit -no_init -threads $(THREADS) \
 	  $(FLOW_HOME)/scripts/write_def.tcl
 	cp $(REPORTS_espoo_tex)/espoo_tex_place_timing.rpt $(REPORTS_espoo_tex)/espoo_tex_place_spine.rpt \

@@ -200,7 +200,10 @@ def station_boxes(floorplan, areas, control_middle):
 
 def plan(bank_width, bank_height, areas, sram):
     core_height = 2 * bank_height + SPINE
-    west_width = snap_up(areas["west"] / UTILIZATION / core_height, WIDTH_STEP)
+    # The width step nearest the area at 52%. Rounded up, release 1.2's counters took the block one step wider
+    # and moved the banks 0.432 um against the top's strap pattern, which left 96 V6 spacing markers on VSS
+    # beside u_bank2.
+    west_width = round(areas["west"] / UTILIZATION / core_height / WIDTH_STEP) * WIDTH_STEP
     west_width = max(west_width, snap_up(sram[0] + 2 * HALO_X, WIDTH_STEP))
     east_width = max(snap_up(areas["east"] / UTILIZATION / core_height, WIDTH_STEP), MIN_EAST_WIDTH)
     core_width = west_width + BLOCK_CHANNEL + 2 * bank_width + PAIR_CHANNEL + BLOCK_CHANNEL + east_width

@@ -23,11 +23,16 @@ set_propagated_clock [all_clocks]
 global_route -congestion_iterations 50
 estimate_parasitics -global_routing
 global_route -start_incremental
-balance_clock {
+set update {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
   global_route -start_incremental
 }
+balance_clock $update
+
+# The first round's reroute moved the west block's tree up to 17 ps later than the target it had set, so a
+# second round measures again and evens the others out against the new latest branch.
+balance_clock $update
 detailed_placement
 global_route -end_incremental

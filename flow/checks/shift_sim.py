@@ -142,7 +142,10 @@ def trace_level(modules, name, arguments, levels, report):
         report.append(f"{name:<12}{start:>6}{len(flops):>8}{len(own):>8}{inversions:>12}  "
                       f"{'inverted' if inversions % 2 else 'true'}")
 
-    scan_flops = [index for index, instance in enumerate(level.module.instances) if SCAN_FLOP.match(instance[0])]
+    # Spare flops stay off the chains with every input tied until a metal change uses them; the spare-cell
+    # check holds them to that.
+    scan_flops = [index for index, instance in enumerate(level.module.instances)
+                  if SCAN_FLOP.match(instance[0]) and not instance[1].startswith("spare_")]
     missing = [level.module.instances[index][1] for index in scan_flops if index not in on_chain]
     if missing:
         raise NetlistError(f"{len(missing)} scan flops of {name} are on no chain, such as {missing[0]}")

@@ -18,8 +18,8 @@ variable spare_areas [apply {{} {
   }
   set um [list [$core xMin] [$core yMin] [$core xMax] [$core yMax] $west $east]
   lassign [lmap value $um {expr {$value / double($dbu)}}] x0 y0 x1 y1 west east
-  return [list [list $x0 $y0 $west $y1 20.0 28.6] [list $east $y0 $x1 $y1 10.0 28.6]]
+  return [list [list $x0 $y0 $west $y1 14.0 28.6] [list $east $y0 $x1 $y1 10.0 28.6]]
 }}]
-variable spare_focus {u_control.u_ahb.* 1 u_control.u_counters.* 2 u_control.u_control_sync.* 1}
+variable spare_focus {u_control.u_ahb.* 2 u_control.u_counters.* 3 u_control.u_control_sync.* 1}
 variable spare_margin {4.0 1.08}
 variable spare_search 6.0

@@ -879,8 +879,8 @@ its point, within 6 um.
   channels. In the middle of the bank no standard cell should be more
   than about 22 um (Manhattan) from a cluster. Beside the SRAMs it is
   farther, because the lattice points on the SRAMs are dropped.
-- Top: lattices of 20 x 28.6 um over the west block and 10 x 28.6 um over
-  the east block, and clusters at the AHB slave, two at the counters and
+- Top: lattices of 14 x 28.6 um over the west block and 10 x 28.6 um over
+  the east block, two clusters at the AHB slave, three at the counters and
   one at the control synchronizers. The spine gets none. Outside the
   station fences its rows are kept for the repeaters and the ways up to M6,
   and the route reserve at the end of release 1.0 lay where the buses enter
@@ -889,7 +889,9 @@ its point, within 6 um.
   the return and fill buses lost 41 ps at global route. No cluster comes
   within 4 um in x or four rows in y of a fence. A fix in a station, a
   plain register stage, takes its spares from the nearer block, so the
-  station cells are the farthest from a cluster, up to about 170 um.
+  station cells are the farthest from a cluster, up to about 240 um (the
+  middle of the west pair's fill station). In the blocks no cell should be
+  more than about 25 um from a cluster.
 
 The measured figures are in the spare list of each level's hand-off views
 and in the run records.

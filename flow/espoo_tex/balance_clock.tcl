@@ -6,11 +6,21 @@ source [file join [file dirname [info script]] clock_latency.tcl]
 # latest branch sets the target at each corner. A buffer is added while it brings its branch nearer the target at
 # the worse of the two corners. The script in update brings the parasitics up to date after each round of new
 # buffers. A list of branches in only limits the new buffers to them. With towards = mean, the target is the
-# mean arrival of the top's registers, as the port budgets count it, in place of the latest branch.
+# mean arrival of the top's registers, as the port budgets count it, in place of the latest branch. An entry of
+# only may read BRANCH:PS, which aims that branch PS picoseconds after the target (before it if negative).
 proc balance_clock {update {only {}} {towards latest}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  global below target
+  global below target offset
+
+  array unset offset
+  set names {}
+  foreach entry $only {
+    lassign [split $entry :] name shift
+    lappend names $name
+    set offset($name) [expr {$shift eq "" ? 0.0 : double($shift)}]
+  }
+  set only $names
 
   set branches {}
   foreach inst [$block getInsts] {
@@ -121,11 +131,12 @@ proc branch_latency {branch tap corner} {
 
 # Largest distance from the target over the corners, after an added delay per corner if one is given
 proc branch_error {branch tap {step {}}} {
-  global target
+  global target offset
+  set shift [expr {[info exists offset($branch)] ? $offset($branch) : 0.0}]
   set error 0.0
   foreach corner $::env(CORNERS) {
     set added [expr {[dict exists $step $corner] ? [dict get $step $corner] : 0.0}]
-    set error [expr {max($error, abs($target($corner) - [branch_latency $branch $tap $corner] - $added))}]
+    set error [expr {max($error, abs($target($corner) + $shift - [branch_latency $branch $tap $corner] - $added))}]
   }
   return $error
 }

@@ -36,10 +36,12 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/global_route.tcl
 # register arrival on the extracted routes, and repairs hold there where it falls below the margin.
 # Detailed routing takes about 20 ps from both spine regions against the banks and the blocks. The east
 # region holds only the east pair's request and return stations, and the return station's capture needs that
-# time back. The west region stays early: its fill station launches the fill bus into the west pair, whose
-# top side meets its budget only so.
+# time back. The west region is aimed 20 ps before the mean: its fill station launches the fill bus into the
+# west pair, whose top side meets its budget only with the region early, and its return station's registers
+# are port registers of the banks, which must stay within 30 ps of the mean. Left alone, detailed routing
+# took it to 38 ps before the mean in one run.
 export PRE_DETAIL_ROUTE_TCL = $(TOP_DIR)/detail_route.tcl
-export ROUTE_BALANCE_BRANCHES = spine_east
+export ROUTE_BALANCE_BRANCHES = spine_east spine_west:-20
 export ROUTE_HOLD_MARGIN = 5
 export GRT_SETUP_LIMIT = -10
 

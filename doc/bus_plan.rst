@@ -33,7 +33,7 @@ are the worst over the bus's paths in both banks of the pair.
 
 .. Generated part buses, written by make bus-plan. Edit flow/bus_plan.py, not this part.
 
-The figures of this part come from route7 of both levels (bank layout of commit 0f2a6e9, top layout of commit 6e33610), flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 9 drivers have no parasitics in the flat run.
+The figures of this part come from route8 (layouts of release 1.2), flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 1744 drivers have no parasitics in the flat run.
 
 .. list-table::
    :header-rows: 1
@@ -51,203 +51,203 @@ The figures of this part come from route7 of both levels (bank layout of commit 
    * - request, west pair
      - W to E
      - 52 and a valid per bank
-     - M2 24, M3 15, M4 23, M5 13, M6 14, M7 11 (3476 um)
+     - M2 24, M3 15, M4 26, M5 13, M6 14, M7 8 (3397 um)
      - ``u_request_station_west``
+     - 1
      - 0
-     - 0
-     - 249.4
-     - 84.1
+     - 284.0
+     - 76.7
    * - request, east pair
      - W to E
      - 52 and a valid per bank
-     - M2 19, M3 6, M4 16, M5 6, M6 34, M7 19 (9839 um)
+     - M2 18, M3 6, M4 23, M5 7, M6 31, M7 16 (9499 um)
      - ``u_request_station_east``
-     - 98
+     - 92
      - 0
-     - 125.0
-     - 146.0
+     - 140.3
+     - 144.1
    * - release, west pair
      - W to E
      - 6 and a valid per bank
-     - M2 32, M3 30, M4 6, M5 9, M6 7, M7 16 (242 um)
+     - M2 45, M3 40, M4 8, M5 7 (203 um)
      - ``u_request_station_west``
      - 0
      - 0
-     - 481.2
-     - 79.0
+     - 502.5
+     - 57.9
    * - release, east pair
      - W to E
      - 6 and a valid per bank
-     - M2 24, M3 9, M4 19, M5 6, M6 25, M7 17 (778 um)
+     - M2 35, M3 7, M4 8, M5 6, M6 25, M7 20 (806 um)
      - ``u_request_station_east``
      - 0
      - 0
-     - 311.2
-     - 132.7
+     - 342.8
+     - 123.5
    * - invalidate, west pair
      - W to E
      - 1 per bank
-     - M3 10, M4 37, M5 53 (20 um)
+     - M2 25, M3 29, M4 0, M5 46 (20 um)
      - ``u_request_station_west``
      - 0
      - 0
-     - 561.1
-     - 71.7
+     - 543.8
+     - 68.2
    * - invalidate, east pair
      - W to E
      - 1 per bank
-     - M2 3, M3 1, M4 20, M5 9, M6 45, M7 21 (129 um)
+     - M2 13, M3 10, M4 25, M5 6, M6 37, M7 9 (117 um)
      - ``u_request_station_east``
      - 0
      - 0
-     - 402.4
-     - 138.0
+     - 363.0
+     - 146.2
    * - grant, west pair
      - W to E
      - 1 per bank
-     - M2 43, M3 14, M4 12, M5 4, M6 16, M7 11 (65 um)
+     - M2 43, M3 11, M4 11, M5 1, M6 34, M7 1 (45 um)
      - ``u_request_station_west``
      - 0
      - 0
-     - 503.1
-     - 82.3
+     - 527.3
+     - 72.4
    * - grant, east pair
      - W to E
      - 1 per bank
-     - M2 35, M3 3, M4 3, M5 1, M6 32, M7 25 (296 um)
+     - M2 15, M3 1, M4 4, M5 3, M6 43, M7 34 (335 um)
      - ``u_request_station_east``
      - 1
      - 0
-     - 307.5
-     - 127.5
+     - 172.1
+     - 154.1
    * - dispatch credit, west pair
      - E to W
      - 1 per bank
-     - M2 34, M3 41, M4 16, M5 9 (16 um)
+     - M2 33, M3 49, M4 6, M5 12 (22 um)
      - ``u_return_station_west``
      - 0
      - 3
-     - 587.6
-     - 61.9
+     - 563.2
+     - 51.4
    * - dispatch credit, east pair
      - E to W
      - 1 per bank
-     - M2 0, M3 0, M4 10, M5 4, M6 59, M7 27 (241 um)
+     - M2 0, M3 3, M4 32, M5 5, M6 48, M7 12 (170 um)
      - ``u_return_station_east``
      - 0
      - 0
-     - 575.6
-     - 53.7
+     - 558.5
+     - 54.1
    * - miss credit, west pair
      - E to W
      - 1 per bank
-     - M2 41, M3 8, M4 29, M5 4, M6 12, M7 6 (149 um)
+     - M2 19, M3 5, M4 39, M5 5, M6 23, M7 9 (143 um)
      - ``u_fill_station_west``
      - 0
      - 0
-     - 410.2
-     - 126.8
+     - 394.3
+     - 102.7
    * - miss credit, east pair
      - E to W
      - 1 per bank
-     - M2 2, M3 10, M4 3, M5 13, M6 64, M7 9 (247 um)
+     - M2 4, M3 7, M4 31, M5 8, M6 40, M7 11 (211 um)
      - none
+     - 2
      - 0
-     - 0
-     - 449.4
-     - 118.1
+     - 340.9
+     - 94.1
    * - fill, west pair
      - E to W
      - 264 and a valid per bank
-     - M2 20, M3 8, M4 17, M5 6, M6 31, M7 19 (32236 um)
+     - M2 20, M3 8, M4 18, M5 7, M6 31, M7 17 (31696 um)
      - ``u_fill_station_west``
-     - 320
+     - 287
      - 0
-     - 147.3
-     - 58.3
+     - 150.8
+     - 61.1
    * - fill, east pair
      - E to W
      - 264 and a valid per bank
-     - M2 20, M3 4, M4 22, M5 5, M6 38, M7 11 (54227 um)
+     - M2 21, M3 4, M4 22, M5 5, M6 37, M7 11 (54212 um)
      - none
-     - 386
+     - 401
      - 0
-     - 134.6
-     - 98.2
+     - 170.0
+     - 81.5
    * - return, west pair
      - E to W
      - 270 and a valid per bank
-     - M2 28, M3 8, M4 18, M5 8, M6 23, M7 14 (31361 um)
+     - M2 30, M3 9, M4 14, M5 8, M6 22, M7 16 (31529 um)
      - ``u_return_station_west``
-     - 137
-     - 9
-     - 148.2
-     - 52.0
+     - 158
+     - 7
+     - 191.1
+     - 49.8
    * - return, east pair
      - E to W
      - 270 and a valid per bank
-     - M2 30, M3 7, M4 27, M5 8, M6 21, M7 7 (33307 um)
+     - M2 31, M3 7, M4 26, M5 9, M6 20, M7 7 (31819 um)
      - ``u_return_station_east``
-     - 261
-     - 47
-     - 185.9
-     - 37.3
+     - 287
+     - 218
+     - 164.1
+     - 47.9
    * - miss, west pair
      - W to E
      - 40 and a valid per bank
-     - M2 27, M3 7, M4 13, M5 2, M6 32, M7 19 (8642 um)
+     - M2 29, M3 9, M4 18, M5 3, M6 22, M7 19 (8931 um)
      - ``u_miss_station_west``
-     - 13
+     - 119
      - 0
-     - 415.0
-     - 60.9
+     - 278.5
+     - 55.6
    * - miss, east pair
      - W to E
      - 40 and a valid per bank
-     - M2 27, M3 9, M4 22, M5 9, M6 24, M7 10 (9556 um)
+     - M2 30, M3 8, M4 19, M5 11, M6 24, M7 8 (9666 um)
      - none
-     - 147
+     - 144
      - 0
-     - 303.2
-     - 40.2
+     - 323.5
+     - 58.9
    * - want, west pair
      - E to W
      - 1 per bank
-     - M2 13, M3 27, M4 59, M5 2 (31 um)
+     - M2 19, M3 41, M4 38, M5 2 (39 um)
      - ``u_return_station_west``
      - 0
      - 2
-     - 581.3
-     - 63.7
+     - 566.1
+     - 57.9
    * - want, east pair
      - E to W
      - 1 per bank
-     - M2 11, M3 2, M4 11, M5 6, M6 58, M7 12 (239 um)
+     - M2 16, M3 4, M4 24, M5 7, M6 38, M7 11 (244 um)
      - ``u_return_station_east``
      - 0
      - 0
-     - 525.0
-     - 73.6
+     - 510.1
+     - 66.2
    * - hit and miss counts, west pair
      - E to W
      - 2 per bank
-     - M2 9, M3 32, M4 54, M5 5 (40 um)
+     - M2 5, M3 16, M4 23, M5 33, M6 21, M7 1 (59 um)
      - ``u_return_station_west``
      - 0
-     - 5
-     - 591.7
-     - 55.7
+     - 3
+     - 583.1
+     - 46.1
    * - hit and miss counts, east pair
      - E to W
      - 2 per bank
-     - M2 2, M3 2, M4 10, M5 3, M6 57, M7 26 (540 um)
+     - M2 7, M3 3, M4 5, M5 4, M6 55, M7 26 (476 um)
      - ``u_return_station_east``
-     - 0
-     - 0
-     - 547.9
-     - 59.0
+     - 1
+     - 1
+     - 549.2
+     - 58.3
 
-The tightest bus at SS is the request bus of the east pair with 125.0 ps of setup slack, and the tightest at FF the return bus of the east pair with 37.3 ps of hold slack.
+The tightest bus at SS is the request bus of the east pair with 140.3 ps of setup slack, and the tightest at FF the hit and miss counts bus of the west pair with 46.1 ps of hold slack.
 
 Each station's registers are placed as follows (origins in um, the mean and the extent):
 
@@ -263,38 +263,38 @@ Each station's registers are placed as follows (origins in um, the mean and the 
      - y extent
    * - ``u_fill_station_west``
      - 268
-     - 226.9
+     - 227.0
      - 59.3
-     - 209.1 to 244.9
-     - 55.6 to 62.6
+     - 209.6 to 244.9
+     - 55.6 to 62.9
    * - ``u_miss_station_west``
      - 82
-     - 252.0
-     - 59.2
-     - 246.2 to 256.6
-     - 55.6 to 62.9
+     - 251.8
+     - 59.1
+     - 246.7 to 256.6
+     - 55.6 to 62.6
    * - ``u_request_station_east``
      - 65
      - 261.5
-     - 59.1
+     - 59.3
      - 257.9 to 265.6
      - 55.6 to 62.6
    * - ``u_request_station_west``
      - 65
      - 132.7
-     - 59.1
+     - 59.4
      - 128.7 to 136.5
      - 55.6 to 62.9
    * - ``u_return_station_east``
      - 279
-     - 287.5
-     - 59.3
-     - 268.0 to 304.4
+     - 287.6
+     - 59.2
+     - 267.6 to 304.5
      - 55.6 to 62.6
    * - ``u_return_station_west``
      - 279
-     - 156.5
-     - 59.3
+     - 156.7
+     - 59.2
      - 137.8 to 175.3
      - 55.6 to 62.9
 
@@ -340,7 +340,7 @@ by the removed case.
 
 .. Generated part coupling, written by make bus-plan. Edit flow/bus_plan.py, not this part.
 
-The figures of this part come from route7 of both levels (bank layout of commit 0f2a6e9, top layout of commit 6e33610), flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 9 drivers have no parasitics in the flat run.
+The figures of this part come from route8 (layouts of release 1.2), flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 1744 drivers have no parasitics in the flat run.
 
 The wires of the two buses on each layer, from the routed DEF (lengths and extents in um, the band holding the middle 90% of the length of a layer's horizontal wires):
 
@@ -356,150 +356,150 @@ The wires of the two buses on each layer, from the routed DEF (lengths and exten
      - x extent
    * - return, west pair
      - M2
-     - 8870
-     - 54.0 to 74.4
-     - 54.5 to 64.5
-     - 56.9 to 259.9
+     - 9600
+     - 37.9 to 64.7
+     - 54.4 to 64.0
+     - 56.7 to 260.1
    * - return, west pair
      - M3
-     - 2617
-     - 42.2 to 79.0
+     - 2973
+     - 32.9 to 66.5
      - -
-     - 56.9 to 259.6
+     - 56.7 to 259.9
    * - return, west pair
      - M4
-     - 5604
-     - 42.2 to 79.0
-     - 54.4 to 64.4
+     - 4326
+     - 32.9 to 74.7
+     - 54.4 to 64.1
      - 56.8 to 259.5
    * - return, west pair
      - M5
-     - 2462
-     - 42.0 to 79.8
+     - 2426
+     - 28.3 to 95.6
      - -
-     - 56.8 to 259.4
+     - 56.8 to 258.2
    * - return, west pair
      - M6
-     - 7330
-     - 12.5 to 103.9
-     - 24.7 to 88.2
-     - 57.1 to 258.1
+     - 7006
+     - 9.9 to 106.9
+     - 19.1 to 97.9
+     - 59.2 to 258.2
    * - return, west pair
      - M7
-     - 4479
-     - 12.5 to 103.9
+     - 5197
+     - 9.9 to 106.9
      - -
-     - 58.7 to 256.6
+     - 67.3 to 257.1
    * - fill, west pair
      - M2
-     - 6342
+     - 6234
      - 54.0 to 64.8
-     - 54.4 to 64.0
-     - 50.2 to 246.7
+     - 54.4 to 64.3
+     - 50.2 to 247.1
    * - fill, west pair
      - M3
-     - 2454
+     - 2443
      - 54.0 to 64.8
      - -
      - 50.2 to 246.2
    * - fill, west pair
      - M4
-     - 5446
+     - 5734
      - 54.1 to 64.7
-     - 54.9 to 64.0
-     - 50.2 to 244.9
+     - 54.9 to 63.8
+     - 50.2 to 245.6
    * - fill, west pair
      - M5
-     - 2046
+     - 2258
      - 54.0 to 64.8
      - -
      - 50.2 to 244.6
    * - fill, west pair
      - M6
-     - 9858
-     - 14.9 to 105.2
-     - 24.8 to 96.0
-     - 50.9 to 241.3
+     - 9708
+     - 12.2 to 111.8
+     - 25.1 to 96.5
+     - 50.3 to 244.4
    * - fill, west pair
      - M7
-     - 6091
-     - 14.9 to 105.2
+     - 5319
+     - 12.2 to 111.8
      - -
-     - 50.9 to 241.3
+     - 50.3 to 241.1
    * - return, east pair
      - M2
-     - 9888
+     - 9729
      - 54.0 to 64.8
-     - 55.2 to 63.0
-     - 269.0 to 464.6
+     - 56.0 to 63.1
+     - 269.1 to 464.5
    * - return, east pair
      - M3
-     - 2329
+     - 2362
      - 54.0 to 64.8
      - -
-     - 269.0 to 464.6
+     - 268.7 to 464.5
    * - return, east pair
      - M4
-     - 8997
+     - 8386
      - 54.1 to 64.7
-     - 55.5 to 63.4
-     - 269.2 to 464.6
+     - 55.7 to 63.2
+     - 268.7 to 464.6
    * - return, east pair
      - M5
-     - 2827
+     - 2796
      - 54.0 to 64.8
      - -
-     - 270.2 to 464.6
+     - 268.7 to 464.6
    * - return, east pair
      - M6
-     - 7085
-     - 30.0 to 94.7
-     - 46.3 to 77.5
-     - 270.4 to 464.3
+     - 6432
+     - 27.2 to 94.2
+     - 42.6 to 78.4
+     - 268.7 to 463.4
    * - return, east pair
      - M7
-     - 2180
-     - 30.0 to 94.7
+     - 2115
+     - 27.2 to 94.2
      - -
-     - 271.5 to 436.2
+     - 268.9 to 459.1
    * - fill, east pair
      - M2
-     - 10946
-     - 17.2 to 77.0
-     - 54.3 to 64.6
-     - 210.1 to 478.4
+     - 11316
+     - 15.5 to 76.2
+     - 54.3 to 64.4
+     - 210.7 to 478.1
    * - fill, east pair
      - M3
-     - 2340
-     - 15.8 to 84.4
+     - 2408
+     - 15.5 to 96.1
      - -
-     - 210.1 to 478.6
-   * - fill, east pair
-     - M4
-     - 11886
-     - 15.8 to 84.4
-     - 54.4 to 64.5
      - 210.6 to 478.6
    * - fill, east pair
+     - M4
+     - 11749
+     - 17.1 to 96.1
+     - 54.4 to 64.3
+     - 209.5 to 478.6
+   * - fill, east pair
      - M5
-     - 2610
-     - 15.8 to 85.7
+     - 2609
+     - 17.1 to 96.1
      - -
-     - 210.6 to 477.6
+     - 209.5 to 477.6
    * - fill, east pair
      - M6
-     - 20390
-     - 17.7 to 100.0
-     - 33.7 to 78.9
-     - 210.6 to 477.6
+     - 20007
+     - 16.1 to 100.2
+     - 36.8 to 77.8
+     - 207.7 to 477.6
    * - fill, east pair
      - M7
-     - 6054
-     - 17.7 to 100.0
+     - 6123
+     - 16.1 to 100.2
      - -
-     - 211.9 to 476.8
+     - 207.7 to 477.6
 
-The top's parasitics hold 1,100,152 coupling entries, each written once for each of its two nets, and 62,560 of them join a return net to a fill net. The capacitance between the buses, each entry counted once:
+The top's parasitics hold 1,116,534 coupling entries, each written once for each of its two nets, and 63,614 of them join a return net to a fill net. The capacitance between the buses, each entry counted once:
 
 .. list-table::
    :header-rows: 1
@@ -512,19 +512,19 @@ The top's parasitics hold 1,100,152 coupling entries, each written once for each
      - Coupling (fF)
    * - return, west pair
      - fill, west pair
-     - 12514
-     - 1302
-     - 394.16
+     - 13419
+     - 1301
+     - 416.73
    * - return, west pair
      - fill, east pair
-     - 1128
-     - 164
-     - 42.96
+     - 1193
+     - 156
+     - 40.07
    * - return, east pair
      - fill, east pair
-     - 17638
-     - 1974
-     - 816.60
+     - 17195
+     - 1885
+     - 776.60
 
 For scale, the total capacitance of each bus's nets on the top, and the part of it that is coupling to any other net:
 
@@ -537,21 +537,21 @@ For scale, the total capacitance of each bus's nets on the top, and the part of 
      - Total (fF)
      - Coupling (fF)
    * - fill, west pair
-     - 816
-     - 6334.29
-     - 2742.00
+     - 796
+     - 6366.07
+     - 2746.85
    * - fill, east pair
-     - 838
-     - 11385.84
-     - 5852.18
+     - 824
+     - 11354.41
+     - 5700.05
    * - return, west pair
-     - 963
-     - 6598.42
-     - 2958.15
+     - 982
+     - 6616.18
+     - 2896.05
    * - return, east pair
-     - 1125
-     - 7451.45
-     - 3803.16
+     - 1321
+     - 7093.70
+     - 3526.60
 
 Worst slack of each bus with the coupling between the two buses removed, as extracted (grounded at its full value), and doubled, in ps:
 
@@ -567,35 +567,35 @@ Worst slack of each bus with the coupling between the two buses removed, as extr
      - Hold, grounded
      - Hold, doubled
    * - return, west pair
-     - 163.1
-     - 148.2
-     - 110.7
-     - 52.0
-     - 52.0
-     - 52.0
+     - 206.2
+     - 191.1
+     - 174.1
+     - 49.4
+     - 49.8
+     - 50.1
    * - return, east pair
-     - 198.5
-     - 185.9
-     - 120.2
-     - 35.9
-     - 37.3
-     - 37.3
+     - 182.2
+     - 164.1
+     - 142.0
+     - 47.9
+     - 47.9
+     - 47.9
    * - fill, west pair
-     - 157.4
-     - 147.3
-     - 97.7
-     - 58.3
-     - 58.3
-     - 58.3
+     - 151.7
+     - 150.8
+     - 115.1
+     - 61.1
+     - 61.1
+     - 61.1
    * - fill, east pair
-     - 161.3
-     - 134.6
-     - 110.0
-     - 96.0
-     - 98.2
-     - 100.6
+     - 179.6
+     - 170.0
+     - 152.5
+     - 81.5
+     - 81.5
+     - 81.5
 
-Doubling the coupling costs at most 65.7 ps of setup (return, east pair), and removing it at most 2.2 ps of hold (fill, east pair), and every bus keeps positive slack in every case.
+Doubling the coupling costs at most 35.7 ps of setup (fill, west pair), and removing it at most 0.4 ps of hold (return, west pair), and every bus keeps positive slack in every case.
 
 .. End of generated part coupling.
 

@@ -277,8 +277,12 @@ run except those from random start states.
      - The bank's static drop rose to 0.50% on VSS at SRAM 2's clock
        buffer, at the top of the narrower east channel.
      - minor
-     - Open. The limit is met (0.4963% against 0.5%) with no margin.
-     - sign-off of the bank, route2
+     - Closed in release 1.2. Both buffers of the channel shared one VSS
+       rail, fed by a single via stack because the channel's other VSS
+       strap lies 0.03 um outside the rows. Each SRAM clock buffer now
+       stands over a strap pair that reaches its row, on rails of its own:
+       0.21% on VSS, at an SRAM pin.
+     - ``runs/l1_bank_ir2.rst``, sign-off of the bank in ``release1.2``
    * - R26
      - After detailed routing both spine regions were clocked about 20 ps
        before the mean register arrival at SS, 12 ps earlier than global

@@ -19,18 +19,17 @@ and ``build/handoff/espoo_tex``. It first builds the views of both levels
 whose inputs changed, and then only copies files and hashes them. Each folder
 holds the files below, named after the level, and a manifest.
 
-The hand-off of release 1.0 was made this way in the clean checkout of the
+The hand-off of release 1.2 is made this way in the clean checkout of the
 release commit, right after its ``make signoff`` and ``signoff run
---release`` (run ``release1``)::
+--release`` (run ``release1.2``)::
 
-    make handoff \
-      HANDOFF_RUN="release1, route7 of both levels (bank layout of commit 0f2a6e9, top layout of commit 6e33610)"
+    make handoff HANDOFF_RUN="release1.2, route8 of both levels"
 
-Release 1.1 hands off the ECO top as a third folder,
-``build/handoff/espoo_tex_eco1``, with the same files named ``espoo_tex.*``
-and its own manifest (target ``handoff-espoo_tex_eco1``). Its views are made
-from the ECO's final layout as the top's are (``views-eco1``), and its GDS
-holds release 1.0's bank merged in. The bank's folder is release 1.0's.
+Before it copies anything, the target runs the spare-cell check on each
+level's final DEF against the plan that placement wrote, and writes the list
+of spare cells into the folder. A level whose spares are missing, moved,
+resized or untied gets no hand-off. Release 1.1's ECO top is handed off from
+its own commit, ``50a2436``.
 
 On a build folder whose layouts must not change while the flow files move
 on, the views are taken as they stand with ``HANDOFF_FROM_VIEWS=1``, which
@@ -117,6 +116,14 @@ Views
      - The bank's, by the top's run at its slow, typical and fast corners
        (``slack``, ``corners``, ``clocks``, ``electrical``, ``macros``).
        The top's is read by no check.
+   * - Spare list
+     - ``LEVEL_spares.csv``
+     - Written by the spare-cell check (``flow/checks/spares.py``) from the
+       final DEF: every spare and tie cell with its kind, master, cluster,
+       place, orientation, status, the tie cell that holds its inputs and
+       the distance to it. A metal-only change finds its spares here.
+     - Read by no check of the sign-off. ``make signoff`` runs the spare
+       check on both levels.
    * - Netlist
      - ``LEVEL.v``
      - The flow's final netlist, with the scan chains stitched.

@@ -61,7 +61,7 @@ M5 at the north edge. The south edge has no pins.
 
 .. Generated part pins, written by make pin-table. Edit flow/pin_table.py, not this part.
 
-The pins below are those of route7 of both levels (bank layout of commit 0f2a6e9, top layout of commit 6e33610), read from the top's DEF (espoo_tex.def). Positions are pin centres in um from the lower left corner of the die, along the edge: x on the north and south edges, y on the west and east edges. The first pin is the one nearest the origin, and the bit order is taken along the edge. The router's pin placer ordered the west and east edges, so the bits of most buses there are mixed, and the DEF or LEF gives the place of each pin.
+The pins below are those of route8 of release 1.2, read from the top's DEF (espoo_tex.def). Positions are pin centres in um from the lower left corner of the die, along the edge: x on the north and south edges, y on the west and east edges. The first pin is the one nearest the origin, and the bit order is taken along the edge. The router's pin placer ordered the west and east edges, so the bits of most buses there are mixed, and the DEF or LEF gives the place of each pin.
 
 .. list-table::
    :header-rows: 1
@@ -215,65 +215,57 @@ The pins below are those of route7 of both levels (bank layout of commit 0f2a6e9
      - ``ret_data``
      - 128
      - M4
-     - ``ret_data[20]``
-     - ``ret_data[119]``
-     - 11.340 to 97.068
+     - ``ret_data[10]``
+     - ``ret_data[124]``
+     - 9.420 to 103.020
      - mixed
    * - west
      - ``req_line``
      - 40
      - M4
-     - ``req_line[8]``
-     - ``req_line[25]``
-     - 12.204 to 96.204
+     - ``req_line[3]``
+     - ``req_line[11]``
+     - 50.508 to 99.948
      - mixed
    * - west
      - ``req_quad``
      - 3
      - M4
-     - ``req_quad[0]``
      - ``req_quad[2]``
-     - 54.924 to 56.364
-     - ascending
-   * - west
-     - ``req_tag``
-     - 5
-     - M4
-     - ``req_tag[0]``
-     - ``req_tag[2]``
-     - 89.772 to 92.652
+     - ``req_quad[1]``
+     - 51.180 to 53.868
      - mixed
    * - west
      - ``ret_tag``
      - 5
      - M4
-     - ``ret_tag[3]``
-     - ``ret_tag[4]``
-     - 93.324 to 95.820
+     - ``ret_tag[1]``
+     - ``ret_tag[2]``
+     - 93.516 to 94.860
      - mixed
    * - west
-     - ``ret_valid``
-     - 1
+     - ``req_tag``
+     - 5
      - M4
-     - ``ret_valid``
-     - 
-     - 94.476
-     - 
+     - ``req_tag[1]``
+     - ``req_tag[2]``
+     - 93.900 to 95.532
+     - mixed
    * - west
      - ``ret_ready``
      - 1
      - M4
      - ``ret_ready``
      - 
-     - 95.916
+     - 102.156
      - 
    * - west
-     - ``req_ready``
+     - ``ret_valid``
      - 1
      - M4
-     - ``req_ready``
+     - ``ret_valid``
      - 
-     - 98.124
+     - 105.420
      - 
    * - west
      - ``req_valid``
@@ -281,31 +273,39 @@ The pins below are those of route7 of both levels (bank layout of commit 0f2a6e9
      - M4
      - ``req_valid``
      - 
-     - 98.316
+     - 106.764
+     - 
+   * - west
+     - ``req_ready``
+     - 1
+     - M4
+     - ``req_ready``
+     - 
+     - 110.124
      - 
    * - east
      - ``fill_data``
      - 256
      - M4
-     - ``fill_data[16]``
-     - ``fill_data[9]``
-     - 13.548 to 72.588
+     - ``fill_data[47]``
+     - ``fill_data[22]``
+     - 9.900 to 71.148
      - mixed
    * - east
      - ``miss_id``
      - 8
      - M4
      - ``miss_id[2]``
-     - ``miss_id[1]``
-     - 31.500 to 87.180
+     - ``miss_id[4]``
+     - 34.860 to 91.500
      - mixed
    * - east
      - ``miss_line``
      - 40
      - M4
      - ``miss_line[2]``
-     - ``miss_line[1]``
-     - 31.596 to 87.084
+     - ``miss_line[4]``
+     - 34.956 to 91.404
      - mixed
    * - east
      - ``fill_id``
@@ -313,7 +313,7 @@ The pins below are those of route7 of both levels (bank layout of commit 0f2a6e9
      - M4
      - ``fill_id[5]``
      - ``fill_id[7]``
-     - 48.972 to 72.972
+     - 51.756 to 68.940
      - mixed
    * - east
      - ``fill_valid``
@@ -321,23 +321,7 @@ The pins below are those of route7 of both levels (bank layout of commit 0f2a6e9
      - M4
      - ``fill_valid``
      - 
-     - 58.956
-     - 
-   * - east
-     - ``fill_ready``
-     - 1
-     - M4
-     - ``fill_ready``
-     - 
-     - 73.068
-     - 
-   * - east
-     - ``miss_valid``
-     - 1
-     - M4
-     - ``miss_valid``
-     - 
-     - 74.028
+     - 63.852
      - 
    * - east
      - ``miss_ready``
@@ -345,7 +329,23 @@ The pins below are those of route7 of both levels (bank layout of commit 0f2a6e9
      - M4
      - ``miss_ready``
      - 
-     - 80.844
+     - 93.132
+     - 
+   * - east
+     - ``fill_ready``
+     - 1
+     - M4
+     - ``fill_ready``
+     - 
+     - 110.124
+     - 
+   * - east
+     - ``miss_valid``
+     - 1
+     - M4
+     - ``miss_valid``
+     - 
+     - 110.220
      - 
 
 .. End of generated part pins.
@@ -387,7 +387,7 @@ other.
 
 .. Generated part supply, written by make pin-table. Edit flow/pin_table.py, not this part.
 
-The supply pins and bump pads below are those of route7 of both levels (bank layout of commit 0f2a6e9, top layout of commit 6e33610), read from the top's DEF (espoo_tex.def) and the pad lattice of the floorplan. Each pad is 16 um square, centred on a strap of its own net.
+The supply pins and bump pads below are those of route8 of release 1.2, read from the top's DEF (espoo_tex.def) and the pad lattice of the floorplan. Each pad is 16 um square, centred on a strap of its own net.
 
 .. list-table::
    :header-rows: 1

@@ -2,6 +2,92 @@
 ESPOO-TEX release notes
 =============================
 
+Release 1.2
+===========
+
+Release 1.2 rebuilds both levels from an RTL with release 1.1's saturating
+counters (*ESPOO-TEX interface*, Counters), frozen at commit ``e13ada5``,
+and puts spare cells into both, so that the next functional change can be
+made in metal alone. The bank's RTL is release 1.0's. The layouts are
+route8 of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 22 24
+
+   * - Figure
+     - Release 1.0 / 1.1
+     - Release 1.2 bank
+     - Release 1.2 top
+   * - setup at SS (sign-off)
+     - +35.8 ps bank, +34.8 ps top (+35.4 ps ECO top)
+     - +35.7 ps
+     - +16.4 ps
+   * - hold at FF (sign-off)
+     - +9.3 ps bank, +8.6 ps top
+     - +7.9 ps
+     - +11.8 ps
+   * - static drop (worst rail)
+     - 0.50% bank, 2.32% top
+     - 0.21% (VSS, at an SRAM pin)
+     - 2.33% (VSS)
+   * - power at TT
+     - 34.6 mW bank, 169.0 mW top
+     - 34.3 mW
+     - 168.6 mW
+   * - port registers off the mean clock
+     - 8.4 ps bank, 25.2 ps top
+     - 15.6 ps
+     - 24.9 ps
+   * - spare cells (spares and ties)
+     - none
+     - 26 clusters, 364 + 52
+     - 20 clusters, 280 + 40
+   * - cells of the layout
+     - 21,294 bank, 22,907 top
+     - 21,893
+     - 27,427
+   * - edges in the route reserve
+     - 6 at the top
+     -
+     - 11
+   * - mutants caught
+     - 29/30 and 20/20 bank, 29/30 and 18/20 top
+     - 29/30, 20/20
+     - 29/30, 19/20
+
+What changed against release 1.1:
+
+- The counters' change is in ``rtl/``, ``tb/`` and the model; the ECO
+  stage and its patches stay at commit ``50a2436``.
+- Spare clusters in both levels, placed after global placement from each
+  level's plan, fixed and tied, and checked in the routed layout by the
+  spare-cell check, whose list goes into the hand-off views.
+- The bank's SRAM clock buffers stand over strap pairs that reach their
+  rows, which took the bank's drop from 0.50% to 0.21% (review row R25).
+- The top's west block takes the width step nearest its area, which keeps
+  release 1.0's outline, and the clock trunk is balanced twice on the first
+  global route and, after detailed routing, aims the west spine region 20
+  ps before the mean (``runs/espoo_tex_route8.rst``).
+- The outline and the edges of every pin group are release 1.0's, but the
+  router's pin placer ordered the west and east buses again, so their bits
+  stand at other places along the edge (*ESPOO-TEX integration notes*, the
+  pin table of route8). The north edge is unchanged.
+- The top has about 4,500 more cells than route7, nearly all hold buffers of
+  the fast corner, and less setup margin (+16.4 ps).
+
+Open items of release 1.2
+-------------------------
+
+- ``route-reserve-espoo_tex``: 11 edges in the route reserve of the top
+  (release 1.0: 6), at the station fences, none near a spare.
+- DRC coverage: the deck runs on a sample of windows; the union over all
+  seeds run is in ``runs/release1.2.rst``.
+- The spine holds no spares, so a fix in a station takes spares from the
+  nearer block, up to 239 um away.
+- Top mutant 26 and the SRAMs' typical-only views stand as in release 1.1.
+
+
 Release 1.1
 ===========
 

@@ -53,3 +53,23 @@ eco1-4,espoo_tex_eco1,eco,29.6,0,9.4,,,,"cells that read kept nets placed beside
 eco1-signoff,espoo_tex_eco1,sign-off,35.4,0,8.6,0,0,3718.6,"signoff run --record on eco1-4 (commit e948a52 sources): 29 checks pass, levels failed on a bank report left from a run before the ECO's limits were copied; IR 2.32% VSS, 169.0 mW, mutants 29/30 and 19/20, port skew 25.2 ps"
 eco1-drc,espoo_tex_eco1,drc,,,,,0,,"drc check with seeds default, 1, 2, 5 (complete, PASS): 218 of 588 windows, 10 of the 11 windows that the ECO changed; window (4, 11) drawn by none of 17 samples (seeds 3, 4, 6-16 stopped once their windows were known)"
 release1.1,espoo_tex_eco1,sign-off,35.4,0,8.6,0,0,3718.6,"make signoff from a clean checkout of 50a2436 (85 min for bank, top and ECO): SIGNOFF PASS at all three, 29/30/31 checks, project checks pass on both tops; then signoff run --release on the ECO: SIGNOFF PASS (30 min); frozen 199 cells added, 474 nets rerouted, 0 moved or removed; IR 2.32% VSS, 169.0 mW; mutants 29/30 and 18/20"
+bank-s5,l1_bank,placement,42.1,0,,,,3322.6,"26 spare clusters (364 spares, 52 tie cells, 46.6 um2) after global placement; utilization 57.2% with spares, 56.7% without; bank-s1 to s4 in runs/spares1.rst"
+ir1,l1_bank,sign-off,,,,,,,"signoff --only ir,power on the first bank with the SRAM clock buffers over strap pairs: VSS 0.2077% at g_ram[1] (35.09, 30.34), VDD 0.2061%, was 0.4963% at sram_clock_buffer_2; 34.58 mW"
+route8,l1_bank,route,29.6,0,7.6,0,0,3599.8,"final flow figures of release 1.2's bank (spares bank-s5, SRAM clock buffers on strap pairs); DEF sha256 b9db93a3..."
+signoff-r12,l1_bank,sign-off,35.7,0,7.9,0,0,3545.3,"whole sign-off of route8 in the working folder: SIGNOFF PASS, 29 checks; IR 0.2077% VSS, 0.2063% VDD; 34.32 mW; port skew 15.6 ps; mutants 29/30, 20/20"
+top-s1,espoo_tex,global route,-76.2,,,,,,"spares with a line along the spine: two clusters in the repeater rows below the request and miss fences; stopped at the gate"
+top-s2,espoo_tex,global route,-40.9,-171.8,,0,,,"spine clusters inside the long fences: return and fill buses lost their slack; stopped"
+top-s3,espoo_tex,route,18.4,0,11.6,0,96,4129.3,"no spine clusters, 16 clusters: global route +8.6 ps, routed, but 96 V6 cut-spacing markers on VSS at x 259.68 and port registers 37.2 ps off the mean; not kept"
+trial-A,espoo_tex,global route,-57.4,-142.1,,0,,,"no spare at all: return bus from the east station to the merge; stopped"
+trial-B,espoo_tex,global route,-21.4,-40.8,,0,,,"lattice clusters only; stopped"
+trial-C,espoo_tex,global route,-29.1,-33.6,,0,,,"release 1.0's outline (nearest width step); return bus with 66 ps of hold buffers at the merge; stopped"
+trial-D,espoo_tex,global route,-67.0,-123.4,,0,,,"bank with its bands kept free: L0 lookup registers launched 100 ps late by their gated tree; stopped"
+trial-E,espoo_tex,global route,-38.8,-38.8,,0,,,"release 1.1's bank views; stopped"
+trial-F,espoo_tex,route,15.4,0,12.4,0,0,3884.7,"release 1.0's counters RTL (control): routed clean, port registers 14.4 ps; not a release candidate"
+trial-D2,espoo_tex,global route,-13.6,-16.9,,0,,,"second balance round at global route; stopped"
+trial-D3,espoo_tex,route,-13.5,-13.5,10.4,0,96,4040.3,"trial-D2 routed past the gate at -20 ps: 96 V6 markers beside u_bank2; not kept"
+trial-G,espoo_tex,route,37.4,0,12.1,0,0,4117.9,"nearest width step and two balance rounds, 14 clusters: global route -8.0 ps, 20 edges in the reserve; sign-off all pass but the record (+46.3 / +11.4 ps); too few spares"
+trial-H,espoo_tex,global route,-39.3,-76.0,,0,,,"balance rounds judged on full global routes: skew 100 ps; not kept"
+trial-I,espoo_tex,route,21.2,0,12.2,0,0,4107.8,"20 clusters: global route +4.5 ps, port registers 48.5 ps off the mean after routing; not kept"
+route8,espoo_tex,route,23.7,0,12.2,0,0,4105.0,"trial-I with the west spine region aimed 20 ps before the mean after routing: port registers within 23.7 ps; 11 edges in the reserve; DEF sha256 1b931053..."
+signoff-r12,espoo_tex,sign-off,16.4,0,11.8,0,0,4041.4,"whole sign-off of route8: every check passes but record (figures not yet recorded); IR 2.33% VSS, 1.93% VDD; 168.6 mW; port skew 24.9 ps; mutants 29/30, 19/20"

@@ -10,43 +10,19 @@ espoo_tex,bench_l1_hit_latency_cycles_bank1,10
 espoo_tex,bench_l1_hit_latency_cycles_bank2,10
 espoo_tex,bench_l1_hit_latency_cycles_bank3,10
 espoo_tex,bench_l1_hit_latency_cycles_farthest,10
-espoo_tex,cell_area_um2,3699.94
+espoo_tex,cell_area_um2,4041.42
 espoo_tex,core_area_um2,54648.2
 espoo_tex,die_area_um2,57223.6
 espoo_tex,excepted_endpoints,845
 espoo_tex,exceptions,15
-espoo_tex,hold_slack_ns,0.008629
+espoo_tex,hold_slack_ns,0.011839
 espoo_tex,max_delays_ns,13.068
 espoo_tex,period_ns,0.909
-espoo_tex,power_mw,169.022
-espoo_tex,setup_slack_ns,0.030701
-espoo_tex,synth_cells,13969
+espoo_tex,power_mw,168.571
+espoo_tex,setup_slack_ns,0.016411
+espoo_tex,synth_cells,14032
 espoo_tex,timed_endpoints,25954
-espoo_tex,wire_length_um,478089
-espoo_tex_eco1,bench_cycles,5450
-espoo_tex_eco1,bench_hit_accepts_per_cycle,1
-espoo_tex_eco1,bench_hit_returns_per_cycle,1
-espoo_tex_eco1,bench_l0_hit_latency_cycles,3
-espoo_tex_eco1,bench_l1_farthest_bank,3
-espoo_tex_eco1,bench_l1_hit_latency_cycles,10
-espoo_tex_eco1,bench_l1_hit_latency_cycles_bank0,10
-espoo_tex_eco1,bench_l1_hit_latency_cycles_bank1,10
-espoo_tex_eco1,bench_l1_hit_latency_cycles_bank2,10
-espoo_tex_eco1,bench_l1_hit_latency_cycles_bank3,10
-espoo_tex_eco1,bench_l1_hit_latency_cycles_farthest,10
-espoo_tex_eco1,cell_area_um2,3718.57
-espoo_tex_eco1,core_area_um2,54648.2
-espoo_tex_eco1,die_area_um2,57223.6
-espoo_tex_eco1,excepted_endpoints,845
-espoo_tex_eco1,exceptions,15
-espoo_tex_eco1,hold_slack_ns,0.008629
-espoo_tex_eco1,max_delays_ns,13.068
-espoo_tex_eco1,period_ns,0.909
-espoo_tex_eco1,power_mw,169.029
-espoo_tex_eco1,setup_slack_ns,0.035417
-espoo_tex_eco1,synth_cells,14032
-espoo_tex_eco1,timed_endpoints,25954
-espoo_tex_eco1,wire_length_um,478897
+espoo_tex,wire_length_um,496359
 l1_bank,bench_cycles,5450
 l1_bank,bench_hit_accepts_per_cycle,1
 l1_bank,bench_hit_returns_per_cycle,1

@@ -894,7 +894,14 @@ its point, within 6 um.
   more than about 25 um from a cluster.
 
 The measured figures are in the spare list of each level's hand-off views
-and in the run records.
+and in the run records. The clusters of route8, one mark each (``make
+doc-pictures``):
+
+.. image:: images/l1_bank_spares.png
+   :alt: l1_bank with its 26 spare clusters marked
+
+.. image:: images/espoo_tex_spares.png
+   :alt: espoo_tex with its 20 spare clusters marked in the west and east blocks
 
 Clocking a spare flop
 ---------------------

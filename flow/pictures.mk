@@ -25,7 +25,8 @@ pictures_top_def = $(firstword $(wildcard $(BUILD)/espoo_tex/final/espoo_tex.def
 .PHONY: doc-pictures picture-congestion-l1_bank picture-congestion-espoo_tex picture-units picture-merged \
   pictures-selftest
 
-doc-pictures: picture-congestion-l1_bank picture-congestion-espoo_tex picture-units picture-merged
+doc-pictures: picture-congestion-l1_bank picture-congestion-espoo_tex picture-units picture-merged \
+  picture-spares-l1_bank picture-spares-espoo_tex
 
 picture-congestion-l1_bank picture-congestion-espoo_tex: picture-congestion-%:
 	$(PICTURES)/congestion_map.py --def $(BUILD)/$*/grt/$*.def \
@@ -65,3 +66,12 @@ pictures-selftest:
 	grep -q "FAIL pictures: missing input" $(PICTURES_SELFTEST)/missing.log || \
 	  { echo "the missing DEF failed without saying so, see $(PICTURES_SELFTEST)/missing.log"; exit 1; }; \
 	echo "the missing DEF failed as expected:"; cat $(PICTURES_SELFTEST)/missing.log
+
+# SPARE CLUSTERS
+# Each level's final placement with one mark for each spare cluster.
+.PHONY: picture-spares-l1_bank picture-spares-espoo_tex
+picture-spares-l1_bank picture-spares-espoo_tex: picture-spares-%:
+	$(PICTURES)/spare_map.py --def $(BUILD)/$*/final/$*.def \
+	  --lef $(PICTURES_TECH_LEF) $(PICTURES_CELL_LEFS) $(PICTURES_MACRO_LEFS_$*) \
+	  --title "$* spare clusters" --run "$(PICTURES_RUN)" --width $(PICTURES_WIDTH_$*) \
+	  --out $(PICTURES_OUT)/$*_spares.png

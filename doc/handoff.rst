@@ -46,7 +46,7 @@ dirty. ``SHA256SUMS`` holds the same hashes for ``sha256sum -c``. The script
 that writes them also reads the top's GDS and stops unless every bank
 instance refers to a structure with the same records as the bank's own GDS.
 
-The hand-off of ``release1`` holds these folders:
+The hand-off of ``release1.2`` holds these folders:
 
 .. list-table::
    :header-rows: 1
@@ -59,27 +59,27 @@ The hand-off of ``release1`` holds these folders:
      - Largest files
    * - ``l1_bank``
      - ``build/handoff/l1_bank``
-     - 10
-     - 79,995,255
-     - GDS 27.8 MB, DEF 23.6 MB, SPEF 20.8 MB
+     - 11
+     - 80,652,355
+     - GDS 27.9 MB, DEF 23.8 MB, SPEF 21.0 MB
    * - ``espoo_tex``
      - ``build/handoff/espoo_tex``
-     - 10
-     - 188,130,783
-     - GDS 75.9 MB, SPEF 64.7 MB, DEF 39.5 MB
+     - 11
+     - 197,167,332
+     - GDS 79.3 MB, SPEF 67.2 MB, DEF 42.3 MB
 
 The file counts leave out the manifest and ``SHA256SUMS``. In the top's GDS
-the script found 4 placements of ``l1_bank``, whose structure has 194,311
-shapes and 266,975 cell placements, the same records as the bank's GDS and
+the script found 4 placements of ``l1_bank``, whose structure has 195,937
+shapes and 269,542 cell placements, the same records as the bank's GDS and
 not an empty abstract. Both GDS files place the SRAMs without a structure
-(see What the views do not cover). The manifests name commit ``6e33610``
+(see What the views do not cover). The manifests name commit ``5348c77``
 with a clean work tree.
 
 Every hand-off file that a sign-off run read has the same sha256 as in that
 run. The bank's DEF, GDS and constraints are those of its release run, and
 the top's DEF, GDS and constraints, with the bank's GDS, LEF and Liberty
 views that the top was closed on, are those of the top's release run. Both
-runs passed (``runs/release1.rst``). Sign-off reads the synthesis netlists, which are not part
+runs passed (``runs/release1.2.rst``). Sign-off reads the synthesis netlists, which are not part
 of the hand-off.
 
 

@@ -56,6 +56,14 @@ route8 of both levels.
      - 29/30, 20/20
      - 29/30, 19/20
 
+Release 1.2 is commit ``5348c77``. From a clean checkout of it with
+``build/`` empty, ``make signoff`` rebuilt both levels and signed them off in
+one pass of 43 minutes, with every project check passing, and ``signoff run
+--release`` then passed on both levels (10 and 17 minutes, run
+``release1.2``, recorded in ``runs/release1.2.rst``). ``make handoff``
+built the views of both levels with their spare lists in the same
+checkout; the manifests name ``5348c77`` with a clean work tree.
+
 What changed against release 1.1:
 
 - The counters' change is in ``rtl/``, ``tb/`` and the model; the ECO
@@ -81,8 +89,10 @@ Open items of release 1.2
 
 - ``route-reserve-espoo_tex``: 11 edges in the route reserve of the top
   (release 1.0: 6), at the station fences, none near a spare.
-- DRC coverage: the deck runs on a sample of windows; the union over all
-  seeds run is in ``runs/release1.2.rst``.
+- DRC coverage: the deck runs on a sample of windows. Over all seeds run
+  the union is 102 of the bank's 126 windows and 221 of the top's 588,
+  short of the 90% and half aimed at (``drc-windows-l1_bank``,
+  ``drc-windows-espoo_tex``, ``tool:`` rows). No draw found a marker.
 - The spine holds no spares, so a fix in a station takes spares from the
   nearer block, up to 239 um away.
 - Top mutant 26 and the SRAMs' typical-only views stand as in release 1.1.

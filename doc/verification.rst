@@ -340,12 +340,13 @@ never move faster than the design's pipeline, since a later request only
 widens the margin. The fabric may move ``inv_request`` at any time.
 
 
-Release 1.1 bench
-=================
+Saturating counters
+===================
 
-Release 1.1's bench is release 1.0's with ``eco/eco1_bench.patch``, which
-``make eco1-src`` applies to a copy. Every case of release 1.0 stays except
-the three wrap cases of the ``ahb`` run, which become saturation cases:
+Release 1.1 changed the bench for the saturating counters, as a patch at
+commit ``50a2436``; release 1.2 carries that change in ``tb/`` itself.
+Every case of release 1.0 stays except the three wrap cases of the ``ahb``
+run, which become saturation cases:
 
 - L0_HITS and REQUESTS from 0xFFFF_FFFD, one event at a time with a read
   after each, then six L0 hits in consecutive cycles from 0xFFFF_FFFE.
@@ -377,15 +378,17 @@ the next, for bench seeds 1, 2, 3 and 7, and every timed read on its
 predicted edge. Release 1.0's bench never had more than two events in a
 cycle. ``counters_against_scoreboard`` checks REQUESTS = L0_HITS + L1_HITS
 + L1_MISSES only while no counter reads 0xFFFF_FFFF. The model saturates
-too (``eco/eco1_model.patch``), and the case generator still writes the
-committed case files byte for byte.
+too, and the case generator still writes the committed case files byte for
+byte.
 
-On the patched RTL the sign-off bench passes 16 of 16 items. On release
+On the saturating RTL the sign-off bench passes 16 of 16 items (release 1.2's
+run ``release1.2`` too). On release
 1.0's RTL the ``ahb`` run fails at its first saturation case (an L0 hit
 from 0xFFFF_FFFD reads 0). A scratch run that goes on after failures showed
 every check that depends on the wrap failing there. The mutant bars hold
-on the patched RTL (29 of 30, 19 of 20 in control); none of the drawn
-mutants falls in the new logic, and eleven mutants of it made by hand (a
+on the patched RTL and on release 1.2's RTL (29 of 30, 19 of 20 in control,
+run ``release1.2``); the survivors are top mutants 26 and 97, none of the
+drawn mutants falls in the new logic, and eleven mutants of it made by hand (a
 wrap, a stuck saturation, a wrong top value, the carry taken from bit 31,
 lost increment bits and others) are all caught by ``ahb``. Release 1.0's
 bench passed with bit 2 of both L1 event registers stuck at 0, which the

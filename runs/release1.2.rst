@@ -120,11 +120,12 @@ the check does not judge.
 level      seeds                              windows in the union  aim
 =========  =================================  ====================  ==========================
 l1_bank    default, 1 to 25                   102 of 126 (81%)      90%, not reached
-espoo_tex  default, 1 to 4                    221 of 588 (38%)      half, not reached
+espoo_tex  default, 1 to 6                    251 of 588 (43%)      half, not reached
 =========  =================================  ====================  ==========================
 
 The unions grew by one or two windows a draw at the end (bank: 99 after
-seed 19, 102 after seeds 23 to 25; top: 211 after seed 3, 221 after seed 4).
+seed 19, 102 after seeds 23 to 25; top: 221 after seed 4, 251 after seed 6, whose draw held one file that
+no window could be told for and that is not counted).
 In the bank the windows never drawn are those wholly over the four SRAMs,
 whose cells are empty in the kit's GDS, and some of their neighbours along
 the north edge. At the top the draws fall in the west and east blocks and

@@ -90,9 +90,9 @@ Open items of release 1.2
 - ``route-reserve-espoo_tex``: 11 edges in the route reserve of the top
   (release 1.0: 6), at the station fences, none near a spare.
 - DRC coverage: the deck runs on a sample of windows. Over all seeds run
-  the union is 102 of the bank's 126 windows and 251 of the top's 588,
-  short of the 90% and half aimed at (``drc-windows-l1_bank``,
-  ``drc-windows-espoo_tex``, ``tool:`` rows). No draw found a marker.
+  the union is 302 of the top's 588 windows, above the half aimed at, and
+  102 of the bank's 126, short of 90% (``drc-windows-l1_bank``, a
+  ``tool:`` row). No draw found a marker.
 - The spine holds no spares, so a fix in a station takes spares from the
   nearer block, up to 239 um away.
 - Top mutant 26 and the SRAMs' typical-only views stand as in release 1.1.

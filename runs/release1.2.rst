@@ -120,18 +120,18 @@ the check does not judge.
 level      seeds                              windows in the union  aim
 =========  =================================  ====================  ==========================
 l1_bank    default, 1 to 25                   102 of 126 (81%)      90%, not reached
-espoo_tex  default, 1 to 6                    251 of 588 (43%)      half, not reached
+espoo_tex  default, 1 to 10                   302 of 588 (51%)      half, reached
 =========  =================================  ====================  ==========================
 
 The unions grew by one or two windows a draw at the end (bank: 99 after
-seed 19, 102 after seeds 23 to 25; top: 221 after seed 4, 251 after seed 6, whose draw held one file that
-no window could be told for and that is not counted).
+seed 19, 102 after seeds 23 to 25; top: 251 after seed 6, 302 after seed 10; seeds 6 and 8 each held one
+file that no window could be told for, which is not counted).
 In the bank the windows never drawn are those wholly over the four SRAMs,
 whose cells are empty in the kit's GDS, and some of their neighbours along
 the north edge. At the top the draws fall in the west and east blocks and
-the spine, and rarely inside the banks, whose own layout the bank's draws
-checked. Both stay open as ``tool:`` rows in ``signoff/pending``
-(``drc-windows-l1_bank``, ``drc-windows-espoo_tex``).
+the spine, and less often inside the banks, whose own layout the bank's
+draws checked; the top's union passed half at seed 9. The bank's stays open
+as a ``tool:`` row in ``signoff/pending`` (``drc-windows-l1_bank``).
 
 Hand-off
 ========

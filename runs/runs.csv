@@ -74,6 +74,6 @@ trial-I,espoo_tex,route,21.2,0,12.2,0,0,4107.8,"20 clusters: global route +4.5 p
 route8,espoo_tex,route,23.7,0,12.2,0,0,4105.0,"trial-I with the west spine region aimed 20 ps before the mean after routing: port registers within 23.7 ps; 11 edges in the reserve; DEF sha256 1b931053..."
 signoff-r12,espoo_tex,sign-off,16.4,0,11.8,0,0,4041.4,"whole sign-off of route8: every check passes but record (figures not yet recorded); IR 2.33% VSS, 1.93% VDD; 168.6 mW; port skew 24.9 ps; mutants 29/30, 19/20"
 drc-seeds,l1_bank,drc,,,,,0,,"signoff --only drc with seeds 1 to 25 on route8's bank: all PASS; with the default draw 102 of 126 windows checked (flow/drc_windows.py)"
-drc-seeds,espoo_tex,drc,,,,,0,,"signoff --only drc with seeds 1 to 6 on route8's top: all PASS; with the default draw 251 of 588 windows checked"
+drc-seeds,espoo_tex,drc,,,,,0,,"signoff --only drc with seeds 1 to 10 on route8's top: all PASS; with the default draw 302 of 588 windows checked"
 release1.2,l1_bank,sign-off,35.7,0,7.9,0,0,3545.3,"make signoff from a clean checkout of 5348c77 (43 min for both levels and the project checks): SIGNOFF PASS, 29 checks; then signoff run --release: SIGNOFF PASS (10 min); IR 0.21% VSS, 34.32 mW, port skew 15.6 ps; mutants 29/30, 20/20; 364 spares"
 release1.2,espoo_tex,sign-off,16.4,0,11.8,0,0,4041.4,"same checkout: SIGNOFF PASS, 30 checks, project checks pass; then signoff run --release: SIGNOFF PASS (17 min); IR 2.33% VSS, 1.93% VDD at 168.6 mW; port skew 24.9 ps; mutants 29/30, 19/20; 280 spares; 11 edges in the route reserve"

@@ -950,6 +950,189 @@ and VSS straps both cross its row, in a row that shares no rail with another
 SRAM clock buffer.
 
 
+Release 1.3
+===========
+
+Release 1.3 fixes every pin of the top from a committed table, so that
+each pin stands in the same place in every layout built from it.
+
+Pin plan
+--------
+
+Up to release 1.2 the router's pin placer ordered the west and east edges
+after a first global placement. It put each pin near the cells that it saw
+at that moment, so these pins moved from release to release and the bits of
+most buses stood mixed along the edge. From release 1.3 the layout places
+every signal pin from the pin table ``flow/espoo_tex/pins.csv``, which
+``make pin-plan`` writes from the rules below and the floorplan numbers, and
+the pin placer finds nothing left to place. The north edge keeps release
+1.2's places exactly.
+
+On the west and east edges every pin is on M4, on an M4 track (y = 0.012 +
+n x 0.048 um), and inside the part of the edge that faces rows (y 2.16 to
+116.64 um). Every bus runs in bit order with bit 0 at its southern end. Each
+edge holds two groups, and the handshake pins of both groups stand where
+the groups meet, 0.768 um (16 tracks) apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 8 7 10 21
+
+   * - Edge
+     - Pins, south to north
+     - Count
+     - Layer
+     - Pitch (um)
+     - y (um)
+   * - west
+     - ``ret_data[0]`` to ``[127]``, ``ret_tag[0]`` to ``[4]``,
+       ``ret_valid``, ``ret_ready``
+     - 135
+     - M4
+     - 0.384
+     - 23.868 to 75.324
+   * - west
+     - ``req_valid``, ``req_ready``, ``req_tag[0]`` to ``[4]``,
+       ``req_quad[0]`` to ``[2]``, ``req_line[0]`` to ``[39]``
+     - 50
+     - M4
+     - 0.192
+     - 76.092 to 85.500
+   * - east
+     - ``miss_line[0]`` to ``[39]``, ``miss_id[0]`` to ``[7]``,
+       ``miss_valid``, ``miss_ready``
+     - 50
+     - M4
+     - 0.192
+     - 29.436 to 38.844
+   * - east
+     - ``fill_valid``, ``fill_ready``, ``fill_id[0]`` to ``[7]``,
+       ``fill_data[0]`` to ``[255]``
+     - 266
+     - M4
+     - 0.144
+     - 39.612 to 77.772
+
+We derived the order and the places from the data flow of route8 of release
+1.2. Its registers stand where route8's own pins drew them, so they give
+the side on which each group's logic lies rather than exact places, and
+the places are taken from the macros and the spine, which do not move.
+These are the first registers behind each input group, the last registers
+before each output group, and the logic that they serve, in route8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Pins
+     - Registers or logic
+     - y in route8 (um)
+   * - ``req_line``
+     - skid and request registers of ``u_request_stage``
+     - 55.2 to 104.1, median 91.1
+   * - ``req_tag``, ``req_quad``
+     - the same, for tag and quad
+     - 53.1 to 62.2
+   * - (request path)
+     - ``u_l0_buffer`` lookup registers
+     - 42.8 to 98.7, median 69.9
+   * - (request path)
+     - L0 entry state (valid, pending, age)
+     - 70.9 to 91.9, median 83.7
+   * - ``ret_data[63:0]``
+     - ``u_reorder_buffer.ret_data``
+     - 9.3 to 48.7, median 24.8
+   * - ``ret_data[127:64]``
+     - ``u_reorder_buffer.ret_data``
+     - 60.6 to 92.2, median 70.3
+   * - ``ret_tag``
+     - ``u_reorder_buffer.ret_tag``
+     - 43.6 to 62.0
+   * - (return path)
+     - reorder buffer SRAMs, low and high, with their read ports
+       (``rdata_out``) on their west sides
+     - 23.76 to 51.76 (ports 23.868 to 29.916) and 66.96 to 94.96
+       (ports 67.068 to 73.116)
+   * - ``req_valid``, ``ret_ready``
+     - ``u_reorder_buffer.count``
+     - 103.3 to 106.8
+   * - ``fill_data``
+     - ``u_fill_entry.bus_data``
+     - 15.5 to 73.6, median 57.6
+   * - ``fill_id``, ``fill_valid``
+     - ``u_fill_entry`` set, way, valid and beat registers
+     - 52.0 to 77.4
+   * - ``miss_line``
+     - ``u_miss_arbiter.miss_line``
+     - 22.5 to 97.3, median 45.4
+   * - ``miss_id``
+     - ``u_miss_arbiter.miss_id``
+     - 30.7 to 97.1, median 66.7
+   * - (miss path)
+     - miss queue of ``u_miss_arbiter``
+     - 14.4 to 99.0, median 49.0
+
+West edge:
+
+- The return group faces the reorder buffer. ``ret_data[63:0]`` is read
+  from the low SRAM and ``ret_data[127:64]`` from the high one, and route8
+  kept each half's output registers by its own SRAM. ``ret_data`` therefore
+  starts at the low SRAM's first read port (``rdata_out[0]``, y 23.868) and
+  runs towards the high SRAM's last (``rdata_out[63]``, y 73.116). The
+  widest whole-track pitch that fits 127 steps into these 49.248 um is 8
+  tracks, 0.384 um, which puts ``ret_data[127]`` at 72.636, 0.48 um short of
+  the last port. ``ret_tag``, ``ret_valid`` and ``ret_ready`` follow at the
+  same pitch.
+- The request group stands above the return group, at 0.192 um (4 tracks,
+  the pitch of the AHB pins on the north edge). It faces the request stage
+  and L0's entry state, and L0's lookup registers lie between it and the
+  dispatcher on the spine. It stays below the AHB slave and the counters
+  in the north-west corner (y 100 to 116 um in route8).
+- route8's worst setup path (+23.7 ps at SS) runs from the input
+  ``req_valid``, which has 364 ps outside the block, through the accept gate
+  and a chain of full adders into ``u_reorder_buffer.count``. The count
+  also takes ``ret_ready``, so ``req_valid`` stands next to ``ret_ready``
+  across the gap, with ``ret_valid`` and ``req_ready`` beside them, and the
+  count can stand at the edge beside all four. In route8 the pin placer
+  had put these four pins within 8 um of each other (y 102.2 to 110.1) and
+  the count registers 11 to 13 um from the edge, and the plan keeps the
+  pins as close.
+
+East edge:
+
+- The fill group is centred on the spine, because ``u_fill_entry`` passes
+  the fill bus west along it to both bank pairs, and route8's fill
+  registers stood there too. At 0.144 um (3 tracks) the 256 bits of
+  ``fill_data`` take 36.72 um (41.052 to 77.772), so no bit stands more
+  than 18.4 um from the middle of the spine (y 59.40) in an east block
+  8.64 um wide. ``fill_id``, ``fill_ready`` and ``fill_valid`` continue
+  south of ``fill_data`` at the same pitch.
+- The miss group stands below the fill group at 0.192 um, on the side where
+  route8 had the ``miss_line`` registers and the miss queue, both with their
+  median south of the spine's middle.
+
+The return and fill groups cross the spine band (y 54.54 to 64.26 um). We
+found no reason to keep pins clear of it, because the stations and the
+spine buses lie between the two blocks and the blocks' own rows in that
+band hold ordinary logic.
+
+The north edge keeps the places that release 1.2 gave it from the floorplan
+numbers: the AHB pins from 2 um east of the west block's west side, most
+significant bit first, then ``scan_en`` and chains 0 to 3 after a 2 um gap,
+all at 0.192 um, ``clk`` and ``rst_n`` from the middle of the pair channel
+at 0.288 um, and the banks' scan pins at 0.144 um on either side of them,
+each pin on the M5 track nearest its place. The pin table holds these
+places as they were.
+
+The placement stage stops when a signal pin of the block has no row in the
+table or a row names no pin, and when a pin does not land exactly where
+its row places it. ``make check-pins-espoo_tex``, a step of ``make
+signoff``, compares the routed layout with the table (name, edge, layer and
+position) and fails on any pin moved, missing, added or on another layer.
+A change of the floorplan numbers changes the table only through ``make
+pin-plan``, and the release that carries it names it in its release notes.
+
+
 Protocol models
 ===============
 

@@ -17,6 +17,7 @@ include tools/tools.mk
 -include flow/port_budgets.mk
 -include flow/handoff.mk
 -include flow/spares.mk
+-include flow/pins.mk
 -include flow/pictures.mk
 -include flow/flow.mk
 -include model/model.mk

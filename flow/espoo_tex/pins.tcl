@@ -1,53 +1,78 @@
-source $::env(FLOORPLAN_NUMBERS)
-
-proc ports_matching {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regexp $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  return $names
-}
-
-# Bits of a bus, most significant first
-proc bus {name} {
-  lsort -dictionary -decreasing [ports_matching "^$name\\\["]
-}
-
-# Pins in the given order along the north edge, from x at the given pitch, on M5
-proc place_along_top {names x pitch} {
-  set block [ord::get_db_block]
-  set top [expr {[[$block getDieArea] yMax] / double([$block getDbUnitsPerMicron])}]
-  foreach name $names {
-    place_pin -pin_name $name -layer M5 -location [list $x $top] -force_to_die_boundary
-    set x [expr {$x + $pitch}]
+# PIN TABLE
+# Every signal pin is placed from the committed table (make pin-plan), which leaves the router's pin placer
+# nothing to move.
+set table [file join [file dirname [info script]] pins.csv]
+set stream [open $table]
+set rows {}
+foreach line [split [read $stream] "\n"] {
+  if {[string trim $line] ne "" && [string index $line 0] ne "#"} {
+    lappend rows [split $line ,]
   }
 }
+close $stream
+if {[lindex $rows 0] ne {pin edge layer position}} {
+  error "$table does not start with the columns pin,edge,layer,position"
+}
+set rows [lrange $rows 1 end]
 
-# NORTH EDGE, WEST END
-# The AHB slave sits at the north-west corner: clock and reset first, then the address phase, the write data
-# and the read response. The top's own scan chains begin and end in the west block, so their pins follow.
-lassign $west_block west_x0 west_y0 west_x1 west_y1
-set ahb [concat hclk hresetn ahb_hsel [bus ahb_htrans] ahb_hwrite [bus ahb_hsize] [bus ahb_haddr] ahb_hready \
-  [bus ahb_hwdata] ahb_hreadyout ahb_hresp [bus ahb_hrdata]]
-place_along_top $ahb [expr {$west_x0 + 2.0}] 0.192
-set scan_west [concat scan_en [lmap bit {0 1 2 3} { string cat "scan_in\[$bit\]" }] \
-  [lmap bit {0 1 2 3} { string cat "scan_out\[$bit\]" }]]
-place_along_top $scan_west [expr {$west_x0 + 2.0 + 0.192 * [llength $ahb] + 2.0}] 0.192
+# EVERY SIGNAL PIN ONCE
+set block [ord::get_db_block]
+set planned [dict create]
+foreach row $rows {
+  set name [lindex $row 0]
+  if {[llength $row] != 4 || [dict exists $planned $name]} {
+    error "$table has a malformed or repeated row: [join $row ,]"
+  }
+  dict set planned $name $row
+}
+set signals {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} {
+    lappend signals [$bterm getName]
+  }
+}
+set unplanned [lmap name $signals { if {[dict exists $planned $name]} continue; set name }]
+set unknown [lmap name [dict keys $planned] { if {$name in $signals} continue; set name }]
+if {[llength $unplanned]} {
+  error "[llength $unplanned] signal pins are not in $table: [lrange [lsort -dictionary $unplanned] 0 9]"
+}
+if {[llength $unknown]} {
+  error "[llength $unknown] rows of $table name no pin of [$block getName]: [lrange [lsort -dictionary $unknown] 0 9]"
+}
 
-# NORTH EDGE, PAIR CHANNEL
-# clk enters over the channel between the pairs, where its trunk runs down to the spine and splits east and
-# west. rst_n stands beside it, and the banks' scan ports on either side, since their chains come down the
-# channel to the bank pins on the spine.
-lassign $pair_channel channel_x0 channel_y0 channel_x1 channel_y1
-set channel_middle [expr {($channel_x0 + $channel_x1) / 2}]
-place_along_top {clk rst_n} $channel_middle 0.288
-place_along_top [lmap bit {4 5 6 7 8 9 10 11} { string cat "scan_in\[$bit\]" }] [expr {$channel_x0 + 0.2}] 0.144
-place_along_top [lmap bit {4 5 6 7 8 9 10 11} { string cat "scan_out\[$bit\]" }] [expr {$channel_middle + 0.576}] \
-  0.144
+# PLACES
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_left [expr {[$die xMin] / double($dbu)}]
+set die_bottom [expr {[$die yMin] / double($dbu)}]
+set die_right [expr {[$die xMax] / double($dbu)}]
+set die_top [expr {[$die yMax] / double($dbu)}]
+foreach row $rows {
+  lassign $row name edge layer position
+  switch $edge {
+    north { set location [list $position $die_top] }
+    south { set location [list $position $die_bottom] }
+    west { set location [list $die_left $position] }
+    east { set location [list $die_right $position] }
+    default { error "$table places $name on an edge '$edge'" }
+  }
+  place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+}
 
-# WEST AND EAST EDGES
-# The router's pin placer orders these along their edges.
-set_io_pin_constraint -region left:* -pin_names [ports_matching {^(req|ret)_}]
-set_io_pin_constraint -region right:* -pin_names [ports_matching {^(miss|fill)_}]
+# place_pin moves a pin to the nearest track without a word, so each one is read back.
+set moved {}
+foreach row $rows {
+  lassign $row name edge layer position
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  if {$edge in {north south}} {
+    set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  } else {
+    set middle [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  if {abs($middle - $position * $dbu) > 0.5} {
+    lappend moved "$name ([format %.3f [expr {$middle / $dbu}]] um)"
+  }
+}
+if {[llength $moved]} {
+  error "[llength $moved] pins do not stand where $table places them: [lrange $moved 0 9]"
+}

@@ -43,9 +43,10 @@ doc-images:
 
 # SIGN-OFF
 # Every level is rebuilt from its sources to GDS, the sign-off command runs on each, the bank first because the
-# top's run reads the bank's, and then the project's own checks, the spare-cell checks among them. Each step runs even when an earlier one failed,
+# top's run reads the bank's, and then the project's own checks, the spare-cell and pin checks among them. Each step runs even when an earlier one failed,
 # so that one pass shows every failure, and the target fails at the end.
-SIGNOFF_STEPS = signoff-l1_bank signoff-espoo_tex checks check-spares-l1_bank check-spares-espoo_tex
+SIGNOFF_STEPS = signoff-l1_bank signoff-espoo_tex checks check-spares-l1_bank check-spares-espoo_tex \
+  check-pins-espoo_tex
 
 signoff:
 	@status=0; \

@@ -11,7 +11,7 @@ CHECK_FLOORPLAN = python3 flow/check_floorplan.py
 
 ci: ci-lock check-floorplan-selftest ci-sources-l1_bank ci-sources-espoo_tex place-l1_bank equiv-l1_bank \
   ci-early-l1_bank ci-early-espoo_tex check-floorplan-l1_bank check-floorplan-espoo_tex checks-selftest \
-  check-xprop check-slvt check-shift check-spares-selftest ci-spares-l1_bank
+  check-xprop check-slvt check-shift check-spares-selftest check-pins-selftest ci-spares-l1_bank
 
 ci-lock:
 	signoff lock

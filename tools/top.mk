@@ -62,8 +62,8 @@ TOP_LEFS = $(LAYOUT_LEFS) $(ASAP7_LEF)/fakeregfile_64x64.lef $(L1_BANK_VIEWS)/l1
 
 FLOORPLAN_INPUTS_espoo_tex = tools/layout_settings.tcl flow/espoo_tex/config.mk flow/espoo_tex/scan_replace.tcl flow/espoo_tex/floorplan.tcl \
   flow/espoo_tex/check_macros.tcl flow/espoo_tex/tapcell.tcl flow/espoo_tex/pdn.tcl flow/l1_bank/check_supply.tcl
-PLACE_INPUTS_espoo_tex = flow/espoo_tex/pins.tcl flow/espoo_tex/global_place.tcl flow/espoo_tex/scan_stitch.tcl \
-  flow/espoo_tex/scan_enable.tcl flow/spares.tcl flow/espoo_tex/spare_plan.tcl flow/untimed.tcl \
+PLACE_INPUTS_espoo_tex = flow/espoo_tex/pins.tcl flow/espoo_tex/pins.csv flow/espoo_tex/global_place.tcl \
+  flow/espoo_tex/scan_stitch.tcl flow/espoo_tex/scan_enable.tcl flow/spares.tcl flow/espoo_tex/spare_plan.tcl flow/untimed.tcl \
   flow/espoo_tex/repair_place.tcl \
   flow/espoo_tex/report_place.tcl \
   flow/espoo_tex/image.tcl
@@ -108,6 +108,21 @@ $(BUILD)/espoo_tex/place/espoo_tex.def: $(BUILD)/espoo_tex/place/inputs.sha
 
 floorplan-espoo_tex: $(BUILD)/espoo_tex/floorplan/espoo_tex.def
 place-espoo_tex: $(BUILD)/espoo_tex/place/espoo_tex.def
+
+# PINS ON THE FLOORPLAN
+# pins.tcl and the pin table on the floorplan as it stands, then the pin check on the result: a test in seconds of
+# a new table, without a placement run.
+PINS_FLOORPLAN_DEF = $(BUILD)/espoo_tex/floorplan/espoo_tex_pins.def
+
+.PHONY: check-pins-floorplan
+check-pins-floorplan:
+	@test -f $(RESULTS_espoo_tex)/2_floorplan.odb || { echo "FAIL pins: no floorplan of espoo_tex in $(BUILD)"; exit 1; }
+	@rm -f $(PINS_FLOORPLAN_DEF)
+	@ODB_FILE=$(RESULTS_espoo_tex)/2_floorplan.odb DEF_FILE=$(PINS_FLOORPLAN_DEF) $(LAYPNR) -exit -no_init \
+	  -threads $(THREADS) flow/espoo_tex/pins_floorplan.tcl > $(BUILD)/espoo_tex/floorplan/pins.log 2>&1 || \
+	  { grep -A1 'error arose' $(BUILD)/espoo_tex/floorplan/pins.log; \
+	    echo "FAIL pins: see $(BUILD)/espoo_tex/floorplan/pins.log"; exit 1; }
+	@$(call pins_check,$(PINS_FLOORPLAN_DEF),$(PIN_PLAN))
 
 # CLOCK TREE, ROUTING AND FINISH
 # The later stages read route.mk, which includes config.mk and adds the settings from the clock tree on. ORFS

@@ -13,8 +13,9 @@ Unless a figure names another run, the figures in these notes come from
 route7 of both levels, the final layouts: the bank's layout of commit
 ``0f2a6e9`` and the top's of commit ``6e33610``, both on the RTL of commit
 ``e344ed0``. They were rebuilt from a clean checkout of ``6e33610`` and
-signed off by the whole runs of ``release1``, where both passed. The generated tables are
-written from the top's DEF by ``make pin-table``.
+signed off by the whole runs of ``release1``, where both passed. ``make
+pin-table`` writes the generated tables, the signal pins from the top's
+committed pin table and the supply pins from the top's DEF.
 
 
 Outline
@@ -38,7 +39,8 @@ Pins
 ====
 
 Every signal pin is on the die edge, on M4 at the west and east edges and on
-M5 at the north edge. The south edge has no pins.
+M5 at the north edge. The south edge has no pins. On the west and east edges
+every bus runs in bit order with bit 0 at its southern end.
 
 .. list-table::
    :header-rows: 1
@@ -46,10 +48,17 @@ M5 at the north edge. The south edge has no pins.
 
    * - Pins
      - Place
-   * - ``req_``, ``ret_``
-     - West edge, facing the texture address and filter unit
-   * - ``miss_``, ``fill_``
-     - East edge, facing the L2 crossbar
+   * - ``ret_``
+     - West edge, south group, opposite the reorder buffer SRAMs (to the
+       filter unit)
+   * - ``req_``
+     - West edge, north group, with ``req_valid`` next to ``ret_ready``
+       (from the texture address unit)
+   * - ``miss_``
+     - East edge, south group (to the L2 crossbar)
+   * - ``fill_``
+     - East edge, north group, with ``fill_data`` centred on the spine
+       (from the L2 crossbar)
    * - ``hclk``, ``hresetn``, ``ahb_``
      - North edge, at the west end (x 4 to 21 um)
    * - ``scan_en``, chains 0 to 3
@@ -59,13 +68,21 @@ M5 at the north edge. The south edge has no pins.
    * - ``clk``, ``rst_n``
      - North edge, over the pair channel (x 257.5 um)
 
+From release 1.3 every pin of the block is fixed by the top's pin table.
+The layout places each pin from it, and the sign-off compares the routed
+layout with it in name, edge, layer and position. *ESPOO-TEX design
+specification*, Release 1.3, gives the plan behind it. Against release 1.2
+every west and east pin moves once more, to the places below, while the
+north edge keeps its places. A later release keeps every pin where it is
+unless its release notes name the change.
+
 .. Generated part pins, written by make pin-table. Edit flow/pin_table.py, not this part.
 
-The pins below are those of route8 of release 1.2, read from the top's DEF (espoo_tex.def). Positions are pin centres in um from the lower left corner of the die, along the edge: x on the north and south edges, y on the west and east edges. The first pin is the one nearest the origin, and the bit order is taken along the edge. The router's pin placer ordered the west and east edges, so the bits of most buses there are mixed, and the DEF or LEF gives the place of each pin.
+The pins below are those of the pin table (``flow/espoo_tex/pins.csv``), which places every signal pin of the block. Positions are pin centres in um from the lower left corner of the die, along the edge: x on the north edge, y on the west and east edges. Each row is one run of a bus at one pitch, from its first pin, the one nearest the origin, to its last, with every bit between them in order.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 16 6 6 17 17 17 10
+   :widths: 7 18 6 6 17 17 9 17
 
    * - Edge
      - Pins
@@ -73,280 +90,296 @@ The pins below are those of route8 of release 1.2, read from the top's DEF (espo
      - Layer
      - First pin
      - Last pin
+     - Pitch (um)
      - Position (um)
-     - Bit order
    * - north
      - ``hclk``
      - 1
      - M5
      - ``hclk``
+     - 
      - 
      - 4.140
-     - 
    * - north
      - ``hresetn``
      - 1
      - M5
      - ``hresetn``
+     - 
      - 
      - 4.332
-     - 
    * - north
      - ``ahb_hsel``
      - 1
      - M5
      - ``ahb_hsel``
      - 
-     - 4.524
      - 
+     - 4.524
    * - north
-     - ``ahb_htrans``
+     - ``ahb_htrans[1:0]``
      - 2
      - M5
      - ``ahb_htrans[1]``
      - ``ahb_htrans[0]``
+     - 0.192
      - 4.716 to 4.908
-     - descending
    * - north
      - ``ahb_hwrite``
      - 1
      - M5
      - ``ahb_hwrite``
      - 
-     - 5.100
      - 
+     - 5.100
    * - north
-     - ``ahb_hsize``
+     - ``ahb_hsize[2:0]``
      - 3
      - M5
      - ``ahb_hsize[2]``
      - ``ahb_hsize[0]``
+     - 0.192
      - 5.292 to 5.676
-     - descending
    * - north
-     - ``ahb_haddr``
+     - ``ahb_haddr[11:0]``
      - 12
      - M5
      - ``ahb_haddr[11]``
      - ``ahb_haddr[0]``
+     - 0.192
      - 5.868 to 7.980
-     - descending
    * - north
      - ``ahb_hready``
      - 1
      - M5
      - ``ahb_hready``
      - 
-     - 8.172
      - 
+     - 8.172
    * - north
-     - ``ahb_hwdata``
+     - ``ahb_hwdata[31:0]``
      - 32
      - M5
      - ``ahb_hwdata[31]``
      - ``ahb_hwdata[0]``
+     - 0.192
      - 8.364 to 14.316
-     - descending
    * - north
      - ``ahb_hreadyout``
      - 1
      - M5
      - ``ahb_hreadyout``
+     - 
      - 
      - 14.508
-     - 
    * - north
      - ``ahb_hresp``
      - 1
      - M5
      - ``ahb_hresp``
      - 
-     - 14.700
      - 
+     - 14.700
    * - north
-     - ``ahb_hrdata``
+     - ``ahb_hrdata[31:0]``
      - 32
      - M5
      - ``ahb_hrdata[31]``
      - ``ahb_hrdata[0]``
+     - 0.192
      - 14.892 to 20.844
-     - descending
    * - north
      - ``scan_en``
      - 1
      - M5
      - ``scan_en``
+     - 
      - 
      - 23.052
-     - 
    * - north
-     - ``scan_in``
-     - 12
+     - ``scan_in[3:0]``
+     - 4
      - M5
      - ``scan_in[0]``
-     - ``scan_in[11]``
-     - 23.244 to 256.524
-     - ascending
+     - ``scan_in[3]``
+     - 0.192
+     - 23.244 to 23.820
    * - north
-     - ``scan_out``
-     - 12
+     - ``scan_out[3:0]``
+     - 4
      - M5
      - ``scan_out[0]``
-     - ``scan_out[11]``
-     - 24.012 to 259.068
-     - ascending
+     - ``scan_out[3]``
+     - 0.192
+     - 24.012 to 24.588
+   * - north
+     - ``scan_in[11:4]``
+     - 8
+     - M5
+     - ``scan_in[4]``
+     - ``scan_in[11]``
+     - 0.144
+     - 255.516 to 256.524
    * - north
      - ``clk``
      - 1
      - M5
      - ``clk``
+     - 
      - 
      - 257.484
-     - 
    * - north
      - ``rst_n``
      - 1
      - M5
      - ``rst_n``
      - 
-     - 257.772
      - 
+     - 257.772
+   * - north
+     - ``scan_out[11:4]``
+     - 8
+     - M5
+     - ``scan_out[4]``
+     - ``scan_out[11]``
+     - 0.144
+     - 258.060 to 259.068
    * - west
-     - ``ret_data``
+     - ``ret_data[127:0]``
      - 128
      - M4
-     - ``ret_data[10]``
-     - ``ret_data[124]``
-     - 9.420 to 103.020
-     - mixed
+     - ``ret_data[0]``
+     - ``ret_data[127]``
+     - 0.384
+     - 23.868 to 72.636
    * - west
-     - ``req_line``
-     - 40
+     - ``ret_tag[4:0]``
+     - 5
      - M4
-     - ``req_line[3]``
-     - ``req_line[11]``
-     - 50.508 to 99.948
-     - mixed
+     - ``ret_tag[0]``
+     - ``ret_tag[4]``
+     - 0.384
+     - 73.020 to 74.556
    * - west
-     - ``req_quad``
+     - ``ret_valid``
+     - 1
+     - M4
+     - ``ret_valid``
+     - 
+     - 
+     - 74.940
+   * - west
+     - ``ret_ready``
+     - 1
+     - M4
+     - ``ret_ready``
+     - 
+     - 
+     - 75.324
+   * - west
+     - ``req_valid``
+     - 1
+     - M4
+     - ``req_valid``
+     - 
+     - 
+     - 76.092
+   * - west
+     - ``req_ready``
+     - 1
+     - M4
+     - ``req_ready``
+     - 
+     - 
+     - 76.284
+   * - west
+     - ``req_tag[4:0]``
+     - 5
+     - M4
+     - ``req_tag[0]``
+     - ``req_tag[4]``
+     - 0.192
+     - 76.476 to 77.244
+   * - west
+     - ``req_quad[2:0]``
      - 3
      - M4
+     - ``req_quad[0]``
      - ``req_quad[2]``
-     - ``req_quad[1]``
-     - 51.180 to 53.868
-     - mixed
+     - 0.192
+     - 77.436 to 77.820
    * - west
-     - ``ret_tag``
-     - 5
-     - M4
-     - ``ret_tag[1]``
-     - ``ret_tag[2]``
-     - 93.516 to 94.860
-     - mixed
-   * - west
-     - ``req_tag``
-     - 5
-     - M4
-     - ``req_tag[1]``
-     - ``req_tag[2]``
-     - 93.900 to 95.532
-     - mixed
-   * - west
-     - ``ret_ready``
-     - 1
-     - M4
-     - ``ret_ready``
-     - 
-     - 102.156
-     - 
-   * - west
-     - ``ret_valid``
-     - 1
-     - M4
-     - ``ret_valid``
-     - 
-     - 105.420
-     - 
-   * - west
-     - ``req_valid``
-     - 1
-     - M4
-     - ``req_valid``
-     - 
-     - 106.764
-     - 
-   * - west
-     - ``req_ready``
-     - 1
-     - M4
-     - ``req_ready``
-     - 
-     - 110.124
-     - 
-   * - east
-     - ``fill_data``
-     - 256
-     - M4
-     - ``fill_data[47]``
-     - ``fill_data[22]``
-     - 9.900 to 71.148
-     - mixed
-   * - east
-     - ``miss_id``
-     - 8
-     - M4
-     - ``miss_id[2]``
-     - ``miss_id[4]``
-     - 34.860 to 91.500
-     - mixed
-   * - east
-     - ``miss_line``
+     - ``req_line[39:0]``
      - 40
      - M4
-     - ``miss_line[2]``
-     - ``miss_line[4]``
-     - 34.956 to 91.404
-     - mixed
+     - ``req_line[0]``
+     - ``req_line[39]``
+     - 0.192
+     - 78.012 to 85.500
    * - east
-     - ``fill_id``
+     - ``miss_line[39:0]``
+     - 40
+     - M4
+     - ``miss_line[0]``
+     - ``miss_line[39]``
+     - 0.192
+     - 29.436 to 36.924
+   * - east
+     - ``miss_id[7:0]``
      - 8
      - M4
-     - ``fill_id[5]``
+     - ``miss_id[0]``
+     - ``miss_id[7]``
+     - 0.192
+     - 37.116 to 38.460
+   * - east
+     - ``miss_valid``
+     - 1
+     - M4
+     - ``miss_valid``
+     - 
+     - 
+     - 38.652
+   * - east
+     - ``miss_ready``
+     - 1
+     - M4
+     - ``miss_ready``
+     - 
+     - 
+     - 38.844
+   * - east
+     - ``fill_valid``
+     - 1
+     - M4
+     - ``fill_valid``
+     - 
+     - 
+     - 39.612
+   * - east
+     - ``fill_ready``
+     - 1
+     - M4
+     - ``fill_ready``
+     - 
+     - 
+     - 39.756
+   * - east
+     - ``fill_id[7:0]``
+     - 8
+     - M4
+     - ``fill_id[0]``
      - ``fill_id[7]``
-     - 51.756 to 68.940
-     - mixed
+     - 0.144
+     - 39.900 to 40.908
    * - east
-     - ``fill_valid``
-     - 1
+     - ``fill_data[255:0]``
+     - 256
      - M4
-     - ``fill_valid``
-     - 
-     - 63.852
-     - 
-   * - east
-     - ``miss_ready``
-     - 1
-     - M4
-     - ``miss_ready``
-     - 
-     - 93.132
-     - 
-   * - east
-     - ``fill_ready``
-     - 1
-     - M4
-     - ``fill_ready``
-     - 
-     - 110.124
-     - 
-   * - east
-     - ``miss_valid``
-     - 1
-     - M4
-     - ``miss_valid``
-     - 
-     - 110.220
-     - 
+     - ``fill_data[0]``
+     - ``fill_data[255]``
+     - 0.144
+     - 41.052 to 77.772
 
 .. End of generated part pins.
 

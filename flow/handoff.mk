@@ -49,10 +49,12 @@ $(addprefix handoff-,$(HANDOFF_LEVELS)): handoff-%: $(if $(HANDOFF_FROM_VIEWS),,
 	  $(if $(HANDOFF_RUN),--note "layouts of $(HANDOFF_RUN)")
 
 # PIN TABLE
-# The pin and supply tables of the integration notes, from the top's DEF. HANDOFF_RUN names the run for the text.
+# The pin table of the integration notes, from the committed pin table, and the supply table from the top's DEF.
+# HANDOFF_RUN names the run of that DEF for the text.
 HANDOFF_PIN_DEF ?= $(BUILD)/espoo_tex/final/espoo_tex.def
 
 .PHONY: pin-table
 pin-table:
 	@test -n "$(HANDOFF_RUN)" || { echo "pin-table: name the run with HANDOFF_RUN"; exit 1; }
-	python3 -B flow/pin_table.py --def $(HANDOFF_PIN_DEF) --run "$(HANDOFF_RUN)" --doc doc/integration.rst
+	python3 -B flow/pin_table.py --pins $(PIN_PLAN) --def $(HANDOFF_PIN_DEF) --run "$(HANDOFF_RUN)" \
+	  --doc doc/integration.rst

@@ -2,7 +2,6 @@
 import argparse
 import re
 import sys
-from collections import defaultdict
 
 from floorplan_espoo_tex import PAD_SIZE, pads
 
@@ -48,17 +47,41 @@ def read_pins(path):
     return die, pins
 
 
-def edge_of(pin, die):
-    gaps = {"west": pin["x"] - die[0], "east": die[2] - pin["x"], "south": pin["y"] - die[1], "north": die[3] - pin["y"]}
-    edge = min(gaps, key=gaps.get)
-    if gaps[edge] > 1.0:
-        sys.exit(f"pin {pin['name']} is {gaps[edge]:.3f} um inside the {edge} edge")
-    return edge
+def read_table(path):
+    """Signal pins of the pin table: name, edge, layer and position in um."""
+    rows = [line.split(",") for line in open(path).read().splitlines() if line.strip() and not line.startswith("#")]
+    if not rows or rows[0] != ["pin", "edge", "layer", "position"]:
+        sys.exit(f"{path} does not start with the columns pin,edge,layer,position")
+    pins = []
+    for row in rows[1:]:
+        if len(row) != 4 or row[1] not in EDGES:
+            sys.exit(f"{path} has a row that cannot be read: {','.join(row)}")
+        pins.append({"name": row[0], "edge": row[1], "layer": row[2], "position": float(row[3])})
+    return pins
 
 
 def bus_of(name):
     match = re.fullmatch(r"(.*)\[(\d+)\]", name)
     return (match.group(1), int(match.group(2))) if match else (name, None)
+
+
+def runs_of(pins):
+    """Runs along each edge: pins of one bus at one pitch, each bit next to the one before it."""
+    runs = []
+    for edge in EDGES:
+        for pin in sorted((pin for pin in pins if pin["edge"] == edge), key=lambda pin: pin["position"]):
+            bus, bit = bus_of(pin["name"])
+            if runs and runs[-1]["edge"] == edge and runs[-1]["bus"] == bus and bit is not None:
+                run = runs[-1]
+                last = bus_of(run["pins"][-1]["name"])[1]
+                step = round(pin["position"] - run["pins"][-1]["position"], 3)
+                if len(run["pins"]) == 1 and abs(bit - last) == 1 or \
+                        len(run["pins"]) > 1 and bit - last == run["direction"] and step == run["pitch"]:
+                    run["direction"], run["pitch"] = bit - last, step
+                    run["pins"].append(pin)
+                    continue
+            runs.append({"edge": edge, "bus": bus, "pins": [pin], "direction": 0, "pitch": None})
+    return runs
 
 
 def rst_table(header, rows, widths):
@@ -69,36 +92,25 @@ def rst_table(header, rows, widths):
     return lines
 
 
-def signal_part(die, pins, run, source):
-    groups = defaultdict(list)
-    for pin in pins:
-        if pin["use"] in ("POWER", "GROUND"):
-            continue
-        bus, _ = bus_of(pin["name"])
-        groups[(edge_of(pin, die), bus)].append(pin)
-
+def signal_part(pins, source):
     rows = []
-    for edge in EDGES:
-        along = "x" if edge in ("north", "south") else "y"
-        for (where, bus), members in sorted(groups.items(), key=lambda item: min(pin[along] for pin in item[1])):
-            if where != edge:
-                continue
-            members.sort(key=lambda pin: pin[along])
-            first, last = members[0], members[-1]
-            layers = "/".join(sorted({layer for pin in members for layer in pin["layers"]}))
-            span = f"{first[along]:.3f}" if len(members) == 1 else f"{first[along]:.3f} to {last[along]:.3f}"
-            bits = [bus_of(pin["name"])[1] for pin in members]
-            order = "" if len(members) == 1 else \
-                "ascending" if bits == sorted(bits) else "descending" if bits == sorted(bits, reverse=True) else "mixed"
-            rows.append([edge, f"``{bus}``", str(len(members)), layers, f"``{first['name']}``",
-                         "" if len(members) == 1 else f"``{last['name']}``", span, order])
-    text = [f"The pins below are those of {run}, read from the top's DEF ({source}). Positions are pin centres "
-            "in um from the lower left corner of the die, along the edge: x on the north and south edges, "
-            "y on the west and east edges. The first pin is the one nearest the origin, and the bit order is "
-            "taken along the edge. The router's pin placer ordered the west and east edges, so the bits of most "
-            "buses there are mixed, and the DEF or LEF gives the place of each pin.", ""]
-    return text + rst_table(["Edge", "Pins", "Count", "Layer", "First pin", "Last pin", "Position (um)", "Bit order"],
-                            rows, [7, 16, 6, 6, 17, 17, 17, 10])
+    for run in runs_of(pins):
+        first, last = run["pins"][0], run["pins"][-1]
+        layers = "/".join(sorted({pin["layer"] for pin in run["pins"]}))
+        if len(run["pins"]) == 1:
+            rows.append([run["edge"], f"``{first['name']}``", "1", layers, f"``{first['name']}``", "", "",
+                         f"{first['position']:.3f}"])
+            continue
+        bits = [bus_of(pin["name"])[1] for pin in run["pins"]]
+        rows.append([run["edge"], f"``{run['bus']}[{max(bits)}:{min(bits)}]``", str(len(bits)), layers,
+                     f"``{first['name']}``", f"``{last['name']}``", f"{run['pitch']:.3f}",
+                     f"{first['position']:.3f} to {last['position']:.3f}"])
+    text = [f"The pins below are those of the pin table ({source}), which places every signal pin of the block. "
+            "Positions are pin centres in um from the lower left corner of the die, along the edge: x on the north "
+            "edge, y on the west and east edges. Each row is one run of a bus at one pitch, from its first pin, the "
+            "one nearest the origin, to its last, with every bit between them in order.", ""]
+    return text + rst_table(["Edge", "Pins", "Count", "Layer", "First pin", "Last pin", "Pitch (um)", "Position (um)"],
+                            rows, [7, 18, 6, 6, 17, 17, 9, 17])
 
 
 def power_part(die, pins, run, source):
@@ -139,17 +151,17 @@ def replace_part(document, name, lines):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Pin and supply tables of espoo_tex from its DEF, written into "
-                                     "the generated parts of the integration notes.")
+    parser = argparse.ArgumentParser(description="Pin table of espoo_tex from its pin plan and supply table from its "
+                                     "DEF, written into the generated parts of the integration notes.")
+    parser.add_argument("--pins", required=True, help="the pin table")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--run", required=True, help="the run and commit that made the DEF")
     parser.add_argument("--doc", required=True)
     args = parser.parse_args()
 
     die, pins = read_pins(args.def_file)
-    source = args.def_file.split("/")[-1]
-    replace_part(args.doc, "pins", signal_part(die, pins, args.run, source))
-    replace_part(args.doc, "supply", power_part(die, pins, args.run, source))
+    replace_part(args.doc, "pins", signal_part(read_table(args.pins), f"``{args.pins}``"))
+    replace_part(args.doc, "supply", power_part(die, pins, args.run, args.def_file.split("/")[-1]))
 
 
 if __name__ == "__main__":

@@ -90,12 +90,37 @@ foreach inst [$block getInsts] {
   dict lappend flops $root $inst
 }
 
+# Clock gate or clock port that drives a flop's clock pin before the tree is built
+proc clock_group {inst} {
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  expr {$driver eq "" ? "port" : [[$driver getInst] getName]}
+}
+
+# Flops in columns 5 um wide, taken up and down in turn, east through the north half and back west through the
+# south half, so that both ends lie at the west end
+proc serpentine {flops middle column} {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set index [expr {int($x / $column)}]
+    if {$y >= $middle} {
+      lappend keyed [list $index [expr {$index % 2 ? -$y : $y}] $inst]
+    } else {
+      lappend keyed [list [expr {1000000 - $index}] [expr {$index % 2 ? $y : -$y}] $inst]
+    }
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
 # TOP CHAINS
 # clk's flops are cut by x into three slabs of equal count (scan_in[2:0]), and hclk's form one chain
-# (scan_in[3]). Each chain runs east through the north half of its slab and back west through the south half,
-# in columns 5 um wide taken up and down in turn, so that both of its ends lie at the west end of its slab, near
-# the scan ports over the west block. A chain must not end on the first stage of a synchronizer, whose input
-# would then reach a scan output across a crossing, so such a flop changes place with the one before it.
+# (scan_in[3]). Within a slab the chain takes the flops of one clock gate after another, and those on the clock
+# itself as one more group, each group in a serpentine of its own. A hop between two flops of one group shares
+# their clock path down to the last nets, while a hop between groups has up to 150 ps of tree on either side
+# that on-chip variation counts against hold; mixed by place, as in release 1.2, 2,776 hops needed 5,044 hold
+# buffers. Groups follow each other by the mean x of their flops. A chain must not end on the first stage of a
+# synchronizer, whose input would then reach a scan output across a crossing, so such a flop changes place with
+# the one before it.
 set column [expr {5.0 * $dbu}]
 set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
 set chains {}
@@ -105,18 +130,22 @@ foreach {clock count first} {clk 3 0 hclk 1 3} {
   }]]
   set length [expr {([llength $by_x] + $count - 1) / $count}]
   for {set slab 0} {$slab < $count} {incr slab} {
-    set keyed {}
+    set groups [dict create]
     foreach entry [lrange $by_x [expr {$slab * $length}] [expr {($slab + 1) * $length - 1}]] {
-      set inst [lindex $entry 1]
-      lassign [$inst getLocation] x y
-      set index [expr {int($x / $column)}]
-      if {$y >= $middle} {
-        lappend keyed [list $index [expr {$index % 2 ? -$y : $y}] $inst]
-      } else {
-        lappend keyed [list [expr {1000000 - $index}] [expr {$index % 2 ? $y : -$y}] $inst]
-      }
+      dict lappend groups [clock_group [lindex $entry 1]] [lindex $entry 1]
     }
-    set chain [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+    set order {}
+    dict for {group members} $groups {
+      set total 0
+      foreach inst $members {
+        incr total [lindex [$inst getLocation] 0]
+      }
+      lappend order [list [expr {$total / [llength $members]}] $group]
+    }
+    set chain {}
+    foreach entry [lsort -integer -index 0 $order] {
+      lappend chain {*}[serpentine [dict get $groups [lindex $entry 1]] $middle $column]
+    }
     lappend chains [expr {$first + $slab}] $clock $chain
   }
 }

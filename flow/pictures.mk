@@ -75,3 +75,25 @@ picture-spares-l1_bank picture-spares-espoo_tex: picture-spares-%:
 	  --lef $(PICTURES_TECH_LEF) $(PICTURES_CELL_LEFS) $(PICTURES_MACRO_LEFS_$*) \
 	  --title "$* spare clusters" --run "$(PICTURES_RUN)" --width $(PICTURES_WIDTH_$*) \
 	  --out $(PICTURES_OUT)/$*_spares.png
+
+# CLOCK TREE
+# The top's registers coloured by clock arrival at SS, from a clock survey of the final layout with its extracted
+# parasitics. The old sink list is removed first, so a survey that stops leaves nothing to draw.
+PICTURES_CLOCK = $(BUILD)/pictures/clock_survey
+PICTURES_THREADS ?= 4
+
+.PHONY: picture-clock-espoo_tex
+picture-clock-espoo_tex:
+	@mkdir -p $(PICTURES_CLOCK)
+	@rm -f $(PICTURES_CLOCK)/sinks_SS.csv
+	LEF_FILES="$(PICTURES_TECH_LEF) $(PICTURES_CELL_LEFS) $(PICTURES_MACRO_LEFS_espoo_tex)" \
+	LIB_FILES="$(strip $(call checks_libs_espoo_tex,SS))" \
+	DEF_FILE=$(BUILD)/espoo_tex/final/espoo_tex.def \
+	SPEF_FILE=$(BUILD)/espoo_tex/results/asap7/espoo_tex/base/6_final.spef \
+	SDC_FILE=flow/constraints/espoo_tex_func.sdc CORNER=SS OUT_DIR=$(PICTURES_CLOCK) \
+	  openroad -no_init -no_splash -threads $(PICTURES_THREADS) -exit flow/espoo_tex/clock_survey.tcl \
+	  > $(PICTURES_CLOCK)/SS.log 2>&1 || { tail -5 $(PICTURES_CLOCK)/SS.log; exit 1; }
+	$(PICTURES)/clock_map.py --def $(BUILD)/espoo_tex/final/espoo_tex.def \
+	  --lef $(PICTURES_TECH_LEF) $(PICTURES_CELL_LEFS) $(PICTURES_MACRO_LEFS_espoo_tex) \
+	  --sinks $(PICTURES_CLOCK)/sinks_SS.csv --title "espoo_tex clock arrival" --run "$(PICTURES_RUN)" \
+	  --width $(PICTURES_WIDTH_espoo_tex) --out $(PICTURES_OUT)/espoo_tex_clock.png

@@ -124,7 +124,7 @@ def main():
             if not paths:
                 sys.exit(f"FAIL clock survey: no path in {report}")
             lines.append(f"worst {check} paths at {corner} (ps): slack, launch and capture clock, start, end")
-            for start, end, slack in paths[:20]:
+            for start, end, slack in sorted(paths, key=lambda path: float(path[2]))[:20]:
                 launch = clocks.get(start.replace("\\", ""))
                 capture = clocks.get(end.replace("\\", ""))
                 lines.append(f"  {float(slack):>7.1f} {launch if launch is not None else '':>7} "

@@ -180,6 +180,8 @@ close $stream
 # WORST PATHS
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 \
   > $::env(OUT_DIR)/setup_$corner.rpt
+report_checks -path_delay max -from [get_cells u_fill_station_west.*] -group_path_count 5 -digits 1 \
+  > $::env(OUT_DIR)/setup_fill_$corner.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
   > $::env(OUT_DIR)/hold_$corner.rpt
 puts "clock survey of [$block getName] at $corner written to $::env(OUT_DIR)"

@@ -130,6 +130,7 @@ foreach clock [all_clocks] {
     }
     set time [latency $pin]
     dict set registers [get_full_name $inst] [list $name $time]
+    dict set db_insts [get_full_name $inst] [sta::sta_to_db_inst $inst]
     lappend times $time
   }
   if {![llength $times]} {
@@ -149,6 +150,78 @@ foreach clock [all_clocks] {
     if {$clock_name eq $name} {
       line [format "%-8s %8s %8.1f  block %s registers: clock pin %.1f, tree inside %.1f, %+.1f from the mean" "" "" \
         [expr {$pin_time + $inside}] $inst $pin_time $inside [expr {$pin_time + $inside - $mean}]]
+    }
+  }
+}
+
+# REGIONS
+# Each register of the top counts in the region of the trunk tap that it hangs on, through buffers and clock gates.
+# A region's planned offset from the mean arrival comes from REGION_PLAN (REGION:PS); its registers are to lie
+# within REGION_LIMIT of the mean plus that offset.
+proc tap_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[regexp {^clock_tap_(.*)$} [$inst getName] -> tap]} {
+      return $tap
+    }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set plan [dict create]
+if {[info exists ::env(REGION_PLAN)]} {
+  foreach entry $::env(REGION_PLAN) {
+    lassign [split $entry :] region shift
+    dict set plan $region $shift
+  }
+}
+set regions [dict create]
+dict for {inst entry} $registers {
+  lassign $entry name time
+  if {$name ne "clk"} {
+    continue
+  }
+  set tap [tap_of [[dict get $db_insts $inst] findITerm CLK]]
+  if {$tap ne "" && [[ord::get_db_block] findInst $tap] eq "NULL"} {
+    dict lappend regions $tap $time
+  }
+}
+if {[dict size $regions] && [dict exists $means clk]} {
+  set mean [dict get $means clk]
+  set limit [expr {[info exists ::env(REGION_LIMIT)] ? $::env(REGION_LIMIT) : 20}]
+  line ""
+  line [format "%-12s %8s %8s %8s %8s %8s %8s %8s  %s" region registers planned mean minimum maximum "mean off" \
+    "worst off" "within $limit ps of the plan"]
+  foreach region [lsort [dict keys $regions]] {
+    set times [dict get $regions $region]
+    set planned [expr {[dict exists $plan $region] ? double([dict get $plan $region]) : 0.0}]
+    set aim [expr {$mean + $planned}]
+    set region_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set minimum [tcl::mathfunc::min {*}$times]
+    set maximum [tcl::mathfunc::max {*}$times]
+    set worst [expr {max(abs($minimum - $aim), abs($maximum - $aim))}]
+    line [format "%-12s %8d %+8.1f %8.1f %8.1f %8.1f %+8.1f %8.1f  %s" $region [llength $times] $planned \
+      $region_mean $minimum $maximum [expr {$region_mean - $aim}] $worst \
+      [expr {abs($region_mean - $aim) <= $limit ? "mean yes" : "mean NO"}][expr {$worst <= $limit ? ", all yes" : ", all no"}]]
+  }
+  foreach entry $blocks {
+    lassign $entry clock_name inst pin_time inside
+    if {$clock_name eq "clk"} {
+      line [format "%-12s %8s %+8.1f %8.1f %8s %8s %+8.1f" $inst block 0.0 [expr {$pin_time + $inside}] "" "" \
+        [expr {$pin_time + $inside - $mean}]]
     }
   }
 }

@@ -240,6 +240,11 @@ CHECKS_EXCLUDED_l1_bank =
 CHECKS_EXCLUDED_espoo_tex = rst_n
 CHECKS_CLOCKS = $(CHECKS_OUT)/clocks
 
+# Regions of the top's trunk and their offsets from the mean arrival, as the clock plan aims them; each region's
+# registers are reported against their aim and its 20 ps.
+CHECKS_REGION_PLAN_espoo_tex = spine_west:-20
+CHECKS_REGION_LIMIT = 20
+
 check-clocks: $(addprefix check-clocks-,$(CHECKS_CLOCK_RUNS))
 
 # The final layout is read with its parasitics; an earlier one after the clock tree gets wires estimated from
@@ -256,6 +261,7 @@ $(addprefix check-clocks-,$(CHECKS_CLOCK_RUNS)): check-clocks-%:
 	DEF_FILE=$(call checks_tree_def,$(call checks_part,1,$*)) $(call checks_tree_wires,$(call checks_part,1,$*)) \
 	SDC_FILE=flow/constraints/$(call checks_part,1,$*)_func.sdc CORNER=$(call checks_part,2,$*) \
 	LIMIT=$(CHECKS_CLOCK_LIMIT) EXCLUDE_PORTS="$(CHECKS_EXCLUDED_$(call checks_part,1,$*))" \
+	REGION_PLAN="$(CHECKS_REGION_PLAN_$(call checks_part,1,$*))" REGION_LIMIT=$(CHECKS_REGION_LIMIT) \
 	SUMMARY=$(CHECKS_CLOCKS)/$*.txt \
 	  $(CHECKS_OPENROAD) -no_init -no_splash -threads $(CHECKS_THREADS) -exit flow/checks/clock_report.tcl \
 	  > $(CHECKS_CLOCKS)/$*.log 2>&1; \

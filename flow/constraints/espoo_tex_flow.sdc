@@ -98,6 +98,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
+# scan_en reaches the hclk flops too, where the bound above would count it from clk's mean
+# arrival and leave it a fifth of the period. Both clocks run at 10 ns in the shift mode,
+# so here it gets the hclk period.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks hclk]
+
 # hresetn also feeds the core's synchronizer of the fabric reset flag. That bound counts
 # from the AHB input delay of 1250, so it is that delay plus one clk period.
 set_max_delay 2159 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]

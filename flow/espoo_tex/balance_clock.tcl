@@ -13,8 +13,15 @@ proc balance_clock {update {only {}} {towards latest}} {
   set dbu [$block getDbUnitsPerMicron]
   global below target offset
 
+  # Without a list every branch is balanced, at the offsets that the clock plan gives some of them.
   array unset offset
   set names {}
+  if {![llength $only] && [info exists ::env(CLOCK_OFFSETS)]} {
+    foreach entry $::env(CLOCK_OFFSETS) {
+      lassign [split $entry :] name shift
+      set offset($name) [expr {double($shift)}]
+    }
+  }
   foreach entry $only {
     lassign [split $entry :] name shift
     lappend names $name
@@ -139,4 +146,189 @@ proc branch_error {branch tap {step {}}} {
     set error [expr {max($error, abs($target($corner) + $shift - [branch_latency $branch $tap $corner] - $added))}]
   }
   return $error
+}
+
+# Registers on a clock net through buffers, without those behind clock gates
+proc ungated_sinks {net_name} {
+  set block [ord::get_db_block]
+  set sinks {}
+  set nets [list [$block findNet $net_name]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        lappend sinks [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Tap above a clock gate, through the tree's buffers
+proc tap_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set above [$driver getInst]
+    if {[regexp {^clock_tap_(.*)$} [$above getName] -> tap]} {
+      return $tap
+    }
+    set net [[$above findITerm A] getNet]
+  }
+  return ""
+}
+
+# Evens out the clock gates of each region against the registers that its tap clocks without a gate. A gate
+# whose registers come late moves up the tap's tree, and one whose registers come early gets delay buffers ahead
+# of its clock pin while they bring it nearer at the worse corner, as balance_clock does for the taps. Gates of
+# fewer than 16 registers are left as the tree builder made them.
+proc region_arrivals {} {
+  set block [ord::get_db_block]
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_tap_(.*)$} [$inst getName] -> tap] && [$block findInst $tap] eq "NULL"} {
+      set pins [lmap name [ungated_sinks [[[$inst findITerm Y] getNet] getName]] { sta::find_pin $name }]
+      foreach corner $::env(CORNERS) {
+        lappend arrivals $tap,$corner [mean [lmap pin $pins { clock_arrival $pin $corner }]]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc balance_gates {update} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  array set region [region_arrivals]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set tap [tap_of $inst]
+      set names [clock_sinks [[[$inst findITerm GCLK] getNet] getName]]
+      if {$tap ne "" && [info exists region($tap,[lindex $::env(CORNERS) 0])] && [llength $names] >= 16} {
+        lappend gates $inst $tap
+        set sinks($inst) [lmap name $names { sta::find_pin $name }]
+      }
+    }
+  }
+
+  proc gate_error {inst tap sinks region {step {}}} {
+    set error 0.0
+    foreach corner $::env(CORNERS) {
+      set added [expr {[dict exists $step $corner] ? [dict get $step $corner] : 0.0}]
+      set arrival [mean [lmap pin $sinks { clock_arrival $pin $corner }]]
+      set error [expr {max($error, abs([dict get $region $corner] - $arrival - $added))}]
+    }
+    return $error
+  }
+
+  unset_dont_touch [get_cells -quiet clock_*]
+  unset_dont_touch [get_nets -quiet clk_*]
+
+  # LATE GATES
+  # A gate more than half a buffer late at either corner moves its clock pin one level up the tap's tree, and
+  # back if that made it worse. The tap's own net is as far as a gate goes.
+  set half {slow 11.0 fast 6.0}
+  set lifted 0
+  for {set round 0} {$round < 2} {incr round} {
+    set moves {}
+    foreach {inst tap} $gates {
+      set late 0
+      set error 0.0
+      foreach corner $::env(CORNERS) {
+        set offset [expr {[mean [lmap pin $sinks($inst) { clock_arrival $pin $corner }]] - $region($tap,$corner)}]
+        set error [expr {max($error, abs($offset))}]
+        if {$offset > [dict get $half $corner]} {
+          set late 1
+        }
+      }
+      set iterm [$inst findITerm CLK]
+      set net [$iterm getNet]
+      set driver [[$net getFirstOutput] getInst]
+      if {!$late || [string match clock_tap_* [$driver getName]]} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [[$driver findITerm A] getNet]
+      lappend moves $inst $net $error
+    }
+    if {![llength $moves]} {
+      break
+    }
+    uplevel #0 $update
+    set undone 0
+    foreach {inst net error} $moves {
+      set tap [dict get $gates $inst]
+      set now 0.0
+      foreach corner $::env(CORNERS) {
+        set now [expr {max($now, abs([mean [lmap pin $sinks($inst) { clock_arrival $pin $corner }]] - \
+          $region($tap,$corner)))}]
+      }
+      if {$now >= $error} {
+        [$inst findITerm CLK] disconnect
+        [$inst findITerm CLK] connect $net
+        incr undone
+      } else {
+        incr lifted
+      }
+    }
+    if {$undone} {
+      uplevel #0 $update
+    }
+  }
+  puts "Clock gates moved up their tap's tree: $lifted"
+  array set region [region_arrivals]
+
+  # Two rounds at most: a gate that two buffers do not bring near its region has a tree of its own to mend.
+  set step {slow 22.0 fast 12.0}
+  set added 0
+  set late 0
+  set active $gates
+  for {set round 0} {$round < 2 && [llength $active]} {incr round} {
+    set next {}
+    foreach {inst tap} $active {
+      set targets [dict create]
+      foreach corner $::env(CORNERS) {
+        dict set targets $corner $region($tap,$corner)
+      }
+      set now [gate_error $inst $tap $sinks($inst) $targets]
+      if {[gate_error $inst $tap $sinks($inst) $targets $step] >= $now} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
+        -buffer_name clock_gate_delay -net_name clk_gate_delay \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr added
+      lappend next $inst $tap
+    }
+    if {![llength $next]} {
+      break
+    }
+    uplevel #0 $update
+    set active $next
+  }
+  foreach {inst tap} $gates {
+    foreach corner $::env(CORNERS) {
+      if {[mean [lmap pin $sinks($inst) { clock_arrival $pin $corner }]] - $region($tap,$corner) > \
+        [dict get $half $corner]} {
+        incr late
+        break
+      }
+    }
+  }
+  puts "Clock gate delay buffers added: $added, gates still over half a buffer late: $late"
+  set_dont_touch [get_cells clock_*]
+  set_dont_touch [get_nets clk_*]
 }

@@ -13,8 +13,33 @@ if {[info exists ::env(ROUTE_DRAW)] && $::env(ROUTE_DRAW) ne ""} {
 }
 puts "Full global route"
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion_full.rpt
-write_guides $::env(RESULTS_DIR)/route.guide
 estimate_parasitics -global_routing
+
+# BALANCE ON THE FULL ROUTE
+# The full route takes the clock nets another way than the balance rounds before it saw, and moved whole arms of
+# the trunk by 20 ps. The branches are evened out once more on it, with incremental routes for the delay buffers.
+source [file join [file dirname [info script]] balance_clock.tcl]
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+set update {
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+balance_clock $update
+balance_gates $update
+
+# SETUP AFTER THE BALANCE
+# The new delay buffers and gate moves come after the stage's repair, and shifted the long return bus of the east
+# pair by up to 60 ps in a run with its density 0.5% higher, so setup is repaired once more.
+set_dont_touch [get_cells clock_*]
+set_dont_touch [get_nets clk_*]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
 
 # REPORTS
 # Timing on the global routes

@@ -74,6 +74,7 @@ estimate_parasitics -placement
 # BALANCE
 # The trunk's branches are evened out on the placement's wire estimates, and again at global route.
 balance_clock {estimate_parasitics -placement}
+balance_gates {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
 

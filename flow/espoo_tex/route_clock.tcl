@@ -74,17 +74,16 @@ proc report_clock_round {label} {
 source $::env(FINISH_ROUTE_TCL)
 
 # BALANCE ON THE EXTRACTED ROUTES
-# Detailed routing leaves the spine's regions about 20 ps earlier against the banks and the blocks than global
-# route had them. The branches in ROUTE_BALANCE_BRANCHES are measured on the extracted routes and delayed
-# towards the mean arrival of the top's registers, against which the port budgets are counted. Hold misses that
-# the new delay buffers make are repaired. Each round is routed and extracted anew.
+# Detailed routing moves the branches against global route. Those in ROUTE_BALANCE_BRANCHES are measured on the
+# extracted routes and delayed towards ROUTE_BALANCE_TOWARDS (the latest branch or the mean arrival). Hold misses
+# that the new delay buffers make are repaired. Each round is routed and extracted anew.
 define_process_corner -ext_model_index 0 X
 set_propagated_clock [all_clocks]
 read_extracted
 report_clock_round "routed"
 set ::cells_before [placed_cells]
 global_route -start_incremental
-balance_clock route_changes $::env(ROUTE_BALANCE_BRANCHES) mean
+balance_clock route_changes $::env(ROUTE_BALANCE_BRANCHES) $::env(ROUTE_BALANCE_TOWARDS)
 report_clock_round "balanced"
 
 # HOLD

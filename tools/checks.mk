@@ -242,7 +242,7 @@ CHECKS_CLOCKS = $(CHECKS_OUT)/clocks
 
 # Regions of the top's trunk and their offsets from the mean arrival, as the clock plan aims them; each region's
 # registers are reported against their aim and its 20 ps.
-CHECKS_REGION_PLAN_espoo_tex = spine_west:-20
+CHECKS_REGION_PLAN_espoo_tex = spine_west:-10
 CHECKS_REGION_LIMIT = 20
 
 check-clocks: $(addprefix check-clocks-,$(CHECKS_CLOCK_RUNS))

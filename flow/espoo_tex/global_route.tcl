@@ -36,6 +36,10 @@ balance_gates $update
 set_dont_touch [get_cells clock_*]
 set_dont_touch [get_nets clk_*]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+
+# That repair can leave a long spine hop on one buffer: one of 112 um ended at 327 ps of slew after detailed
+# routing, over the cells' 320 ps (trial C3). Slew and load are repaired with a margin for the detailed routes.
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -77,6 +77,49 @@ proc balance_clock {update {only {}} {towards latest}} {
       error "balance_clock: towards is latest or mean, not $towards"
     }
   }
+  # LATE BRANCHES
+  # Towards the mean, a branch that is later than its aim by more than half a delay buffer loses the delay buffer
+  # next to its tap, if it has one, while that brings it nearer at the worse corner. The nets that lose or gain a
+  # load are listed in ::removed_delay_nets for the caller's update to route again.
+  set ::removed_delay_nets {}
+  if {$towards eq "mean"} {
+    set active [expr {[llength $only] ? $only : [dict keys $branches]}]
+    set removed 0
+    for {set round 0} {$round < 2} {incr round} {
+      set changed 0
+      foreach branch $active {
+        set tap [dict get $branches $branch]
+        set input [[$block findInst $tap] findITerm A]
+        set net [$input getNet]
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match clock_delay_* [$driver getName]]} {
+          continue
+        }
+        set back [dict create]
+        foreach corner $::env(CORNERS) {
+          dict set back $corner [expr {-[dict get {slow 22.0 fast 12.0} $corner]}]
+        }
+        if {[branch_error $branch $tap $back] >= [branch_error $branch $tap]} {
+          continue
+        }
+        set above [[$driver findITerm A] getNet]
+        $input disconnect
+        [$driver findITerm A] disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        $input connect $above
+        lappend ::removed_delay_nets [$above getName]
+        incr removed
+        incr changed
+      }
+      if {!$changed} {
+        break
+      }
+      uplevel #0 $update
+    }
+    puts "Delay buffers removed from late branches: $removed"
+  }
+
   # A BUFx2 of LVT with its short wire adds about 22 ps at SS and 12 ps at FF; the first buffer of each branch
   # is judged by that, the others by what the first one added.
   set first_step {slow 22.0 fast 12.0}

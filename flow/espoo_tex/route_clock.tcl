@@ -39,6 +39,15 @@ proc route_changes {} {
   }
 
   set nets [dict create]
+  if {[info exists ::removed_delay_nets]} {
+    foreach name $::removed_delay_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        dict set nets $name $net
+      }
+    }
+    set ::removed_delay_nets {}
+  }
   foreach inst $added {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

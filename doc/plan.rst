@@ -591,14 +591,11 @@ the bank's clock latency from its timing views, because the port budgets
 count from the mean arrival and the port registers sit at both ends of the
 strip.
 
-The branches are evened out with delay buffers ahead of the taps, after the
-tree on placement estimates and again on the first global route. Detailed
-routing then leaves both spine regions about 12 ps earlier against the rest,
-so the east spine region, which holds only the east pair's request and
-return stations, gets one more delay buffer towards the mean arrival on the
-extracted routes. The west spine region stays early on purpose. Its fill
-station launches the fill bus into the west pair, whose top side meets its
-budget only so.
+The branches are evened out with delay buffers ahead of the taps. The
+arrival that each tap and each clock gate aims at, the reasons for the one
+offset (the west spine region, 10 ps early for the fill bus), and the steps
+of the flow that build the tree to it are given in *Release 1.3*, Clock
+plan.
 
 Registers on port paths (request register, output register, fill input
 register, miss output register, AHB port registers) have no clock gates and
@@ -675,7 +672,11 @@ Scan
 ====
 
 - Flops are mapped to ``DFFHQNx1`` in synthesis, swapped to ``SDFHx1`` after
-  the floorplan, and stitched by location after global placement.
+  the floorplan, and stitched by location after global placement. From
+  release 1.3 each of the top's chains takes the flops of one clock gate
+  after another, each gate's flops in a serpentine of their own, so that a
+  hop crosses between gated trees only where one gate's flops end
+  (*Release 1.3*, Clock plan).
 - The bank has two chains. The top has three ``clk`` chains and one ``hclk``
   chain. No chain ends on a synchronizer.
 - The banks' chains are joined to the top's scan ports, which gives 12
@@ -930,8 +931,9 @@ clock pins of the spare flops.
 The spares count in every figure: cells, utilization, power and IR drop.
 The starting utilization of each level is reported with and without them.
 The bank's outline stays as in release 1.0. The top's west block is sized
-from the synthesized area as before, and release 1.2's counters make it one
-0.432 um step wider (482.112 x 118.8 um die). The spares add about 47 um2 to
+from the synthesized area as before, at the width step nearest its area at
+52%, so release 1.2's counters leave it 41.904 um wide and the die 481.68 x
+118.8 um, as in release 1.0. The spares add about 47 um2 to
 the bank and 37 um2 to the top, 0.4 and 0.1 points of starting
 utilization.
 
@@ -954,7 +956,9 @@ Release 1.3
 ===========
 
 Release 1.3 fixes every pin of the top from a committed table, so that
-each pin stands in the same place in every layout built from it.
+each pin stands in the same place in every layout built from it, and builds
+the top's clock tree to a plan of arrivals. The RTL, the bank and the spare
+plan are release 1.2's.
 
 Pin plan
 --------
@@ -1131,6 +1135,119 @@ signoff``, compares the routed layout with the table (name, edge, layer and
 position) and fails on any pin moved, missing, added or on another layer.
 A change of the floorplan numbers changes the table only through ``make
 pin-plan``, and the release that carries it names it in its release notes.
+
+
+Clock plan
+----------
+
+Release 1.2 built the top's tree and then evened out its branches three
+times, on estimates that the later routes did not keep, and left hold repair
+to pad what the moment's skew gave. Its registers spread over 74 ps at SS,
+and 6,843 hold buffers stood in 27,427 cells. From release 1.3 each tap has
+an aimed arrival, the structure of the tree brings the registers there, and
+the balance steps only even out what routing moves. The cause of release
+1.2's figures is in the run record of clock1.
+
+Arrivals
+~~~~~~~~
+
+Every register of the top and every bank register (the arrival on the bank's
+clock pin plus the tree inside it, from its timing view) aims at one common
+arrival T at each corner, with one exception. T is not a number of the plan:
+it is the arrival of the latest branch, which the balance steps bring the
+others to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Tap
+     - Aimed at
+     - Reason
+   * - ``u_bank0`` to ``u_bank3``
+     - T
+     - The bank port budgets count from the mean arrival on both sides of
+       each port, and the bank's port registers must lie within 30 ps of it.
+   * - west block
+     - T
+     - It holds the request, L0, reorder buffer and return merge registers,
+       which meet the west edge's ports (364 ps outside) and the return buses.
+   * - west spine (request, return, fill and miss stations of the west
+       pair)
+     - T - 10 ps
+     - The fill station launches the fill bus into banks 0 and 1, up to 180
+       um from it. Its top side used 514.2 of its 545 ps in release 1.2
+       with the launch 20 ps early, and 10 ps early leaves it about 20 ps.
+       The same region captures the west pair's returns and misses and the
+       request bus from the west block, whose earlier capture costs them
+       10 ps of setup and gives them 10 ps of hold, and its return
+       station's registers are port registers of the banks, which must
+       stay within 30 ps of the mean.
+   * - east spine (request and return stations of the east pair)
+     - T
+     - It captures the request bus from the west block and launches the
+       east pair's returns to the return merge, the longest paths of the
+       top in opposite directions, so neither gets skew.
+   * - east block
+     - T
+     - Its registers meet the east edge's ports.
+   * - clock gates
+     - their region's aim
+     - A gate's registers count with its region.
+   * - reorder buffer SRAM clock pins
+     - the west block's aim
+     - They hang on the net of the leaf buffer nearest their pins.
+
+Each region's registers are to lie within 20 ps of their aim, and the top's
+own registers within 45 ps of each other at SS, the west spine's offset
+included. Port registers stay within 30 ps of the mean arrival.
+
+Clock gates
+~~~~~~~~~~~
+
+The top has 117 clock gates. Each gate's own tree is built first, with the
+gate as its root, and the tap's tree then drives the gate's clock pin among
+the region's registers. The tree builder allows for the delay of a gate and
+its tree only roughly, and a gate whose registers spread over the block (an
+L0 entry's data bits stand beside the read multiplexer's bit slices) gets a
+tree of up to four levels. After the tree is built and again on the full
+global route, every gate of 16 registers or more is measured against the
+ungated registers of its region:
+
+- a gate more than half a delay buffer late (11 ps at SS, 6 ps at FF) moves
+  its clock pin one level up the tap's tree, twice at most, and back if that
+  made it worse,
+- a gate that is early gets up to two delay buffers ahead of its clock pin,
+  while each one brings it nearer its region at the worse corner.
+
+The 64 gates of the reorder buffer's tags have 5 registers each and are left
+as built; they spread over 14 ps in release 1.2.
+
+Scan chains take the flops of one clock gate after another, each gate's
+flops in a serpentine of their own (*Scan*). A hop between two gates' trees
+had up to 150 ps of separate tree whose derates counted against hold, and
+such hops took 5,044 of release 1.2's hold buffers.
+
+How the flow builds it
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Clock tree stage: the trunk by hand (root buffer in the pair channel, one
+  buffer for each half, a tap for each bank pin and region), the gated
+  trees, the tap trees with a skew bound of 20 ps, the SRAM clock pins, then
+  delay buffers ahead of the taps towards the latest branch with the west
+  spine 10 ps before it, and the gate steps above, all on placement
+  estimates. Hold is repaired with 10 ps in hand.
+- Global route: the branches are evened out twice on a first route; the
+  stage then repairs setup and hold and routes every net in full, which
+  takes the clock nets another way. The branches and gates are evened out
+  once more on that full route, and setup is repaired after it.
+- Detailed route: on the extracted routes, the two spine regions get delay
+  buffers towards the mean arrival (the west one 10 ps before it), and hold
+  is repaired where it falls under 5 ps.
+
+Hold repair is left with what the plan cannot remove: the inputs with no
+time outside (``fill_data``, ``req_line``), and the short paths between
+registers whose gates stand on different trees.
 
 
 Protocol models

@@ -10,19 +10,19 @@ espoo_tex,bench_l1_hit_latency_cycles_bank1,10
 espoo_tex,bench_l1_hit_latency_cycles_bank2,10
 espoo_tex,bench_l1_hit_latency_cycles_bank3,10
 espoo_tex,bench_l1_hit_latency_cycles_farthest,10
-espoo_tex,cell_area_um2,4041.42
+espoo_tex,cell_area_um2,3856.73
 espoo_tex,core_area_um2,54648.2
 espoo_tex,die_area_um2,57223.6
 espoo_tex,excepted_endpoints,845
 espoo_tex,exceptions,15
-espoo_tex,hold_slack_ns,0.011839
+espoo_tex,hold_slack_ns,0.009191
 espoo_tex,max_delays_ns,13.068
 espoo_tex,period_ns,0.909
-espoo_tex,power_mw,168.571
-espoo_tex,setup_slack_ns,0.016411
+espoo_tex,power_mw,169.261
+espoo_tex,setup_slack_ns,0.081931
 espoo_tex,synth_cells,14032
 espoo_tex,timed_endpoints,25954
-espoo_tex,wire_length_um,496359
+espoo_tex,wire_length_um,501713
 l1_bank,bench_cycles,5450
 l1_bank,bench_hit_accepts_per_cycle,1
 l1_bank,bench_hit_returns_per_cycle,1

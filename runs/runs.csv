@@ -77,3 +77,30 @@ drc-seeds,l1_bank,drc,,,,,0,,"signoff --only drc with seeds 1 to 25 on route8's 
 drc-seeds,espoo_tex,drc,,,,,0,,"signoff --only drc with seeds 1 to 10 on route8's top: all PASS; with the default draw 302 of 588 windows checked"
 release1.2,l1_bank,sign-off,35.7,0,7.9,0,0,3545.3,"make signoff from a clean checkout of 5348c77 (43 min for both levels and the project checks): SIGNOFF PASS, 29 checks; then signoff run --release: SIGNOFF PASS (10 min); IR 0.21% VSS, 34.32 mW, port skew 15.6 ps; mutants 29/30, 20/20; 364 spares"
 release1.2,espoo_tex,sign-off,16.4,0,11.8,0,0,4041.4,"same checkout: SIGNOFF PASS, 30 checks, project checks pass; then signoff run --release: SIGNOFF PASS (17 min); IR 2.33% VSS, 1.93% VDD at 168.6 mW; port skew 24.9 ps; mutants 29/30, 19/20; 280 spares; 11 edges in the route reserve"
+clock-S1,espoo_tex,global route,-33.3,-87.6,0.8,0,,3864.9,"clock plan trial: release 1.2 flow with the scan chains stitched by clock gate; 580 + 1,196 hold buffers at the tree and global route; stopped at the gate before detailed routing; 27 edges in the route reserve"
+clock-S3,espoo_tex,global route,-17.8,-134.1,10.9,0,,3836.4,"clock plan trial: S1 without the balance rounds on the first global route; stopped at the gate; 19 edges in the route reserve"
+clock-B1,espoo_tex,global route,-51.1,-465.7,6.1,0,,3865.3,"clock plan trial: S1 with the branches evened out on the full route; fill bus into the west pair 51 ps short; 17 edges in the route reserve"
+clock-B2,espoo_tex,global route,-34.0,-355.9,11.1,0,,3818.4,"clock plan trial: fixed pins, west spine offset in every round, late gates moved; scan_en into hclk flops short in the flow constraints; 10 edges in the route reserve"
+clock-B3,espoo_tex,route,47.0,0.0,10.2,0,,3816.0,"clock plan trial: B2 with scan_en bounded by the hclk period; 2,025 hold buffers; 6 edges in the route reserve"
+clock-B4r,espoo_tex,global route,-33.1,-33.1,8.5,0,,3779.4,"clock plan trial: B4 (= B3) with the placer seed 2; east return bus short at global route; 10 edges in the route reserve"
+clock-B4d,espoo_tex,global route,-89.1,-901.9,-25.3,0,,3863.9,"clock plan trial: B4 with density 0.603; east return bus short at global route; 54 edges in the route reserve"
+clock-B6,espoo_tex,route,62.0,0.0,9.1,0,,3841.8,"clock plan trial: gate steps on the full route and setup repaired after the balance; 165 edges in the reserve; 165 edges in the route reserve"
+clock-B6r,espoo_tex,route,47.7,0.0,10.6,0,,3806.4,"clock plan trial: B6 with the placer seed 2; 6 edges in the route reserve"
+clock-B6d,espoo_tex,route,15.6,0.0,9.2,0,,4008.7,"clock plan trial: B6 with density 0.603; the gate steps ran away (393 delay buffers); 17 edges in the route reserve"
+clock-B8,espoo_tex,route,55.4,0.0,8.1,0,,3849.8,"clock plan trial: gates of 16 registers or more, regions measured again after the moves; 5 edges in the route reserve"
+clock-B8r,espoo_tex,route,25.0,0.0,5.6,0,,3818.3,"clock plan trial: B8 with the placer seed 2; ret_ready into the ROB count limits; 8 edges in the route reserve"
+clock-B8d,espoo_tex,route,50.2,0.0,8.7,0,,3900.3,"clock plan trial: B8 with density 0.603; 27 edges in the route reserve"
+clock-B9,espoo_tex,route,57.9,0.0,9.2,0,,3850.3,"clock plan trial: B8 with a second full route after the repair; 3 edges in the route reserve"
+clock-B9r,espoo_tex,route,23.7,0.0,11.2,0,,3824.9,"clock plan trial: B9 with the placer seed 2; 6 edges in the route reserve"
+clock-B9d,espoo_tex,route,34.7,0.0,7.4,0,,3900.7,"clock plan trial: B9 with density 0.603; 27 edges in the route reserve"
+clock-C1,espoo_tex,route,56.7,0.0,10.3,0,,3840.0,"clock plan trial: B8 with setup repaired up to 40 ps; port registers 36.3 ps off the mean; 6 edges in the route reserve"
+clock-C1r,espoo_tex,route,59.7,0.0,8.3,0,,3810.4,"clock plan trial: C1 with the placer seed 2; 4 edges in the route reserve"
+clock-C1d,espoo_tex,route,52.5,0.0,9.3,0,,3921.1,"clock plan trial: C1 with density 0.603; 7 edges in the route reserve"
+clock-C2,espoo_tex,route,73.7,0.0,10.3,0,,3840.4,"clock plan trial: C1 with every branch evened out towards the latest after detailed routing; skew 65.5 ps; 6 edges in the route reserve"
+clock-C3,espoo_tex,route,77.2,0.0,9.1,0,,3920.4,"clock plan trial: C1 with the west spine 10 ps early; sign-off failed one slew (327 ps, limit 320); 4 edges in the route reserve"
+clock-C3r,espoo_tex,route,77.9,0.0,11.4,0,,3814.3,"clock plan trial: C3 with the placer seed 2; 5 edges in the route reserve"
+clock-C3d,espoo_tex,route,39.1,0.0,10.1,0,,3913.8,"clock plan trial: C3 with density 0.603; port registers 33.8 ps off the mean; 13 edges in the route reserve"
+clock-C4,espoo_tex,route,77.3,0.0,9.2,0,,3920.4,"clock plan trial: C3 with slew repaired after the full-route setup repair; sign-off electrical passes; 4 edges in the route reserve"
+clock-C4r,espoo_tex,route,80.5,0.0,11.6,0,,3817.8,"clock plan trial: C4 with the placer seed 2; 6 edges in the route reserve"
+clock-C5,espoo_tex,route,77.3,0.0,9.2,0,,3920.4,"final flow of release 1.3 (c53f612): a late branch loses a delay buffer; skew 44.8 / 33.4 ps; 1,986 hold buffers; 4 edges in the route reserve"
+clock-C5r,espoo_tex,route,73.5,0.0,11.6,0,,3813.4,"repeat of the final flow with the placer seed 2: setup 3.8 ps from C5, 1,894 hold buffers (4.6%); skew 69.7 ps; 6 edges in the route reserve"

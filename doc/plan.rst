@@ -1247,7 +1247,56 @@ How the flow builds it
 
 Hold repair is left with what the plan cannot remove: the inputs with no
 time outside (``fill_data``, ``req_line``), and the short paths between
-registers whose gates stand on different trees.
+registers whose gates stand on different trees. The hold buffers of each
+path group, by the clock survey of route8 and of release 1.3's top, with
+the step meant to remove them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 12 44
+
+   * - Path group
+     - Release 1.2
+     - Release 1.3
+     - Step
+   * - scan hops
+     - 5,044
+     - 293
+     - chains by clock gate; the rest are hops between gates and slabs
+   * - bank outputs to the east return station
+     - 218
+     - 80
+     - branches evened out on the full route, where the east arm had
+       come 20 ps late
+   * - return merge to L0 buffer, L0 buffer to itself
+     - 275
+     - 202
+     - L0 gates moved up or delayed towards their region
+   * - request stage to L0 buffer
+     - 156
+     - 106
+     - the same
+   * - return merge to reorder buffer
+     - 160
+     - 170
+     - none: the return merge and the tag gates stand on different trees
+   * - input ``fill_data``
+     - 703
+     - 714
+     - none: the inputs have no time outside and meet the east block's
+       registers at the mean arrival
+   * - input ``req_line``
+     - 67
+     - 119
+     - none, as above, at the west block
+   * - all others
+     - 220
+     - 302
+     -
+   * - total
+     - 6,843
+     - 1,986
+     -
 
 
 Protocol models

@@ -26,7 +26,7 @@ pictures_top_def = $(firstword $(wildcard $(BUILD)/espoo_tex/final/espoo_tex.def
   pictures-selftest
 
 doc-pictures: picture-congestion-l1_bank picture-congestion-espoo_tex picture-units picture-merged \
-  picture-spares-l1_bank picture-spares-espoo_tex
+  picture-spares-l1_bank picture-spares-espoo_tex picture-clock-espoo_tex
 
 picture-congestion-l1_bank picture-congestion-espoo_tex: picture-congestion-%:
 	$(PICTURES)/congestion_map.py --def $(BUILD)/$*/grt/$*.def \

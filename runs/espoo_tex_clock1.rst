@@ -1,6 +1,6 @@
-=================================================
+======================================================
 clock1: where route8's skew and hold buffers come from
-=================================================
+======================================================
 
 route8 is the top of release 1.2. Its sign-off gave setup +16.4 ps at SS and
 hold +11.8 ps at FF, with 74.1 / 77.4 ps of skew over the top's own registers

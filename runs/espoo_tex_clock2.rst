@@ -40,6 +40,8 @@ C3     C1 with the west spine aimed 10 ps early instead of 20 ps (C3r, C3d)
 C4     C3 with slew repaired after the setup repair on the full route (C4r)
 C5     C4 with a late branch losing a delay buffer after detailed routing (C5r);
        C6 and C6r are C5 and C5r with 8 threads instead of 4
+C7     C5 with no offset for the west spine, after release 1.3's flat timing put
+       the return bus of ``u_bank1`` 0.8 ps over its budget
 =====  ==========================================================================
 
 Results
@@ -52,7 +54,7 @@ trial  global     setup     hold     skew SS / FF  port      hold     reserve
 =====  =========  ========  =======  ============  ========  =======  =======
 S1     -33.3      --        --       77.3 / 79.5   --        1,776    27
 S3     -17.8      --        --       66.4 / 64.0   --        --       19
-G0     -105.7     --        --       339.4 / 216.5 --        --       --
+G0     -105.7     --        --       339 / 217     --        --       --
 B1     -51.1      --        --       67.6          --        --       17
 B2     -34.0      --        --       43.4 / 43.7   --        --       10
 B3     -16.0      +47.0     +10.2    51.6 / 58.0   27.4      2,025    6
@@ -77,6 +79,7 @@ C4     +65.4      +77.3     +9.2     47.0 / 33.4   16.3      1,986    4
 C4r    +72.5      +80.5     +11.6    45.5 / 41.6   15.9      1,968    6
 C5     +65.4      +77.3     +9.2     44.8 / 33.4   22.1      1,986    4
 C5r    +72.5      +73.5     +11.6    69.7 / 55.1   19.0      1,894    6
+C7     --         +65.2     +7.6     49.7 / 40.9   15.0      1,985    4
 =====  =========  ========  =======  ============  ========  =======  =======
 
 S1's hold buffers are those of the tree and global route stages (580 and
@@ -130,6 +133,11 @@ What was learned
 - C6 and C6r, with 8 threads, gave the same final DEFs as C5 and C5r (sha256
   5b91b501... and 71a1f2e5...): the result does not depend on the thread
   count.
+- Release 1.3's flat timing put the return bus of ``u_bank1`` at 545.8 ps
+  of its 545 ps on the top side, captured in the west spine 10 ps early,
+  while the fill bus that the offset was for had 52 ps left. Without the
+  offset (C7) the skew rose to 49.7 ps at SS, so the release keeps it and
+  the return bus stays 0.8 ps over.
 
 The final flow
 ==============
@@ -137,17 +145,17 @@ The final flow
 C5 is the flow of commit ``c53f612``. Its repeat run C5r changes only the
 placer's seed (``GLOBAL_PLACEMENT_ARGS=-random_seed 2``):
 
-==============================  ==========  ==========  ============
-figure                          C5          C5r         difference
-==============================  ==========  ==========  ============
-setup at SS (ps)                +77.3       +73.5       3.8
-hold at FF (ps)                 +9.2        +11.6       2.4
-hold buffers                    1,986       1,894       4.6%
-skew SS / FF (ps)               44.8 / 33.4 69.7 / 55.1
-port registers off the mean     22.1        19.0
-cells                           22,829      22,870
-edges in the route reserve      4           6
-==============================  ==========  ==========  ============
+==============================  ============  ============  ============
+figure                          C5            C5r           difference
+==============================  ============  ============  ============
+setup at SS (ps)                +77.3         +73.5         3.8
+hold at FF (ps)                 +9.2          +11.6         2.4
+hold buffers                    1,986         1,894         4.6%
+skew SS / FF (ps)               44.8 / 33.4   69.7 / 55.1
+port registers off the mean     22.1          19.0
+cells                           22,829        22,870
+edges in the route reserve      4             6
+==============================  ============  ============  ============
 
 Setup and hold buffers lie within the 10 ps and 20% that the repeat asks.
 The skew does not repeat: C5 meets the 45 ps aimed at, C5r does not, and

@@ -104,3 +104,7 @@ clock-C4,espoo_tex,route,77.3,0.0,9.2,0,,3920.4,"clock plan trial: C3 with slew 
 clock-C4r,espoo_tex,route,80.5,0.0,11.6,0,,3817.8,"clock plan trial: C4 with the placer seed 2; 6 edges in the route reserve"
 clock-C5,espoo_tex,route,77.3,0.0,9.2,0,,3920.4,"final flow of release 1.3 (c53f612): a late branch loses a delay buffer; skew 44.8 / 33.4 ps; 1,986 hold buffers; 4 edges in the route reserve"
 clock-C5r,espoo_tex,route,73.5,0.0,11.6,0,,3813.4,"repeat of the final flow with the placer seed 2: setup 3.8 ps from C5, 1,894 hold buffers (4.6%); skew 69.7 ps; 6 edges in the route reserve"
+clock-C7,espoo_tex,route,65.2,0.0,7.6,0,,,"clock plan trial after the release run: C5 with no offset for the west spine; skew 49.7 / 40.9 ps, 1,985 hold buffers; not kept; 4 edges in the route reserve"
+release1.3,l1_bank,sign-off,35.7,0,7.9,0,0,3545.3,"make signoff from a clean checkout of 6b5217e with an empty home (34 min for both levels and the project checks): SIGNOFF PASS, 29 checks; then signoff run --release: SIGNOFF PASS; final DEF equal to release 1.2's (b9db93a3...)"
+release1.3,espoo_tex,sign-off,81.9,0,9.2,0,0,3856.7,"same checkout: SIGNOFF PASS, 30 checks, project checks pass (pins 616 of 616); then signoff run --release: SIGNOFF PASS (17.5 min); IR 2.34% VSS, 1.93% VDD at 169.3 mW; port skew 19.1 ps; skew 44.8 ps (clock report); 1,986 hold buffers; 22,829 cells; 4 edges in the route reserve; mutants 29/30, 19/20"
+drc-seeds-r13,espoo_tex,drc,,,,,0,,"signoff --only drc with seeds 1 and 2 on trial C6's GDS (same DEF as release 1.3): both PASS; with the default draw 191 of 588 windows checked"

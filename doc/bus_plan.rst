@@ -33,7 +33,7 @@ are the worst over the bus's paths in both banks of the pair.
 
 .. Generated part buses, written by make bus-plan. Edit flow/bus_plan.py, not this part.
 
-The figures of this part come from route8 (layouts of release 1.2), flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 1744 drivers have no parasitics in the flat run.
+The figures of this part come from release1.3, a clean checkout of 6b5217e, flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 1748 drivers have no parasitics in the flat run.
 
 .. list-table::
    :header-rows: 1
@@ -51,203 +51,203 @@ The figures of this part come from route8 (layouts of release 1.2), flat timing 
    * - request, west pair
      - W to E
      - 52 and a valid per bank
-     - M2 24, M3 15, M4 26, M5 13, M6 14, M7 8 (3397 um)
+     - M2 23, M3 13, M4 22, M5 14, M6 16, M7 11 (3439 um)
      - ``u_request_station_west``
-     - 1
+     - 5
      - 0
-     - 284.0
-     - 76.7
+     - 275.4
+     - 76.0
    * - request, east pair
      - W to E
      - 52 and a valid per bank
-     - M2 18, M3 6, M4 23, M5 7, M6 31, M7 16 (9499 um)
+     - M2 20, M3 6, M4 20, M5 8, M6 33, M7 14 (9264 um)
      - ``u_request_station_east``
-     - 92
+     - 95
      - 0
-     - 140.3
-     - 144.1
+     - 168.3
+     - 105.6
    * - release, west pair
      - W to E
      - 6 and a valid per bank
-     - M2 45, M3 40, M4 8, M5 7 (203 um)
+     - M2 27, M3 36, M4 23, M5 7, M6 6, M7 1 (229 um)
      - ``u_request_station_west``
      - 0
      - 0
-     - 502.5
-     - 57.9
+     - 467.8
+     - 63.0
    * - release, east pair
      - W to E
      - 6 and a valid per bank
-     - M2 35, M3 7, M4 8, M5 6, M6 25, M7 20 (806 um)
+     - M2 13, M3 9, M4 19, M5 7, M6 32, M7 20 (855 um)
      - ``u_request_station_east``
+     - 6
      - 0
-     - 0
-     - 342.8
-     - 123.5
+     - 281.8
+     - 107.8
    * - invalidate, west pair
      - W to E
      - 1 per bank
-     - M2 25, M3 29, M4 0, M5 46 (20 um)
+     - M2 9, M3 21, M4 50, M5 20 (38 um)
      - ``u_request_station_west``
      - 0
      - 0
-     - 543.8
-     - 68.2
+     - 513.3
+     - 84.4
    * - invalidate, east pair
      - W to E
      - 1 per bank
-     - M2 13, M3 10, M4 25, M5 6, M6 37, M7 9 (117 um)
+     - M2 62, M3 11, M4 19, M5 7, M6 2 (111 um)
      - ``u_request_station_east``
      - 0
      - 0
-     - 363.0
-     - 146.2
+     - 420.2
+     - 137.2
    * - grant, west pair
      - W to E
      - 1 per bank
-     - M2 43, M3 11, M4 11, M5 1, M6 34, M7 1 (45 um)
+     - M2 24, M3 22, M4 52, M5 2 (59 um)
      - ``u_request_station_west``
      - 0
      - 0
-     - 527.3
-     - 72.4
+     - 510.7
+     - 74.4
    * - grant, east pair
      - W to E
      - 1 per bank
-     - M2 15, M3 1, M4 4, M5 3, M6 43, M7 34 (335 um)
+     - M2 33, M3 6, M4 17, M5 3, M6 30, M7 11 (259 um)
      - ``u_request_station_east``
      - 1
      - 0
-     - 172.1
-     - 154.1
+     - 358.9
+     - 132.7
    * - dispatch credit, west pair
      - E to W
      - 1 per bank
-     - M2 33, M3 49, M4 6, M5 12 (22 um)
+     - M2 20, M3 55, M4 20, M5 5 (24 um)
      - ``u_return_station_west``
      - 0
-     - 3
-     - 563.2
-     - 51.4
+     - 5
+     - 524.9
+     - 81.3
    * - dispatch credit, east pair
      - E to W
      - 1 per bank
-     - M2 0, M3 3, M4 32, M5 5, M6 48, M7 12 (170 um)
+     - M2 11, M3 6, M4 15, M5 2, M6 53, M7 13 (174 um)
      - ``u_return_station_east``
      - 0
      - 0
-     - 558.5
-     - 54.1
+     - 529.0
+     - 71.3
    * - miss credit, west pair
      - E to W
      - 1 per bank
-     - M2 19, M3 5, M4 39, M5 5, M6 23, M7 9 (143 um)
+     - M2 58, M3 11, M4 24, M5 1, M6 6, M7 0 (121 um)
      - ``u_fill_station_west``
      - 0
      - 0
-     - 394.3
-     - 102.7
+     - 425.9
+     - 111.2
    * - miss credit, east pair
      - E to W
      - 1 per bank
-     - M2 4, M3 7, M4 31, M5 8, M6 40, M7 11 (211 um)
+     - M2 1, M3 5, M4 2, M5 7, M6 64, M7 22 (247 um)
      - none
-     - 2
      - 0
-     - 340.9
-     - 94.1
+     - 0
+     - 456.3
+     - 93.4
    * - fill, west pair
      - E to W
      - 264 and a valid per bank
-     - M2 20, M3 8, M4 18, M5 7, M6 31, M7 17 (31696 um)
+     - M2 19, M3 8, M4 19, M5 8, M6 31, M7 15 (31205 um)
      - ``u_fill_station_west``
      - 287
      - 0
-     - 150.8
-     - 61.1
+     - 165.9
+     - 61.3
    * - fill, east pair
      - E to W
      - 264 and a valid per bank
-     - M2 21, M3 4, M4 22, M5 5, M6 37, M7 11 (54212 um)
+     - M2 21, M3 4, M4 23, M5 6, M6 36, M7 10 (50098 um)
      - none
-     - 401
+     - 387
      - 0
-     - 170.0
-     - 81.5
+     - 167.2
+     - 62.6
    * - return, west pair
      - E to W
      - 270 and a valid per bank
-     - M2 30, M3 9, M4 14, M5 8, M6 22, M7 16 (31529 um)
+     - M2 26, M3 10, M4 23, M5 8, M6 20, M7 13 (30967 um)
      - ``u_return_station_west``
-     - 158
-     - 7
-     - 191.1
-     - 49.8
+     - 247
+     - 16
+     - 164.4
+     - 55.8
    * - return, east pair
      - E to W
      - 270 and a valid per bank
-     - M2 31, M3 7, M4 26, M5 9, M6 20, M7 7 (31819 um)
+     - M2 24, M3 7, M4 28, M5 10, M6 25, M7 6 (32233 um)
      - ``u_return_station_east``
-     - 287
-     - 218
-     - 164.1
-     - 47.9
+     - 300
+     - 80
+     - 178.8
+     - 49.6
    * - miss, west pair
      - W to E
      - 40 and a valid per bank
-     - M2 29, M3 9, M4 18, M5 3, M6 22, M7 19 (8931 um)
+     - M2 18, M3 7, M4 16, M5 5, M6 33, M7 21 (9197 um)
      - ``u_miss_station_west``
-     - 119
-     - 0
-     - 278.5
-     - 55.6
+     - 96
+     - 1
+     - 322.3
+     - 56.0
    * - miss, east pair
      - W to E
      - 40 and a valid per bank
-     - M2 30, M3 8, M4 19, M5 11, M6 24, M7 8 (9666 um)
+     - M2 19, M3 9, M4 24, M5 10, M6 29, M7 10 (9614 um)
      - none
-     - 144
+     - 160
      - 0
-     - 323.5
-     - 58.9
+     - 334.1
+     - 45.6
    * - want, west pair
      - E to W
      - 1 per bank
-     - M2 19, M3 41, M4 38, M5 2 (39 um)
+     - M2 44, M3 37, M4 17, M5 2 (35 um)
      - ``u_return_station_west``
      - 0
-     - 2
-     - 566.1
-     - 57.9
+     - 4
+     - 526.1
+     - 77.7
    * - want, east pair
      - E to W
      - 1 per bank
-     - M2 16, M3 4, M4 24, M5 7, M6 38, M7 11 (244 um)
+     - M2 27, M3 3, M4 26, M5 6, M6 30, M7 9 (228 um)
      - ``u_return_station_east``
      - 0
      - 0
-     - 510.1
-     - 66.2
+     - 535.4
+     - 74.4
    * - hit and miss counts, west pair
      - E to W
      - 2 per bank
-     - M2 5, M3 16, M4 23, M5 33, M6 21, M7 1 (59 um)
+     - M2 23, M3 26, M4 24, M5 27 (62 um)
      - ``u_return_station_west``
      - 0
-     - 3
-     - 583.1
-     - 46.1
+     - 10
+     - 507.6
+     - 72.7
    * - hit and miss counts, east pair
      - E to W
      - 2 per bank
-     - M2 7, M3 3, M4 5, M5 4, M6 55, M7 26 (476 um)
+     - M2 18, M3 4, M4 25, M5 4, M6 37, M7 11 (445 um)
      - ``u_return_station_east``
      - 1
-     - 1
-     - 549.2
-     - 58.3
+     - 0
+     - 537.3
+     - 75.1
 
-The tightest bus at SS is the request bus of the east pair with 140.3 ps of setup slack, and the tightest at FF the hit and miss counts bus of the west pair with 46.1 ps of hold slack.
+The tightest bus at SS is the return bus of the west pair with 164.4 ps of setup slack, and the tightest at FF the miss bus of the east pair with 45.6 ps of hold slack.
 
 Each station's registers are placed as follows (origins in um, the mean and the extent):
 
@@ -263,40 +263,40 @@ Each station's registers are placed as follows (origins in um, the mean and the 
      - y extent
    * - ``u_fill_station_west``
      - 268
-     - 227.0
+     - 226.7
      - 59.3
-     - 209.6 to 244.9
+     - 209.6 to 244.7
      - 55.6 to 62.9
    * - ``u_miss_station_west``
      - 82
-     - 251.8
-     - 59.1
-     - 246.7 to 256.6
+     - 251.9
+     - 59.3
+     - 246.8 to 256.6
      - 55.6 to 62.6
    * - ``u_request_station_east``
      - 65
-     - 261.5
+     - 261.6
      - 59.3
      - 257.9 to 265.6
      - 55.6 to 62.6
    * - ``u_request_station_west``
      - 65
-     - 132.7
-     - 59.4
+     - 132.8
+     - 59.3
      - 128.7 to 136.5
      - 55.6 to 62.9
    * - ``u_return_station_east``
      - 279
-     - 287.6
+     - 287.2
      - 59.2
-     - 267.6 to 304.5
-     - 55.6 to 62.6
+     - 267.5 to 304.5
+     - 55.6 to 62.9
    * - ``u_return_station_west``
      - 279
-     - 156.7
+     - 156.8
      - 59.2
      - 137.8 to 175.3
-     - 55.6 to 62.9
+     - 55.6 to 62.6
 
 .. End of generated part buses.
 
@@ -340,7 +340,7 @@ by the removed case.
 
 .. Generated part coupling, written by make bus-plan. Edit flow/bus_plan.py, not this part.
 
-The figures of this part come from route8 (layouts of release 1.2), flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 1744 drivers have no parasitics in the flat run.
+The figures of this part come from release1.3, a clean checkout of 6b5217e, flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 1748 drivers have no parasitics in the flat run.
 
 The wires of the two buses on each layer, from the routed DEF (lengths and extents in um, the band holding the middle 90% of the length of a layer's horizontal wires):
 
@@ -356,150 +356,150 @@ The wires of the two buses on each layer, from the routed DEF (lengths and exten
      - x extent
    * - return, west pair
      - M2
-     - 9600
-     - 37.9 to 64.7
-     - 54.4 to 64.0
-     - 56.7 to 260.1
+     - 8056
+     - 40.6 to 64.8
+     - 54.7 to 64.3
+     - 57.2 to 255.6
    * - return, west pair
      - M3
-     - 2973
-     - 32.9 to 66.5
+     - 3109
+     - 40.3 to 64.8
      - -
-     - 56.7 to 259.9
+     - 57.2 to 255.6
    * - return, west pair
      - M4
-     - 4326
-     - 32.9 to 74.7
-     - 54.4 to 64.1
-     - 56.8 to 259.5
+     - 6977
+     - 40.3 to 64.7
+     - 54.5 to 64.2
+     - 56.8 to 256.0
    * - return, west pair
      - M5
-     - 2426
-     - 28.3 to 95.6
+     - 2460
+     - 33.9 to 64.8
      - -
-     - 56.8 to 258.2
+     - 56.8 to 256.0
    * - return, west pair
      - M6
-     - 7006
-     - 9.9 to 106.9
-     - 19.1 to 97.9
-     - 59.2 to 258.2
+     - 6334
+     - 16.3 to 107.0
+     - 25.6 to 93.8
+     - 56.8 to 256.0
    * - return, west pair
      - M7
-     - 5197
-     - 9.9 to 106.9
+     - 4031
+     - 16.3 to 107.0
      - -
-     - 67.3 to 257.1
+     - 56.9 to 255.4
    * - fill, west pair
      - M2
-     - 6234
+     - 5808
      - 54.0 to 64.8
-     - 54.4 to 64.3
-     - 50.2 to 247.1
+     - 54.8 to 63.9
+     - 50.3 to 258.1
    * - fill, west pair
      - M3
-     - 2443
+     - 2535
      - 54.0 to 64.8
      - -
-     - 50.2 to 246.2
+     - 50.3 to 246.0
    * - fill, west pair
      - M4
-     - 5734
+     - 5926
      - 54.1 to 64.7
-     - 54.9 to 63.8
-     - 50.2 to 245.6
+     - 54.7 to 63.7
+     - 50.2 to 245.3
    * - fill, west pair
      - M5
-     - 2258
+     - 2521
      - 54.0 to 64.8
      - -
      - 50.2 to 244.6
    * - fill, west pair
      - M6
-     - 9708
-     - 12.2 to 111.8
-     - 25.1 to 96.5
-     - 50.3 to 244.4
+     - 9662
+     - 18.6 to 108.4
+     - 28.8 to 97.9
+     - 50.4 to 233.3
    * - fill, west pair
      - M7
-     - 5319
-     - 12.2 to 111.8
+     - 4753
+     - 18.6 to 108.4
      - -
-     - 50.3 to 241.1
+     - 50.6 to 233.3
    * - return, east pair
      - M2
-     - 9729
+     - 7849
      - 54.0 to 64.8
-     - 56.0 to 63.1
-     - 269.1 to 464.5
+     - 55.8 to 63.5
+     - 268.6 to 464.5
    * - return, east pair
      - M3
-     - 2362
+     - 2244
      - 54.0 to 64.8
      - -
-     - 268.7 to 464.5
+     - 269.0 to 464.5
    * - return, east pair
      - M4
-     - 8386
+     - 9103
      - 54.1 to 64.7
-     - 55.7 to 63.2
-     - 268.7 to 464.6
+     - 56.1 to 63.7
+     - 269.0 to 464.6
    * - return, east pair
      - M5
-     - 2796
+     - 3156
      - 54.0 to 64.8
      - -
-     - 268.7 to 464.6
+     - 269.0 to 464.6
    * - return, east pair
      - M6
-     - 6432
-     - 27.2 to 94.2
-     - 42.6 to 78.4
-     - 268.7 to 463.4
+     - 7941
+     - 32.5 to 96.3
+     - 51.0 to 77.2
+     - 268.2 to 461.0
    * - return, east pair
      - M7
-     - 2115
-     - 27.2 to 94.2
+     - 1940
+     - 32.5 to 96.3
      - -
-     - 268.9 to 459.1
+     - 268.2 to 441.1
    * - fill, east pair
      - M2
-     - 11316
-     - 15.5 to 76.2
-     - 54.3 to 64.4
-     - 210.7 to 478.1
-   * - fill, east pair
-     - M3
-     - 2408
-     - 15.5 to 96.1
-     - -
+     - 10360
+     - 31.6 to 83.3
+     - 54.2 to 64.3
      - 210.6 to 478.6
    * - fill, east pair
+     - M3
+     - 2128
+     - 15.5 to 83.3
+     - -
+     - 210.6 to 478.7
+   * - fill, east pair
      - M4
-     - 11749
-     - 17.1 to 96.1
-     - 54.4 to 64.3
-     - 209.5 to 478.6
+     - 11648
+     - 15.5 to 83.0
+     - 54.2 to 64.5
+     - 210.5 to 478.7
    * - fill, east pair
      - M5
-     - 2609
-     - 17.1 to 96.1
+     - 3161
+     - 15.5 to 99.2
      - -
-     - 209.5 to 477.6
+     - 210.5 to 477.9
    * - fill, east pair
      - M6
-     - 20007
-     - 16.1 to 100.2
-     - 36.8 to 77.8
-     - 207.7 to 477.6
+     - 17881
+     - 18.6 to 99.2
+     - 40.6 to 72.9
+     - 209.2 to 477.4
    * - fill, east pair
      - M7
-     - 6123
-     - 16.1 to 100.2
+     - 4921
+     - 18.6 to 99.2
      - -
-     - 207.7 to 477.6
+     - 209.2 to 476.4
 
-The top's parasitics hold 1,116,534 coupling entries, each written once for each of its two nets, and 63,614 of them join a return net to a fill net. The capacitance between the buses, each entry counted once:
+The top's parasitics hold 1,151,986 coupling entries, each written once for each of its two nets, and 60,928 of them join a return net to a fill net. The capacitance between the buses, each entry counted once:
 
 .. list-table::
    :header-rows: 1
@@ -512,19 +512,19 @@ The top's parasitics hold 1,116,534 coupling entries, each written once for each
      - Coupling (fF)
    * - return, west pair
      - fill, west pair
-     - 13419
-     - 1301
-     - 416.73
+     - 13163
+     - 1512
+     - 470.68
    * - return, west pair
      - fill, east pair
-     - 1193
-     - 156
-     - 40.07
+     - 794
+     - 124
+     - 27.91
    * - return, east pair
      - fill, east pair
-     - 17195
-     - 1885
-     - 776.60
+     - 16507
+     - 2063
+     - 762.22
 
 For scale, the total capacitance of each bus's nets on the top, and the part of it that is coupling to any other net:
 
@@ -537,21 +537,21 @@ For scale, the total capacitance of each bus's nets on the top, and the part of 
      - Total (fF)
      - Coupling (fF)
    * - fill, west pair
-     - 796
-     - 6366.07
-     - 2746.85
+     - 791
+     - 6534.04
+     - 2943.73
    * - fill, east pair
-     - 824
-     - 11354.41
-     - 5700.05
+     - 846
+     - 11022.91
+     - 5718.53
    * - return, west pair
-     - 982
-     - 6616.18
-     - 2896.05
+     - 1079
+     - 6663.37
+     - 2963.14
    * - return, east pair
-     - 1321
-     - 7093.70
-     - 3526.60
+     - 1198
+     - 7183.69
+     - 3596.99
 
 Worst slack of each bus with the coupling between the two buses removed, as extracted (grounded at its full value), and doubled, in ps:
 
@@ -567,35 +567,35 @@ Worst slack of each bus with the coupling between the two buses removed, as extr
      - Hold, grounded
      - Hold, doubled
    * - return, west pair
-     - 206.2
-     - 191.1
-     - 174.1
-     - 49.4
-     - 49.8
-     - 50.1
+     - 190.3
+     - 164.4
+     - 132.0
+     - 55.5
+     - 55.8
+     - 56.2
    * - return, east pair
-     - 182.2
-     - 164.1
-     - 142.0
-     - 47.9
-     - 47.9
-     - 47.9
+     - 213.7
+     - 178.8
+     - 125.8
+     - 49.6
+     - 49.6
+     - 49.6
    * - fill, west pair
-     - 151.7
-     - 150.8
-     - 115.1
-     - 61.1
-     - 61.1
-     - 61.1
+     - 202.6
+     - 165.9
+     - 83.6
+     - 61.3
+     - 61.3
+     - 61.3
    * - fill, east pair
-     - 179.6
-     - 170.0
-     - 152.5
-     - 81.5
-     - 81.5
-     - 81.5
+     - 187.7
+     - 167.2
+     - 119.8
+     - 62.6
+     - 62.6
+     - 62.6
 
-Doubling the coupling costs at most 35.7 ps of setup (fill, west pair), and removing it at most 0.4 ps of hold (return, west pair), and every bus keeps positive slack in every case.
+Doubling the coupling costs at most 82.3 ps of setup (fill, west pair), and removing it at most 0.3 ps of hold (return, west pair), and every bus keeps positive slack in every case.
 
 .. End of generated part coupling.
 

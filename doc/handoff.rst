@@ -19,11 +19,11 @@ and ``build/handoff/espoo_tex``. It first builds the views of both levels
 whose inputs changed, and then only copies files and hashes them. Each folder
 holds the files below, named after the level, and a manifest.
 
-The hand-off of release 1.2 is made this way in the clean checkout of the
+The hand-off of release 1.3 is made this way in the clean checkout of the
 release commit, right after its ``make signoff`` and ``signoff run
---release`` (run ``release1.2``)::
+--release`` (run ``release1.3``)::
 
-    make handoff HANDOFF_RUN="release1.2, route8 of both levels"
+    make handoff HANDOFF_RUN="release1.3, the bank of release 1.2 and the top of trial C5"
 
 Before it copies anything, the target runs the spare-cell check on each
 level's final DEF against the plan that placement wrote, and writes the list
@@ -46,7 +46,7 @@ dirty. ``SHA256SUMS`` holds the same hashes for ``sha256sum -c``. The script
 that writes them also reads the top's GDS and stops unless every bank
 instance refers to a structure with the same records as the bank's own GDS.
 
-The hand-off of ``release1.2`` holds these folders:
+The hand-off of ``release1.3`` holds these folders:
 
 .. list-table::
    :header-rows: 1
@@ -60,26 +60,26 @@ The hand-off of ``release1.2`` holds these folders:
    * - ``l1_bank``
      - ``build/handoff/l1_bank``
      - 11
-     - 80,652,355
+     - 80,650,029
      - GDS 27.9 MB, DEF 23.8 MB, SPEF 21.0 MB
    * - ``espoo_tex``
      - ``build/handoff/espoo_tex``
      - 11
-     - 197,167,332
-     - GDS 79.3 MB, SPEF 67.2 MB, DEF 42.3 MB
+     - 194,839,278
+     - GDS 78.3 MB, SPEF 67.4 MB, DEF 41.0 MB
 
 The file counts leave out the manifest and ``SHA256SUMS``. In the top's GDS
 the script found 4 placements of ``l1_bank``, whose structure has 195,937
 shapes and 269,542 cell placements, the same records as the bank's GDS and
 not an empty abstract. Both GDS files place the SRAMs without a structure
-(see What the views do not cover). The manifests name commit ``5348c77``
-with a clean work tree.
+(see What the views do not cover). The manifests name commit ``6b5217e``
+with a clean work tree. The bank's DEF has the same sha256 as release 1.2's.
 
 Every hand-off file that a sign-off run read has the same sha256 as in that
 run. The bank's DEF, GDS and constraints are those of its release run, and
 the top's DEF, GDS and constraints, with the bank's GDS, LEF and Liberty
 views that the top was closed on, are those of the top's release run. Both
-runs passed (``runs/release1.2.rst``). Sign-off reads the synthesis netlists, which are not part
+runs passed (``runs/release1.3.rst``). Sign-off reads the synthesis netlists, which are not part
 of the hand-off.
 
 

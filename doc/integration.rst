@@ -10,12 +10,13 @@ design specification*, and the files we deliver in *ESPOO-TEX hand-off
 views*.
 
 Unless a figure names another run, the figures in these notes come from
-route7 of both levels, the final layouts: the bank's layout of commit
-``0f2a6e9`` and the top's of commit ``6e33610``, both on the RTL of commit
-``e344ed0``. They were rebuilt from a clean checkout of ``6e33610`` and
-signed off by the whole runs of ``release1``, where both passed. ``make
-pin-table`` writes the generated tables, the signal pins from the top's
-committed pin table and the supply pins from the top's DEF.
+release 1.3's layouts: the bank of release 1.2, rebuilt with the same final
+DEF (sha256 ``b9db93a3...``), and the top of trial C5 of the clock plan
+(sha256 ``5b91b501...``), on the RTL of commit ``e13ada5``. They were
+rebuilt from a clean checkout of ``6b5217e`` and signed off by the whole
+runs of ``release1.3``, where both passed. ``make pin-table`` writes the
+generated tables, the signal pins from the top's committed pin table and
+the supply pins from the top's DEF.
 
 
 Outline
@@ -405,10 +406,10 @@ Power
 
 The block has one supply, ``VDD``, and its ground, ``VSS``, at 0.70 V
 typical (0.63 V at SS, 0.77 V at FF). On the sign-off workload at the
-typical corner it takes 169.0 mW, about 241 mA, of which 158.5 mW is in
-macros: the four banks at 34.60 mW each from the bank's own run
-(``release1``), and the two reorder buffer SRAMs at 10.06 mW each, 4 mW of
-that added by the limits. The top's own cells take 10.5 mW (``release1``).
+typical corner it takes 169.3 mW, about 242 mA, of which 157.4 mW is in
+macros: the four banks at 34.32 mW each from the bank's own run, and the two
+reorder buffer SRAMs at 10.06 mW each, 4 mW of that added by the limits. The
+top's own cells take 11.9 mW (``release1.3``).
 
 Each rail has 16 um bump pads at a 50 um pitch, and the VSS lattice is offset
 from the VDD lattice by half a pitch in x and in y. A 1.6 um M9 strap runs
@@ -420,7 +421,7 @@ other.
 
 .. Generated part supply, written by make pin-table. Edit flow/pin_table.py, not this part.
 
-The supply pins and bump pads below are those of route8 of release 1.2, read from the top's DEF (espoo_tex.def) and the pad lattice of the floorplan. Each pad is 16 um square, centred on a strap of its own net.
+The supply pins and bump pads below are those of release1.3 of the top (trial C5, commit 6b5217e), read from the top's DEF (espoo_tex.def) and the pad lattice of the floorplan. Each pad is 16 um square, centred on a strap of its own net.
 
 .. list-table::
    :header-rows: 1
@@ -453,10 +454,10 @@ The supply pins and bump pads below are those of route8 of release 1.2, read fro
 
 .. End of generated part supply.
 
-From the pads down, the static drop is 1.94% on VDD and 2.32% on VSS
-against the top's limit of 2.5% (``release1``). The bank's own drop is 0.21%
-on VDD and 0.50% on VSS (0.4963%) against its limit of 0.5% (``release1``),
-so the bank has no margin left in its share. The top's worst point is on VSS
+From the pads down, the static drop is 1.93% on VDD and 2.34% on VSS
+against the top's limit of 2.5% (``release1.3``). The bank's own drop is
+0.21% on VDD and on VSS against its limit of 0.5% (release 1.2's bank, the
+same layout), which leaves the two levels 2.55% together against 3%. The top's worst point is on VSS
 at the upper reorder buffer SRAM in the west block, which has no VSS pad
 above it. The chip's own drop above the pads is not part of these figures,
 and the 3% budget of the block does not cover it.
@@ -479,46 +480,45 @@ The block has two clocks and two resets, all entering on the north edge.
    * - ``clk``
      - 257.484
      - 909 ps
-     - 374.7 / 287.7 / 239.1 ps (the top's 5,484 registers)
-     - 41.4 to 44.1 ps at SS, 20.2 to 21.4 ps at FF, 8.6 fF pin
+     - 407.2 / 308.9 / 253.7 ps (the top's 5,484 registers)
+     - 45.9 ps at SS, 22.2 ps at FF, 8.6 fF pin
    * - ``hclk``
      - 4.140
      - 2.5 ns
-     - 65.5 / 47.6 / 37.9 ps (91 registers)
-     - 4.6 fF pin
+     - 175.5 / 133.6 / 110.4 ps (91 registers)
+     - 43.8 ps at SS, 21.3 ps at FF, 4.6 fF pin
    * - ``rst_n``
      - 257.772
      - asynchronous
-     - to the reset synchronizer, 383.5 ps at SS
-     - 45.0 ps at SS, 9.0 fF pin
+     - to the reset synchronizer
+     - 81.4 ps at SS, 36.9 ps at FF, 9.0 fF pin
    * - ``hresetn``
      - 4.332
      - ``hclk``
      - AHB input, 1.25 ns budget
      -
 
-The mean arrivals are the sign-off figures (``release1``). The edges, the
-pin loads and the reset's arrival come from the top's final timing report in
-route2, where every input was driven by a BUFx4_ASAP7_75t_R cell as the
-constraints require. route7 changed only the tap of the east spine region,
-not the inputs or the reset path. The chip's tree should give ``clk`` an edge no slower
-than that, because a slower edge moves the insertion delay and with it every
-port budget.
+The mean arrivals are the sign-off figures of release 1.3 (``release1.3``).
+The edges were read off release 1.3's layout with its extracted parasitics,
+every input driven by a BUFx4_ASAP7_75t_R cell as the constraints require;
+the pin loads are those of route2, whose north edge and first clock and
+reset cells release 1.3 keeps. The chip's tree should give ``clk`` an edge
+no slower than that, because a slower edge moves the insertion delay and
+with it every port budget.
 
 ``clk`` runs from its pin down the pair channel to a root buffer in the
-spine, then west and east to eight taps (four bank pins and four regions).
-In route7 the top's registers spread from 352.9 to 394.2 ps at SS (41.3 ps of
-skew) and from 218.5 to 249.3 ps at FF (30.8 ps), and the registers on port
-paths lie within 21.3 ps of the mean at SS and 16.1 ps at FF, against a limit
-of 30 ps. The west spine region is clocked about 20 ps before the mean on
-purpose, so that the fill bus into the west pair meets its budget, and its
-return station's output register is the port register furthest off. Inside each bank the registers arrive on average 188.6 ps after
-the bank's clock pin at SS and 110.7 ps at FF, with 13.8 and 12.7 ps of skew,
-and the bank's port registers lie within 8.5 ps of that mean. These figures
-are from ``make check-clocks`` on route7 with the extracted parasitics of
-each level. The sign-off's own clock check of the top (``release1``) reports
-43.5 ps of skew, and port registers within 25.2 ps of its mean at SS. The
-Liberty views carry the insertion delay as clock tree path tables.
+spine, then west and east to eight taps (four bank pins and four regions),
+each branch aimed at one arrival and the west spine region 10 ps before it
+(*ESPOO-TEX design specification*, Release 1.3, Clock plan). In release 1.3
+the top's registers spread from 377.7 to 422.5 ps at SS (44.8 ps of skew)
+and from 234.0 to 267.5 ps at FF (33.4 ps), and the registers on port paths
+lie within 14.0 ps of the mean at SS and 11.7 ps at FF, against a limit of
+30 ps (``make check-clocks`` with the extracted parasitics; the sign-off's
+own clock check reports 47.4 ps of skew and port registers within 19.1 ps).
+Inside each bank the registers arrive on average 172.3 ps after the bank's
+clock pin at SS and 105.3 ps at FF, by the clock tree path tables of its
+Liberty views, which carry the insertion delay. The bank is release 1.2's,
+whose own clock report gave 14.9 and 12.3 ps of skew.
 
 Every port budget counts from the block's mean register arrival, not from
 the pin. The chip's clock tree must therefore treat ``clk`` as a sink with
@@ -594,7 +594,7 @@ handshake stands.
 
 The counts are the crossings that the sign-off ``crossings`` check found in
 the final netlist, 827 in all, each with the structure of its scheme
-(``release1``). The chip needs no constraint of its own between the two
+(``release1.3``). The chip needs no constraint of its own between the two
 clocks, and no relation between their phases.
 
 
@@ -635,20 +635,20 @@ difference in delay.
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. Each input was closed
 with a BUFx4_ASAP7_75t_R driving it and each output with a 5 fF load. The
-sign-off ran with setup slack of +34.8 ps at SS and hold slack of +8.6 ps at
-FF (``release1``), timing the banks through their Liberty views. Timed flat
-across both levels with the extracted parasitics of each, the functional mode
-of route7 has setup slack of +41.0 ps at SS and hold slack of +3.3 ps at FF
-(``make check-flat-timing`` in ``release1``). In route2 the worst flat hold
-paths ran from ``req_line`` and ``req_tag`` into the request stage's skid
-registers (``make hold-paths``), so they rest on the minimum input delay of
-0 above.
+sign-off ran with setup slack of +81.9 ps at SS and hold slack of +9.2 ps at
+FF (``release1.3``), timing the banks through their Liberty views. Timed
+flat across both levels with the extracted parasitics of each, the
+functional mode has setup slack of +39.4 ps at SS, inside a bank's lock
+counters, and hold slack of +7.6 ps at FF (``make check-flat-timing`` in
+``release1.3``). The worst hold paths rest on the minimum input delay of 0
+above.
 
 Inside the block, every bus group between the banks and the top meets its
-budget on both sides in flat timing of route7. The return bus of ``u_bank2``
-uses 534.6 ps and the fill bus of ``u_bank0`` 535.7 ps of their 545 ps on
-the top side. *ESPOO-TEX port budgets* gives each
-group.
+budget in flat timing of release 1.3 but one: the return bus of ``u_bank1``
+uses 545.8 ps of its 545 ps on the top side, because the west spine region
+that captures it is clocked 10 ps early for the fill bus. The path keeps
+152 ps of slack, since the bank's side uses 211.9 of its 364 ps.
+*ESPOO-TEX port budgets* gives each group.
 
 
 Scan
@@ -657,8 +657,9 @@ Scan
 The block has 12 scan chains behind ``scan_en``, ``scan_in[11:0]`` and
 ``scan_out[11:0]``. No chain mixes the two clocks. The two flops of the core
 reset synchronizer are the only registers left out. The lengths below are
-those of route7, traced from ``scan_in`` to ``scan_out`` through the routed
-netlists of both levels by the shift check of ``release1``.
+those of release 1.3, traced from ``scan_in`` to ``scan_out`` through the
+routed netlists of both levels by the shift check of ``release1.3``. Each of
+the top's ``clk`` chains takes the flops of one clock gate after another.
 
 .. list-table::
    :header-rows: 1
@@ -685,9 +686,9 @@ In the shift mode ``scan_en`` is held high and both clocks run at 10 ns
 (100 MHz). Every port, scan pins included, has 3 ns (30% of the period)
 outside the block, from the same mean arrivals as in the functional mode,
 and ``rst_n`` and the crossings are bounded to one shift period. Sign-off
-passed the shift mode with setup slack of +6.34 ns at SS and hold slack of
-+8.6 ps at FF (``release1``). Flat timing of route7 gives +6.34 ns of setup
-slack as well, and +3.5 ps of hold slack. A full load of the longest chain
+passed the shift mode with setup slack of +6.46 ns at SS and hold slack of
++9.2 ps at FF (``release1.3``). Flat timing gives +6.46 ns of setup slack as
+well, and +7.6 ps of hold slack. A full load of the longest chain
 takes 2,430 shifts, 24.3 us.
 
 ``scan_en`` is held low in the functional mode, and the block is not timed

@@ -2,6 +2,111 @@
 ESPOO-TEX release notes
 =============================
 
+Release 1.3
+===========
+
+Release 1.3 rebuilds the top with its clock tree built to a plan of
+arrivals and with every pin placed from a committed table (*ESPOO-TEX
+design specification*, Release 1.3). The RTL (frozen at ``e13ada5``), the
+bench, the bank and the spare plan are release 1.2's. The layouts are the
+bank of release 1.2, rebuilt from the same inputs, and the top of trial C5
+of the clock plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Figure of the top
+     - Release 1.2 (route8)
+     - Release 1.3
+   * - setup at SS (sign-off)
+     - +16.4 ps
+     - +81.9 ps
+   * - hold at FF (sign-off)
+     - +11.8 ps
+     - +9.2 ps
+   * - skew over the top's registers, SS / FF (clock report)
+     - 74.1 / 77.4 ps
+     - 44.8 / 33.4 ps
+   * - port registers off the mean clock (sign-off)
+     - 24.9 ps
+     - 19.1 ps
+   * - hold buffers
+     - 6,843
+     - 1,986
+   * - cells of the layout
+     - 27,427
+     - 22,829
+   * - cell area (sign-off)
+     - 4,041.4 um2
+     - 3,856.7 um2 (-4.6%)
+   * - the top's own power at TT (top less four banks)
+     - 31.31 mW (168.57 mW less 4 x 34.32 mW)
+     - 32.00 mW (169.26 mW less 4 x 34.32 mW), +2.2%
+   * - static drop, worst rail
+     - 2.33% (VSS)
+     - 2.34% (VSS)
+   * - edges in the route reserve
+     - 11
+     - 4
+   * - mutants caught
+     - 29/30, 19/20
+     - 29/30, 19/20
+
+Release 1.3 is commit ``6b5217e``. From a clean checkout of it with
+``build/`` empty and an empty home folder, ``make signoff`` rebuilt both
+levels and signed them off in one pass of 34 minutes, with every project
+check passing, the pin check among them; ``signoff run --release`` then
+passed on both levels (17.5 minutes, run ``release1.3``). The bank's final
+DEF equals release 1.2's (sha256 ``b9db93a3...``).
+
+Changes
+-------
+
+- The top's scan chains take the flops of one clock gate after another.
+  Release 1.2's chains, stitched by place alone, crossed between gated
+  trees at 2,776 hops, which 5,044 of its hold buffers padded (run record
+  clock1).
+- The clock plan aims every branch at one arrival and the west spine 10 ps
+  before it, for the fill bus. The flow evens the branches out on the full
+  global route as well, moves late clock gates up their tap's tree, gives
+  early ones delay buffers, takes a delay buffer from a branch that detailed
+  routing left late, and repairs setup up to 40 ps (run record clock2).
+- Pins. From release 1.3 every pin of the top is placed from the pin table
+  ``flow/espoo_tex/pins.csv``, which ``make pin-plan`` writes from the pin
+  plan, and ``make check-pins-espoo_tex``, a step of ``make signoff``,
+  fails on any pin moved, missing or added. Against release 1.2 every west
+  and east pin moves once more, with each bus in bit order and bit 0 at its
+  south end (*ESPOO-TEX integration notes*, Pins); the north edge does not
+  move. A later release keeps every pin where it is unless its notes name
+  the change.
+- The flow constraints bound ``scan_en`` into the ``hclk`` flops by the
+  ``hclk`` period; sign-off's modes are unchanged.
+
+Open items
+----------
+
+- Skew: the release layout meets the 45 ps aimed at (44.8 ps at SS), the
+  repeat run with the placer's seed 2 does not (69.7 ps), and some L0
+  registers of the west block lie 29.3 ps from their region's aim at SS,
+  over the 20 ps asked; every region's mean lies within it (run record
+  clock2).
+- ``route-reserve-espoo_tex``: 4 edges in the route reserve of the top
+  (release 1.2: 11, release 1.0: 6).
+- The return bus of ``u_bank1`` uses 545.8 ps of its 545 ps on the top side
+  (*ESPOO-TEX port budgets*), since the west spine is clocked 10 ps early
+  for the fill bus; the path keeps 152 ps of slack. The fill bus now has 52
+  ps left, so the offset can go; with none (trial C7) the skew rose to 49.7
+  ps, and the release keeps it.
+- DRC coverage: the bank's union stands at 102 of 126 windows
+  (``drc-windows-l1_bank``, a ``tool:`` row); the top's new layout had the
+  default draw and seeds 1 and 2, 191 of its 588 windows.
+- The top's own power at TT rose by 0.7 mW against route8 although it has
+  4,600 fewer cells: repair of setup up to 40 ps took the top's SLVT share
+  from 11.5% to 22.5%.
+- The spine holds no spares; top mutant 26 and the SRAMs' typical-only
+  views stand as in release 1.2.
+
 Release 1.2
 ===========
 

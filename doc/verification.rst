@@ -394,6 +394,12 @@ lost increment bits and others) are all caught by ``ahb``. Release 1.0's
 bench passed with bit 2 of both L1 event registers stuck at 0, which the
 new bench catches. Coverage is 753 of 755 lines and 260 of 263 branches.
 
+Release 1.3 keeps the RTL and the bench of release 1.2, whose ``tb/`` is now
+compared with its locked copy. Its run ``release1.3`` gives the same results:
+the bench passes 16 of 16 items at the top and 15 of 15 in the bank, the
+mutant bars hold at 29 of 30 and 19 of 20 in control at the top, 29 of 30 and
+20 of 20 in the bank, and the gate-level runs pass on the new top netlist.
+
 The bursts and timed reads depend on the RTL's timing: the west station,
 the shared request station, the arbiter's turn order and the crossing.
 Where these change, ``ahb`` fails with its message, and the schedule has to

@@ -18,6 +18,8 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/spares.mk
 -include flow/pins.mk
+-include flow/eco2.mk
+-include tools/eco.mk
 -include flow/pictures.mk
 -include flow/flow.mk
 -include model/model.mk

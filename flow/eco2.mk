@@ -1,0 +1,43 @@
+# ECO 2: STATUS.SATURATED AS A METAL-ONLY CHANGE (RELEASE 1.4)
+# The frozen design of release 1.3 (rtl/, tb/, model/) is not edited. The change stands as patches in eco/,
+# applied to a copy under $(ECO2)/src, whose design file names the patched files.
+ECO2 = $(BUILD)/espoo_tex_eco2
+ECO2_SRC = $(ECO2)/src
+ECO2_PATCHES = $(sort $(wildcard eco/eco2_*.patch))
+ECO2_DESIGN = $(ECO2_SRC)/design.json
+
+include flow/espoo_tex_eco2/eco.mk
+
+.PHONY: eco2-src
+eco2-src: $(ECO2_DESIGN)
+
+$(ECO2_SRC)/inputs.sha: FORCE
+	$(call content_stamp,find rtl tb model -type f | sort | xargs sha256sum; \
+	  sha256sum design.json flow/eco_design.py $(ECO2_PATCHES))
+
+# Each patch must apply exactly, with no fuzz.
+$(ECO2_DESIGN): $(ECO2_SRC)/inputs.sha
+	rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model
+	cp -r rtl tb model $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do \
+	  patch -p1 -F0 --no-backup-if-mismatch -d $(ECO2_SRC) < $$patch || exit 1; \
+	done
+	python3 flow/eco_design.py design.json $(ECO2_SRC) $@
+
+# ECO 2 IN CI
+# Lock, sources, bench and the planted faults of the patch's logic, on the patched copy.
+.PHONY: ci-sources-espoo_tex_eco2
+ci-sources-espoo_tex_eco2: eco2-src
+	signoff run signoff/espoo_tex_eco2.toml --only lock,design,bench --out $(CI_OUT)/espoo_tex_eco2 -j $(THREADS)
+
+# TAPS
+# Every start net that the patch reads must carry the signal that the tap table gives it, in its polarity, on
+# release 1.3's final netlist. The full list of candidates goes beside it.
+ECO2_TAP_LIBS = $(foreach group,AO_RVT_SS_nldm_211120 INVBUF_RVT_SS_nldm_220122 OA_RVT_SS_nldm_211120 \
+  SIMPLE_RVT_SS_nldm_211120,$(ASAP7_LIB)/asap7sc7p5t_$(group).lib.gz) $(ASAP7_LIB)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+$(ECO2)/taps/taps.csv: $(BUILD)/espoo_tex/final/espoo_tex.def flow/espoo_tex_eco2/taps.py $(ECO2_TAPS)
+	mkdir -p $(@D)
+	python3 flow/espoo_tex_eco2/taps.py --netlist $(BUILD)/espoo_tex/final/espoo_tex.v --liberty $(ECO2_TAP_LIBS) \
+	  --port 'ahb_hrdata[2]' --expect $(ECO2_TAPS) --out $@.new > $(@D)/taps.txt || { cat $(@D)/taps.txt; exit 1; }
+	mv $@.new $@

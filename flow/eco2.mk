@@ -41,3 +41,23 @@ $(ECO2)/taps/taps.csv: $(BUILD)/espoo_tex/final/espoo_tex.def flow/espoo_tex_eco
 	python3 flow/espoo_tex_eco2/taps.py --netlist $(BUILD)/espoo_tex/final/espoo_tex.v --liberty $(ECO2_TAP_LIBS) \
 	  --port 'ahb_hrdata[2]' --expect $(ECO2_TAPS) --out $@.new > $(@D)/taps.txt || { cat $(@D)/taps.txt; exit 1; }
 	mv $@.new $@
+
+# SPARES ON THE ECO'S LAYOUT
+# The spare check reads the used spares from the committed table. Without one of its rows the check must fail:
+# that spare's inputs are off their tie and its output drives a net.
+.PHONY: check-spares-espoo_tex_eco2 check-spares-eco2-selftest
+check-spares-espoo_tex_eco2:
+	@mkdir -p $(SPARES_OUT)
+	@python3 -B flow/checks/spares.py --level espoo_tex --def $(ECO2)/final/espoo_tex.def \
+	  --plan $(BUILD)/espoo_tex/place/spares_plan.csv --lef $(SPARES_LEFS_espoo_tex) \
+	  --list $(SPARES_OUT)/espoo_tex_eco2_spares.csv --beside $(SPARES_BESIDE) --used $(ECO2_SPARES) \
+	  > $(SPARES_OUT)/espoo_tex_eco2.txt 2>&1; status=$$?; cat $(SPARES_OUT)/espoo_tex_eco2.txt; test $$status -eq 0
+
+check-spares-eco2-selftest:
+	@mkdir -p $(SPARES_SELFTEST)
+	@grep -v '^hrdata2,' $(ECO2_SPARES) > $(SPARES_SELFTEST)/eco2_spares_short.csv
+	@python3 -B flow/checks/spares.py --level espoo_tex --def $(ECO2)/final/espoo_tex.def \
+	  --plan $(BUILD)/espoo_tex/place/spares_plan.csv --lef $(SPARES_LEFS_espoo_tex) \
+	  --list $(SPARES_SELFTEST)/eco2_spares_short_list.csv --beside $(SPARES_BESIDE) \
+	  --used $(SPARES_SELFTEST)/eco2_spares_short.csv > $(SPARES_SELFTEST)/eco2_spares_short.log 2>&1; \
+	$(call spares_expect_failure,$(SPARES_SELFTEST)/eco2_spares_short.log,FAIL spares/open)

@@ -439,6 +439,35 @@ def cluster_of(name, plan):
     return match.group(1) if match else ""
 
 
+def read_used(path, plan):
+    """Spares that a metal-only change has taken, from its table: each with the pins that it rewired."""
+    used = {}
+    problems = []
+    try:
+        rows = list(csv.DictReader(open(path)))
+    except OSError as error:
+        raise CheckError(f"cannot read the table of used spares {path}: {error}")
+    for number, row in enumerate(rows, start=2):
+        name = (row.get("spare") or "").strip()
+        if not name or row.get("inputs") is None or row.get("output") is None:
+            problems.append(f"line {number} has no spare, inputs or output")
+            continue
+        if name not in plan or plan[name]["kind"] == "tie":
+            problems.append(f"line {number}: {name} is no spare of the plan")
+            continue
+        if name in used:
+            problems.append(f"line {number}: {name} is used twice")
+            continue
+        inputs = {assignment.split("=")[0] for assignment in row["inputs"].split()}
+        if (row.get("leaf") or "").strip():
+            inputs.add("CLK")
+        outputs = {assignment.split("=")[0] for assignment in row["output"].split()}
+        used[name] = {"inputs": inputs, "outputs": outputs, "gate": row.get("gate", "")}
+    if problems:
+        raise CheckError(f"{plural(len(problems), 'fault')} in {path}: {listed(problems)}")
+    return used
+
+
 # Check items
 def check_present(plan, layout):
     components = layout["components"]
@@ -489,7 +518,7 @@ def check_place(plan, layout):
     return True, f"all {present} cells in the layout are FIXED at their planned place and orientation"
 
 
-def check_tie(plan, layout, macros, beside):
+def check_tie(plan, layout, macros, beside, used):
     components, nets, pins_of = layout["components"], layout["nets"], layout["pins_of"]
     problems = []
     tie_nets = {}
@@ -519,6 +548,8 @@ def check_tie(plan, layout, macros, beside):
                 problems.append(f"{net} reaches port {pin}")
             elif plan.get(instance, {}).get("kind") in (None, "tie") or plan[instance]["cluster"] != cluster:
                 problems.append(f"{net} reaches {instance} {pin}, outside the spares of cluster {cluster}")
+            elif pin in used.get(instance, {}).get("inputs", ()):
+                problems.append(f"{net} still reaches {instance} {pin}, which the change rewired")
     checked = 0
     for name, row in plan.items():
         if row["kind"] == "tie" or name not in components:
@@ -531,6 +562,8 @@ def check_tie(plan, layout, macros, beside):
         tie_net = tie_nets.get(tie)
         for pin in signal_pins(macros[components[name]["master"]], output=False):
             net = pins_of[name].get(pin)
+            if pin in used.get(name, {}).get("inputs", ()):
+                continue
             if net is None:
                 problems.append(f"{name} {pin} unconnected")
             elif net != tie_net:
@@ -549,12 +582,14 @@ def check_tie(plan, layout, macros, beside):
                   f"reaching only spare inputs of its cluster, each tie within {micron_text(beside)} um of its cells")
 
 
-def check_open(plan, layout, macros):
+def check_open(plan, layout, macros, used):
     components, nets, pins_of = layout["components"], layout["nets"], layout["pins_of"]
     driving = []
     checked = 0
     for name, row in plan.items():
         if row["kind"] == "tie" or name not in components:
+            continue
+        if name in used:
             continue
         checked += 1
         for pin in signal_pins(macros[components[name]["master"]], output=True):
@@ -565,7 +600,40 @@ def check_open(plan, layout, macros):
         return False, f"{plural(len(driving), 'spare output')} driving a net: {listed(driving)}"
     if not checked:
         return False, "no planned spare in the layout to check"
-    return True, f"the outputs of all {checked} spares in the layout are open"
+    taken = f", besides the {len(used)} that the change uses" if used else ""
+    return True, f"the outputs of all {checked} spares in the layout are open{taken}"
+
+
+def check_used(plan, layout, macros, used):
+    components, nets, pins_of = layout["components"], layout["nets"], layout["pins_of"]
+    problems = []
+    for name, entry in sorted(used.items()):
+        if name not in components:
+            problems.append(f"{name} not in the layout")
+            continue
+        tie_net = f"{plan[name]['tie']}_net"
+        for pin in sorted(entry["inputs"]):
+            net = pins_of[name].get(pin)
+            if net is None or net == tie_net:
+                problems.append(f"{name} {pin} {'unconnected' if net is None else 'still on its tie'}")
+        for pin in sorted(entry["outputs"]):
+            net = pins_of[name].get(pin)
+            if net is None or len(nets[net][0]) < 2:
+                problems.append(f"{name} {pin} drives nothing")
+    if problems:
+        return False, f"{plural(len(problems), 'fault')} of the used spares: {listed(problems)}"
+    kinds = defaultdict(int)
+    for name in used:
+        kinds[plan[name]["kind"]] += 1
+    left = defaultdict(int)
+    for name, row in plan.items():
+        if row["kind"] != "tie" and name not in used:
+            left[row["cluster"]] += 1
+    clusters = sorted({plan[name]["cluster"] for name in used})
+    text = (f"{len(used)} spares used ({', '.join(f'{kind} {count}' for kind, count in sorted(kinds.items()))}) "
+            f"in clusters {', '.join(clusters)}, each rewired as the table gives; left there: "
+            f"{', '.join(f'{cluster} {left[cluster]}' for cluster in clusters)}")
+    return True, text
 
 
 def logic_cells(layout, macros):
@@ -602,8 +670,9 @@ def check_count(plan, layout, macros):
     return total > 0, text
 
 
-def check_coverage(plan, layout, macros):
-    spares = layout_spares(plan, layout)
+def check_coverage(plan, layout, macros, used):
+    spares = {kind: [name for name in names if name not in used]
+              for kind, names in layout_spares(plan, layout).items()}
     cells, unplaced = logic_cells(layout, macros)
     if not cells:
         return False, "no placed logic cells to measure from"
@@ -616,7 +685,8 @@ def check_coverage(plan, layout, macros):
             continue
         reach, cell, _ = farthest(cells, targets)
         reaches.append(f"{kind} {micron_text(reach)} um at {cell}")
-    text = f"farthest logic cell from the nearest spare of each kind: {'; '.join(reaches)}"
+    free = " free" if used else ""
+    text = f"farthest logic cell from the nearest{free} spare of each kind: {'; '.join(reaches)}"
     if unplaced:
         text += f" ({plural(unplaced, 'unplaced logic cell')} left out)"
     if lacking:
@@ -701,6 +771,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--list", dest="list_file", required=True)
     parser.add_argument("--beside", type=float, default=5.0, help="largest distance from a tie to its cells, um")
+    parser.add_argument("--used", help="table of the spares that a metal-only change uses")
     args = parser.parse_args()
 
     # A list from an earlier run must not outlive a run that cannot read its inputs.
@@ -727,6 +798,13 @@ def main():
 
     # Check items
     plan, problems, usable = plan_rows(lines, macros)
+    used = {}
+    if args.used and usable:
+        try:
+            used = read_used(args.used, plan)
+        except CheckError as error:
+            print(f"FAIL spares: {error}")
+            return 1
     failed = []
     if problems:
         print(f"FAIL spares/plan: {plural(len(problems), 'fault')} in {args.plan}: {listed(problems)}")
@@ -740,11 +818,13 @@ def main():
         items = [("present", lambda: check_present(plan, layout)),
                  ("master", lambda: check_master(plan, layout)),
                  ("place", lambda: check_place(plan, layout)),
-                 ("tie", lambda: check_tie(plan, layout, macros, args.beside)),
-                 ("open", lambda: check_open(plan, layout, macros)),
+                 ("tie", lambda: check_tie(plan, layout, macros, args.beside, used)),
+                 ("open", lambda: check_open(plan, layout, macros, used)),
                  ("count", lambda: check_count(plan, layout, macros)),
-                 ("coverage", lambda: check_coverage(plan, layout, macros)),
+                 ("coverage", lambda: check_coverage(plan, layout, macros, used)),
                  ("clock_reach", lambda: check_clock_reach(plan, layout, macros))]
+        if args.used:
+            items.append(("used", lambda: check_used(plan, layout, macros, used)))
         for item, check in items:
             passed, text = check()
             print(f"{'PASS' if passed else 'FAIL'} spares/{item}: {text}")

@@ -110,8 +110,9 @@ gets $handle
 set reset_candidates {}
 while {[gets $handle line] >= 0} {
   lassign [split $line ,] signal name polarity
-  if {$signal eq "core_running" && $polarity eq "inverted"} {
+  if {$signal eq "core_running"} {
     lappend reset_candidates $name
+    set reset_polarity($name) [expr {$polarity eq "inverted" ? "high in reset" : "low in reset"}]
   }
 }
 close $handle
@@ -129,12 +130,13 @@ foreach name $reset_candidates {
   }
   lappend ranked [list $name $nearest [wire_top_level $net]]
 }
-foreach entry [lrange [lsort -real -index 1 $ranked] 0 7] {
+foreach entry [lrange [lsort -real -index 1 $ranked] 0 11] {
   lassign $entry name nearest level
-  note [format "reset    %-12s high in reset, wire to M%d, %5.1f um from %s" $name $level $nearest [$reader getName]]
+  note [format "reset    %-12s %s, wire to M%d, %5.1f um from %s" $name $reset_polarity($name) $level $nearest \
+    [$reader getName]]
 }
-if {$reset_net ni $reset_candidates} {
-  stop "the reset tap $reset_net is not a net of the reset tree that is high in reset"
+if {$reset_net ni $reset_candidates || $reset_polarity($reset_net) ne $::env(ECO_RESET_POLARITY)} {
+  stop "the reset tap $reset_net is not a net of the reset tree that is $::env(ECO_RESET_POLARITY)"
 }
 
 # TAPS
@@ -219,7 +221,9 @@ set leaf_reach $::env(ECO_LEAF_REACH)
 set hold_floor $::env(ECO_LEAF_HOLD_FLOOR)
 set domain_arrivals [dict create]
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]
+    || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
@@ -238,7 +242,8 @@ foreach net [$block getNets] {
   }
   set sinks {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
       lappend sinks $iterm
     }
   }
@@ -261,7 +266,12 @@ dict for {root arrivals} $domain_arrivals {
 }
 
 proc leaf_figures {name} {
-  lassign [dict get $::leaves $name] root sinks
+  set sinks {}
+  foreach iterm [[$::block findNet $name] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend sinks $iterm
+    }
+  }
   set hold 1e9
   set arrival 0
   foreach iterm $sinks {
@@ -425,7 +435,12 @@ dict for {name how} $touched {
 note [format "nets     %d touched: %d new, %d gaining pins, %d losing pins" [dict size $touched] \
   [dict get $counts new] [dict get $counts gained] [dict get $counts lost]]
 # The touched nets keep to the unheld layers, their branches and new wires included.
-set touched_nets [lmap name [dict keys $touched] {get_nets [string map {\\ {}} $name]}]
+set touched_nets {}
+dict for {name how} $touched {
+  if {$how ne "gained" || [wire_top_level [$block findNet $name]] <= $held_level} {
+    lappend touched_nets [get_nets [string map {\\ {}} $name]]
+  }
+}
 set_net_routing -layers M2-M$held_level $touched_nets
 
 set net_list [open $report_dir/eco2_nets.txt w]

@@ -111,7 +111,7 @@ reason = "counter operation, index and write data, held by the fabric side while
 [[crossing]]
 scheme = "synchroniser"
 from = ["spare_c07_a_flop"]
-to = ["spare_c17_a_flop", "spare_c15_a_flop"]
+to = ["spare_c17_a_flop"]
 reason = "STATUS.saturated: the core side's sticky flag (spare flop of cluster c07) into the fabric side through the spare flops of clusters c17 and c15"
 
 [[crossing]]

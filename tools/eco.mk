@@ -73,3 +73,25 @@ eco2-survey: $(ECO2)/taps/taps.csv
 	ECO_SURVEY_ONLY=1 $(ECO2_SETTINGS) $(ORFS_ECO2) WORK_HOME=$(abspath $(ECO2)/survey) run \
 	  RUN_SCRIPT=$(abspath flow/espoo_tex_eco2/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco2_survey
 	cp $(ECO2)/survey/reports/asap7/espoo_tex/base/eco2.rpt $(ECO2)/survey/eco2_survey.rpt
+# ECO 2 VIEWS
+# As the top's: an abstract and a timing view for each corner in a session of its own, from the functional
+# constraints without their driving cells, with the ECO's netlist, extraction and constraints.
+ECO2_VIEWS = $(ECO2)/views
+ECO2_VIEW_RUN = LEF_FILES="$(TOP_LEFS)" DEF_FILE=$(ECO2)/final/espoo_tex.def SPEF_FILE=$(ECO2_RESULTS)/6_final.spef \
+  SDC_FILE=$(ECO2_VIEWS)/espoo_tex_views.sdc $(LAYPNR) -exit -no_init -threads $(THREADS) flow/espoo_tex/views.tcl
+
+$(ECO2_VIEWS)/views.done: $(ECO2)/final/espoo_tex.def flow/espoo_tex/views.tcl flow/constraints/espoo_tex_func.sdc
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' flow/constraints/espoo_tex_func.sdc > $(@D)/espoo_tex_views.sdc
+	VIEW_CORNER= VIEW_FILE=$(@D)/espoo_tex.lef $(ECO2_VIEW_RUN) > $(@D)/espoo_tex_lef.log 2>&1 \
+	  || { tail -20 $(@D)/espoo_tex_lef.log; exit 1; }
+	$(foreach corner,SS TT FF,VIEW_CORNER=$(corner) VIEW_FILE=$(@D)/espoo_tex_$(corner).lib \
+	  VIEW_LIBS="$(call view_libs_espoo_tex,$(corner))" $(ECO2_VIEW_RUN) > $(@D)/espoo_tex_$(corner).log 2>&1 \
+	  || { tail -20 $(@D)/espoo_tex_$(corner).log; exit 1; };)
+	cp $(ECO2)/final/espoo_tex.v $(ECO2)/final/espoo_tex.gds $(@D)/
+	cp $(ECO2_RESULTS)/6_final.spef $(@D)/espoo_tex.spef
+	cp $(ECO2_RESULTS)/6_final.sdc $(@D)/espoo_tex.sdc
+	touch $@
+
+.PHONY: views-eco2
+views-eco2: $(ECO2_VIEWS)/views.done

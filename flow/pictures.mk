@@ -97,3 +97,13 @@ picture-clock-espoo_tex:
 	  --lef $(PICTURES_TECH_LEF) $(PICTURES_CELL_LEFS) $(PICTURES_MACRO_LEFS_espoo_tex) \
 	  --sinks $(PICTURES_CLOCK)/sinks_SS.csv --title "espoo_tex clock arrival" --run "$(PICTURES_RUN)" \
 	  --width $(PICTURES_WIDTH_espoo_tex) --out $(PICTURES_OUT)/espoo_tex_clock.png
+
+# ECO 2
+# The used spares and the wire that the ECO added, coloured by layer, over the west block's north corner.
+.PHONY: picture-eco2
+picture-eco2:
+	$(PICTURES)/eco_map.py --def $(BUILD)/espoo_tex_eco2/final/espoo_tex.def \
+	  --start $(BUILD)/espoo_tex_eco2/start/espoo_tex.def --spares flow/espoo_tex_eco2/spares.csv \
+	  --lef $(PICTURES_TECH_LEF) $(PICTURES_CELL_LEFS) $(PICTURES_MACRO_LEFS_espoo_tex) --area 4 92 36 118.8 \
+	  --title "espoo_tex_eco2 used spares and new wires" --run "$(PICTURES_RUN)" \
+	  --out $(PICTURES_OUT)/espoo_tex_eco2.png

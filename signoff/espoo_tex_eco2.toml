@@ -315,3 +315,45 @@ sources.VSS = [
   ["M9", 453.340, 100.900],
   ["M9", 453.340, 104.900],
 ]
+
+# PLANTED FAULTS OF THE PATCH'S LOGIC
+# Each adds eco/eco2_rtl_mutant.patch, which make eco2-src applies after eco/eco2_rtl.patch.
+[[fault]]
+patch = "tests/faults/eco2_never_set.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_never_cleared.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_misses_left_out.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_count_enable_ignored.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_load_ignored.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_any_load_blocks.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_clear_cycle.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_reset_ignored.patch"
+build = "make eco2-src"
+fails = "bench"

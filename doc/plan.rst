@@ -908,9 +908,10 @@ Clocking a spare flop
 ---------------------
 
 A spare flop's clock input is tied low like its other inputs. A fix that
-uses it cuts the tie on M1 or M2 and joins the clock pin to the nearest
-leaf net of the clock tree, or to a clock gate's output where the new state
-belongs to a gated group. The lattice spreads the clusters over the rows
+uses it cuts the tie on M1 or M2 and joins the clock pin to a leaf net of
+the clock tree, or to a clock gate's output where the new state belongs to a
+gated group. Release 1.4 chooses the leaf by the hold and arrival of the
+sinks already on it (*Release 1.4 ECO*, Clock leaves). The lattice spreads the clusters over the rows
 where the registers stand, so each spare flop lies beside leaf buffers; the
 spare list gives the distance from each spare flop to the nearest leaf
 driver and to the nearest clock gate. One more sink on a leaf adds a few
@@ -1297,6 +1298,185 @@ the step meant to remove them:
      - 6,843
      - 1,986
      -
+
+
+Release 1.4 ECO
+===============
+
+Release 1.4 adds STATUS.saturated (*ESPOO-TEX interface*, Registers and
+Counters) as a change to the metal and via masks of release 1.3's routed
+top. Every cell, the fill, the pins and the outline stay where release 1.3
+put them. The patch is built from release 1.3's spare cells, and its new
+wires run on M1 to M4, so every mask from V4 up is reused. The bank and
+release 1.3's own top level are not touched.
+
+The RTL change stands as ``eco/eco2_rtl.patch``, with the bench and model
+changes beside it, and ``make eco2-src`` applies them to a copy. The layout
+change is ``flow/espoo_tex_eco2/eco.tcl``, run by ``make eco2`` on release
+1.3's final database, which ``make`` rebuilds from the same inputs. It
+writes the level ``espoo_tex_eco2``.
+
+Taps
+----
+
+The patch reads nets of release 1.3's netlist. Synthesis kept neither the
+carry out of bit 31 of any counter's saturating addition nor a decode of
+the STATUS read, because the clamp of each bit was merged into that bit's
+next-state logic. It did keep the carries into bits 30 and 31 and the count
+bits themselves, so the carry out is rebuilt from them:
+
+- L0_HITS and REQUESTS: carry out = carry into bit 31 and count[31].
+- L1_HITS: carry out = carry into bit 30, count[30] and count[31]. No net
+  carries the carry into bit 31.
+- L1_MISSES: as L1_HITS, since only the true carry into bit 31 is kept and
+  the OR gates need it inverted.
+
+``flow/espoo_tex_eco2/taps.py`` finds every net that carries a wanted
+signal by simulating release 1.3's netlist on 4,096 random register states
+against the RTL's function of that signal. ``flow/espoo_tex_eco2/taps.csv``
+lists the taps that the patch uses with their polarity, and the stage
+starts only when each one still carries its signal. The tap list with each
+net's setup slack at SS and the spares within reach is the first section
+of the ECO's report (see the run record).
+
+Logic
+-----
+
+The flag's next state is
+
+    saturated' = core running and no clear and (saturated or clamped)
+
+where a counter clamps when its carry out is 1, counting is enabled and
+that counter is not loaded. The gates work on the inverted outputs of the
+flops:
+
+- one OR4 or OR5 per counter gives "adds nothing that is clamped" from the
+  inverted carry, the inverted top count bits, the load of that counter and
+  count_enable low;
+- two AND3 gates join the four with the flag's own QN ("stays clear");
+- a NOR3 of "stays clear", the core reset (high in reset) and the clear
+  gives the D input of the flag.
+
+count_enable and the core reset are tapped once each, beside their own
+trees, because their nets reach M5 and M6. count_enable low is copied by
+the spare buffer of cluster c19, 4.1 um from its flop, and the reset is
+taken from the tree net ``net9058``, 0.8 um from the NOR3. The read side
+adds ``(read source = STATUS) and synchronized flag`` to read data bit 2
+ahead of its port buffer: a NOR3 of the read source flops and the second
+stage's QN, and an OR2 with the old bit.
+
+Spare table
+-----------
+
+``flow/espoo_tex_eco2/spares.csv`` gives each of the patch's 16 gates one
+spare, with its inputs and output net, and each spare flop its clock leaf.
+The stage reads it as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 8 54
+
+   * - Gate
+     - Spare
+     - Cluster
+     - Inputs
+   * - count_disabled
+     - buffer
+     - c19
+     - count_enable low (``_05152_``)
+   * - no_clamp_l0_hits
+     - or4
+     - c07
+     - carry into 31, count[31], load, count_enable low
+   * - no_clamp_l1_hits
+     - or5
+     - c07
+     - carry into 30, count[30], count[31], load, count_enable low
+   * - no_clamp_l1_misses
+     - or5
+     - c15
+     - carry into 30, count[30], count[31], load, count_enable low
+   * - no_clamp_requests
+     - or4
+     - c17
+     - carry into 31, count[31], load, count_enable low
+   * - no_clamp_low
+     - and3
+     - c17
+     - the first three counters
+   * - stays_clear
+     - and3
+     - c07
+     - no_clamp_low, REQUESTS, the flag's QN
+   * - clear
+     - inverter
+     - c16
+     - clear, inverted (``_09553_``)
+   * - saturated_next
+     - nor3
+     - c16
+     - stays_clear, core reset, clear
+   * - saturated
+     - flop
+     - c07
+     - D from saturated_next, clock ``clknet_leaf_60_clk_tap_west_block``
+   * - sync1_d, sync1
+     - inverter, flop
+     - c17
+     - the flag; clock ``clknet_leaf_3_hclk``
+   * - sync2_d, sync2
+     - inverter, flop
+     - c15
+     - the first stage; clock ``clknet_leaf_3_hclk``
+   * - status_saturated
+     - nor3
+     - c14
+     - read source bits, the second stage's QN
+   * - hrdata2
+     - or2
+     - c14
+     - old read data bit 2 (``net401``), status_saturated; drives the
+       port buffer ``output401``
+
+The spare flops keep SE and SI on their ties, so none is on a scan chain.
+Each spare flop stores the RTL register's value, not its complement: the
+synchronizer stages take their D inputs through an inverter from the QN
+before them, as the synthesized synchronizers do.
+
+Clock leaves
+------------
+
+A spare flop joins a leaf net of its clock's tree with no clock gate
+between the leaf and the root. The counters' own gated clocks would miss a
+clamp of another counter in a cycle with no event of their own. Of the
+ungated leaves within 30 um of the flop, the stage takes one whose sinks
+keep at least 15 ps of hold at FF (the 5 ps target and 10 ps for the new
+load and branch) and whose wire stays on M1 to M4, and of those the one
+whose mean arrival at SS lies nearest the clock's mean, so that the skew
+over the top's registers does not grow. The spare table names the result,
+and the stage stops when the two differ. Both synchronizer stages hang on
+one hclk leaf, whose single sink had +37.8 ps of hold; the three hclk
+leaves of the AHB slave had 9.3 to 12.9 ps and were passed over.
+
+Routing and masks
+-----------------
+
+Nets that lost a pin (the ties of the used spares and the old read data
+net) are routed again, nets that gained pins keep their wires and get a
+branch, and new nets are routed. Every touched net whose own wire stays on
+M4 or below is held to M2 to M4. The frozen check holds V4 to M9, and the
+stage's report, the frozen figures and ``flow/espoo_tex_eco2/layer_diff.py``
+give what changed on the lower layers.
+
+Crossing
+--------
+
+The flag crosses into hclk through the two spare flops of clusters c17 and
+c15, 4.6 um apart on one leaf, declared to the crossings check as a
+synchroniser from ``spare_c07_a_flop``. The clk to hclk paths keep the
+SDC's bound of one clk period. The order of the flag's crossing against
+STATUS.busy after a CMD clear is counted in edges in *ESPOO-TEX
+interface*, Counters.
 
 
 Protocol models

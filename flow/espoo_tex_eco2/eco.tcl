@@ -490,6 +490,29 @@ foreach endpoint $endpoints {
     >> $report_dir/eco2_paths.rpt
 }
 
+# Synchronizer: the wire between its stages and the time left to resolve, the slack of the stage-to-stage
+# path at SS
+set stage_paths [find_timing_paths -from [get_pins spare_c17_a_flop/CLK] -to [get_pins spare_c15_a_flop/D] \
+  -path_delay max]
+set stage_wire 0
+foreach name {eco2_sync1_n eco2_sync2_d} {
+  set stage_wire [expr {$stage_wire + [[[$block findNet $name] getWire] getLength] / double($dbu)}]
+}
+note [format "sync     stage to stage %.1f um of wire, setup %+.1f ps at SS (time left to resolve)" $stage_wire \
+  [get_property [lindex $stage_paths 0] slack]]
+
+# Longest new net
+set longest ""
+set longest_length 0
+dict for {name how} $touched {
+  set wire [[$block findNet $name] getWire]
+  if {$how eq "new" && $wire ne "NULL" && [$wire getLength] > $longest_length} {
+    set longest $name
+    set longest_length [$wire getLength]
+  }
+}
+note [format "longest  new net %s, %.1f um" $longest [expr {$longest_length / double($dbu)}]]
+
 # Hold of the sinks that were on each touched leaf
 set broken {}
 foreach name $touched_leaves {

@@ -442,7 +442,7 @@ listed read as 0 and are ignored on writes.
      - STATUS
      - RO
      -
-     - [0] busy, [1] core_reset
+     - [0] busy, [1] core_reset, [2] saturated (release 1.4)
    * - 0x10
      - L0_HITS
      - RW
@@ -476,6 +476,8 @@ CTRL is reset only by ``hresetn`` and keeps its value over a core reset.
 - STATUS.busy is high from a CMD write that sets a bit until that command is
   done in the core, so a STATUS read right after the CMD write sees 1.
 - STATUS.core_reset is high while the AHB side sees the core in reset.
+- STATUS.saturated is high from a count that stopped at 0xFFFF_FFFF until a
+  clear or a core reset (see Saturated flag).
 - CMD bits written 0 do nothing. A write with both bits set runs both
   commands, in an order that is free.
 
@@ -516,6 +518,137 @@ L1_HITS, with four events a cycle, after about one second at full rate.
 With count_enable held at 1, the counters cleared together and the unit idle,
 REQUESTS equals L0_HITS + L1_HITS + L1_MISSES. From release 1.1 this holds
 only while no counter has saturated.
+
+
+Saturated flag
+--------------
+
+Release 1.4 adds STATUS.saturated, bit 2, so that software can tell whether a
+count has stopped at 0xFFFF_FFFF. STATUS bits 0 and 1, wait states, error
+responses and the counters are as in release 1.3. While the flag reads 0, no
+counter has dropped an event at its saturation since the last clear or core
+reset.
+
+The flag is a sticky register in the core. It takes the free-running ``clk``,
+not a counter's gated clock, so that it sees the clamps of all four counters.
+It reaches the AHB side through a two-flop synchronizer on ``hclk``, and a
+STATUS read returns the synchronizer's second flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - At a ``clk`` edge with
+     - the flag
+   * - an addition clamped at 0xFFFF_FFFF
+     - is set. The addition carries past 0xFFFF_FFFF while count_enable is 1
+       in the core, and that counter is neither loaded nor cleared at the
+       edge. The cycle may add 1, 2, 3 or 4, to any of the four counters.
+   * - a CMD clear counters
+     - is cleared, also when a counter clamps at the same edge.
+   * - a core reset
+     - is cleared from the first edge of the reset on.
+   * - a counter write
+     - keeps its value. A load cannot bring back the events that were
+       dropped, so the flag is cleared only together with the counters. A
+       load of the clamping counter at the edge of its clamp drops that
+       edge's events as any load does (see Counters), and sets nothing. A
+       clamp of another counter at that edge still sets the flag.
+   * - an invalidate, a fabric reset, or count_enable at 0
+     - keeps its value. With count_enable at 0 no counter adds anything, so
+       a carry out of its adder sets nothing.
+
+A counter that reaches 0xFFFF_FFFF exactly, or is loaded with it, has dropped
+nothing and leaves the flag at 0. The next event that it counts sets it.
+
+After a core reset the flag reads 0. A fabric reset leaves it as it was. The
+fabric-side synchronizer has no reset, like that of STATUS.core_reset, so the
+flag is valid at the end of any fabric reset of two or more ``hclk`` cycles,
+and a STATUS read in the first cycle after ``hresetn`` rises returns it. The
+two flags cross on separate synchronizers, so for up to two ``hclk`` cycles at
+the start of a core reset a read can show STATUS.core_reset at 1 with the
+flag still set.
+
+We count ``hclk`` edges H1, H2 and so on from the ``clk`` edge at which the
+flag changes, H1 being the first ``hclk`` edge after it. H1 may or may not
+capture the change, since the synchronizer's first flop can resolve one edge
+late. The read data is combinational from the second flop during the data
+phase, so the first read that shows the change is the one whose data phase
+starts at the edge at which the second flop takes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Second flop takes the change at
+     - First read data phase with it
+   * - nominal
+     - H2
+     - from H2 to H3
+   * - first flop one edge late
+     - H3
+     - from H3 to H4
+
+A read therefore sees a clamp, or the fall at a clear or a core reset, from
+the second or the third ``hclk`` edge after the ``clk`` edge, at most 7.5 ns
+later.
+
+STATUS after a clear
+~~~~~~~~~~~~~~~~~~~~
+
+The first STATUS read that shows busy at 0 after a CMD clear also shows the
+flag at 0, and outside a core reset it returns 0. The clear and the core's
+counter acknowledge change at the same ``clk`` edge C. The flag's fall then
+needs one crossing into ``hclk``, while busy falls only after three: the
+acknowledge into ``hclk``, the fall of the request into ``clk``, and the fall of
+the acknowledge back into ``hclk``. The table counts the edges with one late
+resolution allowed in each synchronizer. The worst case for the order has the
+flag's synchronizer late and every step of busy's path on time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 20 22
+
+   * - Step after the clear at C
+     - Synchronizer
+     - Edges
+     - Worst case for the order
+   * - The flag's fall shows in STATUS
+     - flag, into ``hclk``
+     - 2 or 3 ``hclk`` edges after C
+     - data phase from H3
+   * - The slave sees the acknowledge
+     - acknowledge, into ``hclk``
+     - 2 or 3 ``hclk`` edges after C
+     - H2
+   * - The slave drops its request
+     - none
+     - the next ``hclk`` edge
+     - H3
+   * - The core sees the request fall
+     - request, into ``clk``
+     - 2 or 3 ``clk`` edges later
+     - second ``clk`` edge after H3
+   * - The core drops its acknowledge
+     - none
+     - the next ``clk`` edge
+     - third ``clk`` edge after H3, more than 1.8 ns after it
+   * - The slave sees the acknowledge fall, busy reads 0
+     - acknowledge, into ``hclk``
+     - 2 or 3 ``hclk`` edges later
+     - data phase from H5 at the earliest
+
+H4 comes 2.5 ns after H3, so the acknowledge's fall reaches the first flop at
+H4 at the earliest and the second at H5. In the worst case the flag reads 0
+from H3 and busy still reads 1 until H5, two ``hclk`` edges of margin. Any
+other late resolution only delays busy.
+
+Nor can the flag be set again before that read. The counters restart from 0,
+and no access can load one near the top before busy falls. A counter read or
+write waits with wait states until the channel is idle, and a CMD write while
+busy is high ends in ERROR. The testbench run ``ahb`` reads STATUS back to
+back after each clear, and every first read with busy at 0 returned 0.
 
 
 AHB errors
@@ -644,7 +777,8 @@ Core reset alone:
   shows the reset, and counter accesses end as listed in AHB errors.
 - A CMD write while STATUS.core_reset is high ends OKAY and the command is
   dropped. A command still running in the core when the reset starts ends
-  with it. The reset leaves L0, L1 and the counters cleared in any case.
+  with it. The reset leaves L0, L1 and the counters cleared in any case, and
+  from release 1.4 STATUS.saturated at 0.
 
 A core reset belongs to the whole texture path. The texture address and
 filter unit and this unit's L2 crossbar port are reset with it, so no return
@@ -663,6 +797,7 @@ Fabric reset alone:
 - A transfer whose address phase is sampled at the first ``hclk`` edge with
   ``hresetn`` high is taken and handled normally, and STATUS.core_reset is
   correct from that edge.
+- STATUS.saturated keeps its value through the fabric reset (release 1.4).
 
 Both resets together clear all of the above. When ``hresetn`` ends first, the
 AHB side takes transfers at once, and counter accesses end in ERROR until

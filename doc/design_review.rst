@@ -298,3 +298,88 @@ run except those from random start states.
        of 545 on the top side, top-side hold of the return bus +3.9 ps
        (*ESPOO-TEX port budgets*); runs route3 to route7 compared in their
        record
+
+
+Release 1.4 review
+==================
+
+Release 1.4 adds STATUS.saturated (*ESPOO-TEX ports and registers*, Saturated
+flag) as a metal-only change from the spare cells of release 1.3's top. We
+reviewed the RTL patch, the spare table and the tap table of the change in the
+same way as the plan, by working cases through them. Rows E1 to E5 give the
+findings. Bench runs are those of the ECO's sign-off configuration, which
+applies the bench patch to release 1.3's bench, and the planted faults are its
+``[[fault]]`` entries (*ESPOO-TEX verification*, Release 1.4 bench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - A carry that adds nothing sets the flag. A counter's adder carries out
+       of bit 31 whenever the count plus the cycle's events passes
+       0xFFFF_FFFF, also with count_enable at 0, at the edge of a load of that
+       counter and at the edge of a clear. The saturation drops no event
+       there, and software would read a stopped count that never was.
+     - moderate
+     - A clamp is the carry with count_enable at 1 and no load of that
+       counter, and a clear wins over a clamp at its edge. A load of another
+       counter leaves the clamp in place.
+     - ``+test=ahb`` (events onto all four counters at 0xFFFF_FFFF with
+       count_enable at 0, count_enable falling and rising at the clamping
+       edge, a load of REQUESTS at its clamping edge, a load of L1_MISSES at
+       the clamping edge of REQUESTS, a clear at the clamping edge), and the
+       planted faults ``eco2_count_enable_ignored``, ``eco2_load_ignored``,
+       ``eco2_any_load_blocks`` and ``eco2_clear_cycle``, each caught by
+       ``ahb``
+   * - E2
+     - The flag, or a stage of its synchronizer, is a spare flop on a gated
+       clock leaf. Under a counter's clock gate the flag would take an edge
+       only when that counter counts, and would miss the clamps of the other
+       counters and the clear. A stage on a gated branch of ``hclk`` would
+       stop the crossing.
+     - serious
+     - The flag is the spare flop of cluster c07 on
+       ``clknet_leaf_60_clk_tap_west_block``, and the two stages are those of
+       c17 and c15 on ``clknet_leaf_3_hclk``. In release 1.3's final netlist
+       both leaves are buffer chains from the ``clk`` and ``hclk`` ports, with
+       no clock gate in them.
+     - the gate-level bench on the ECO's netlist (sign-off ``gatesim``), whose
+       ``ahb`` run clamps each counter alone, equivalence of the ECO's netlist
+       with the patched RTL synthesized, which compares each register's
+       clock, and the spare table ``flow/espoo_tex_eco2/spares.csv``, which
+       names each spare flop's clock leaf
+   * - E3
+     - The leaves that take the three spare flops as new sinks gain load and
+       delay. A later arrival on a leaf eats into the hold margin of every
+       register that it clocks, not only of the new flops.
+     - moderate
+     - Hold is timed and repaired on the ECO's layout, and each touched leaf
+       is checked against the clock plan.
+     - run record ``espoo_tex_eco2`` (hold per touched leaf, clock report)
+   * - E4
+     - The change reads 18 nets of the start netlist, each of which gains a
+       load. A tap on a path near its setup limit, such as the top carry of a
+       counter's adder, can push that path past its slack.
+     - moderate
+     - Every tap is taken on the net that the tap table gives for its signal
+       and polarity, and its slack is timed after the ECO.
+     - run record ``espoo_tex_eco2``, first section (tap nets and their
+       slack)
+   * - E5
+     - At a clear the flag's fall crosses on a synchronizer of its own,
+       beside the counter handshake. If it reached ``hclk`` after busy fell,
+       software that clears the counters and reads STATUS as soon as busy
+       reads 0 would still see the flag.
+     - minor
+     - No change. Busy falls after three crossings against the flag's one.
+       With the flag's synchronizer late and busy's path on time, the flag
+       reads 0 two ``hclk`` edges before busy does.
+     - *ESPOO-TEX ports and registers*, Saturated flag (the edge count), and
+       ``+test=ahb`` (STATUS read back to back after each clear, the first
+       read with busy at 0 returning 0)

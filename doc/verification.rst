@@ -404,3 +404,167 @@ The bursts and timed reads depend on the RTL's timing: the west station,
 the shared request station, the arbiter's turn order and the crossing.
 Where these change, ``ahb`` fails with its message, and the schedule has to
 be worked out again. The ``ahb`` run grows from 2,898 to 8,140 cycles.
+
+
+Release 1.4 bench
+=================
+
+Release 1.4 adds STATUS.saturated (*ESPOO-TEX ports and registers*, Saturated
+flag). As with the RTL, ``tb/`` stays as it is. The bench change is
+``eco/eco2_bench.patch``, which ``make eco2-src`` applies to the copy of
+``tb/`` beside the patched RTL. It only adds. Release 1.3's cases run first
+and unchanged, and the new cases follow them in three of the twelve runs, so
+the list of runs is the same. The model needs no patch, because it has no
+STATUS and no counter write, and the case files hold no STATUS record.
+
+Release 1.3's exact STATUS compares all still hold on the patched RTL. In
+``ahb`` they come before the run's first clamp, and in ``reset_core`` they come
+in or after a core reset, which clears the flag. The other runs test only
+STATUS.busy.
+
+New cases
+---------
+
+Each check of the flag waits three ``hclk`` cycles and then compares the whole
+STATUS word, with unknown bits failing. After each clear the bench reads
+STATUS eight times back to back. Busy must be high at the first read, and the
+first read with busy at 0 must return 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Case
+   * - ``ahb``
+     - REQUESTS from 0xFFFF_FFFE to 0xFFFF_FFFF leaves the flag at 0, and the
+       next request sets it.
+   * - ``ahb``
+     - The flag holds over loads of REQUESTS and L0_HITS, over events that
+       add and over an invalidate, and a clear clears it.
+   * - ``ahb``
+     - Each of L0_HITS, L1_MISSES and L1_HITS is loaded with 0xFFFF_FFFF,
+       which leaves the flag at 0, and one event sets it.
+   * - ``ahb``
+     - Bursts of two, three and four L1 events in one cycle, once onto
+       L1_MISSES and once onto L1_HITS, from the held lookups of release
+       1.1's burst cases. The clamping counter starts where the burst's last
+       event is the one dropped, the other where the burst ends at
+       0xFFFF_FFFF exactly. The flag is 0 after the loads and 1 after the
+       burst.
+   * - ``ahb``
+     - With count_enable at 0, all four counters at 0xFFFF_FFFF take an L0
+       hit, a miss and an L1 hit, and the flag stays 0.
+   * - ``ahb``
+     - count_enable falls at the edge at which REQUESTS would clamp, from
+       0xFFFF_FFFE with a request counted at the edge before. REQUESTS reads
+       0xFFFF_FFFF and the flag stays 0.
+   * - ``ahb``
+     - count_enable rises one edge after a request onto REQUESTS at
+       0xFFFF_FFFF, and the flag stays 0. It rises at the request's edge, and
+       the flag is set.
+   * - ``ahb``
+     - A load of REQUESTS at its clamping edge. REQUESTS reads the loaded
+       value and the flag stays 0.
+   * - ``ahb``
+     - A load of L1_MISSES at the clamping edge of REQUESTS sets the flag.
+   * - ``ahb``
+     - A clear at the clamping edge of REQUESTS, with the flag set before.
+       REQUESTS reads 0 and the flag is cleared.
+   * - ``reset_core``
+     - A core reset after a clamp. STATUS reads 0x2 in the reset and 0 after
+       it.
+   * - ``reset_core``
+     - A core reset that falls anywhere in a cycle while REQUESTS clamps at
+       every edge. STATUS reads 0 and the counters 0 after it.
+   * - ``reset_fabric``
+     - ``hresetn`` with the flag set, then with it clear. STATUS keeps the
+       flag, also in a read in the first cycle after ``hresetn``.
+
+The edge cases write CTRL, CMD or a counter with the start rule of the timed
+counter reads. A CTRL or CMD write moves its register at the ``hclk`` edge at
+which a counter access raises its request, and both cross into the core
+through two flops, so the bench knows the edge at which a new count_enable
+counts, a clear clears or a load loads. A request pushed ``REQUEST_COUNT_DELAY``
+cycles before that edge counts in REQUESTS at it. Where the counter's value
+cannot tell the edges apart, two cases pin the edge between them, as the two
+count_enable rises do. A probe in a scratch copy of the bench showed each
+timed event on its edge, and every burst as one edge that adds 2, 3 or 4, for
+bench seeds 1, 2, 3 and 7.
+
+Results
+-------
+
+All runs below are of commit ``40b4ef5`` unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/espoo_tex_eco2.toml --only design,bench``
+     - design 14 of 14 items, bench 16 of 16
+   * - the twelve runs in the simulator, four states
+     - 12 of 12
+   * - the three reset runs from random starts 1, 2 and 3
+     - 9 of 9
+   * - ``ahb``, ``reset_core`` and ``reset_fabric`` on the ECO's routed
+       netlist in the build folder (sha256 ``53aa9668...``) with the bank's
+       final netlist, in the simulator with no timing, by
+       ``make bench-netlist-latency`` with the patched bench
+     - 3 of 3
+   * - the sign-off bench on release 1.3's RTL with the bench patch, in a
+       scratch copy
+     - 13 of 16. ``ahb``, ``reset_core`` and ``reset_fabric`` fail at their
+       first check that expects the flag set.
+   * - the same with a bench that goes on after a failure
+     - 19 checks fail, every one that expects the flag set
+
+After the clears busy fell at the third to fifth of the eight reads, and each
+first read with busy at 0 returned 0. The new cases take ``ahb`` from 8,140 to
+13,012 cycles, ``reset_core`` from 13,632 to 13,995 and ``reset_fabric`` from
+7,755 to 7,977, which makes the twelve runs 4.0% longer (142,781 cycles
+against 137,324).
+
+Planted faults
+--------------
+
+Each planted fault adds ``eco/eco2_rtl_mutant.patch``, a mutant of the patched
+``hit_counters.sv`` that ``make eco2-src`` applies after the RTL patch. They
+stand as ``[[fault]]`` entries in the ECO's sign-off configuration, and
+``signoff run signoff/espoo_tex_eco2.toml --only faults`` needs no layout for
+them. It caught all eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Fault
+     - Mutant
+     - Caught by
+   * - ``eco2_never_set``
+     - the set writes 0
+     - ``ahb``, REQUESTS clamps
+   * - ``eco2_never_cleared``
+     - neither a clear nor a core reset clears the flag
+     - ``ahb``, the first clear, after release 1.3's saturation cases had
+       set the flag
+   * - ``eco2_misses_left_out``
+     - a clamp of L1_MISSES is ignored
+     - ``ahb``, one L1 miss onto 0xFFFF_FFFF
+   * - ``eco2_count_enable_ignored``
+     - a clamp does not need count_enable
+     - ``ahb``, events with count_enable at 0
+   * - ``eco2_load_ignored``
+     - a clamp does not look at the load of its counter
+     - ``ahb``, the load of REQUESTS at its clamping edge
+   * - ``eco2_any_load_blocks``
+     - a write to any counter masks every clamp of its cycle
+     - ``ahb``, the load of L1_MISSES at the clamping edge of REQUESTS
+   * - ``eco2_clear_cycle``
+     - a clamp wins over a clear at its edge
+     - ``ahb``, the clear at the clamping edge
+   * - ``eco2_reset_ignored``
+     - a core reset does not clear the flag
+     - ``reset_core``, STATUS in a core reset after a clamp

@@ -1303,8 +1303,8 @@ the step meant to remove them:
 Release 1.4 ECO
 ===============
 
-Release 1.4 adds STATUS.saturated (*ESPOO-TEX interface*, Registers and
-Counters) as a change to the metal and via masks of release 1.3's routed
+Release 1.4 adds STATUS.saturated (*ESPOO-TEX ports and registers*,
+Registers and Counters) as a change to the metal and via masks of release 1.3's routed
 top. Every cell, the fill, the pins and the outline stay where release 1.3
 put them. The patch is built from release 1.3's spare cells, and its new
 wires run on M1 to M4, so every mask from V4 up is reused. The bank and
@@ -1475,8 +1475,8 @@ The flag crosses into hclk through the two spare flops of clusters c17 and
 c15, 4.6 um apart on one leaf, declared to the crossings check as a
 synchroniser from ``spare_c07_a_flop``. The clk to hclk paths keep the
 SDC's bound of one clk period. The order of the flag's crossing against
-STATUS.busy after a CMD clear is counted in edges in *ESPOO-TEX
-interface*, Counters.
+STATUS.busy after a CMD clear is counted in edges in *ESPOO-TEX ports
+and registers*, Counters.
 
 
 Protocol models

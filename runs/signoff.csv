@@ -23,6 +23,30 @@ espoo_tex,setup_slack_ns,0.081931
 espoo_tex,synth_cells,14032
 espoo_tex,timed_endpoints,25954
 espoo_tex,wire_length_um,501713
+espoo_tex_eco2,bench_cycles,5450
+espoo_tex_eco2,bench_hit_accepts_per_cycle,1
+espoo_tex_eco2,bench_hit_returns_per_cycle,1
+espoo_tex_eco2,bench_l0_hit_latency_cycles,3
+espoo_tex_eco2,bench_l1_farthest_bank,3
+espoo_tex_eco2,bench_l1_hit_latency_cycles,10
+espoo_tex_eco2,bench_l1_hit_latency_cycles_bank0,10
+espoo_tex_eco2,bench_l1_hit_latency_cycles_bank1,10
+espoo_tex_eco2,bench_l1_hit_latency_cycles_bank2,10
+espoo_tex_eco2,bench_l1_hit_latency_cycles_bank3,10
+espoo_tex_eco2,bench_l1_hit_latency_cycles_farthest,10
+espoo_tex_eco2,cell_area_um2,3856.73
+espoo_tex_eco2,core_area_um2,54648.2
+espoo_tex_eco2,die_area_um2,57223.6
+espoo_tex_eco2,excepted_endpoints,853
+espoo_tex_eco2,exceptions,15
+espoo_tex_eco2,hold_slack_ns,0.00925
+espoo_tex_eco2,max_delays_ns,13.068
+espoo_tex_eco2,period_ns,0.909
+espoo_tex_eco2,power_mw,169.265
+espoo_tex_eco2,setup_slack_ns,0.079544
+espoo_tex_eco2,synth_cells,13976
+espoo_tex_eco2,timed_endpoints,25960
+espoo_tex_eco2,wire_length_um,501979
 l1_bank,bench_cycles,5450
 l1_bank,bench_hit_accepts_per_cycle,1
 l1_bank,bench_hit_returns_per_cycle,1

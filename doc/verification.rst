@@ -568,3 +568,29 @@ them. It caught all eight.
    * - ``eco2_reset_ignored``
      - a core reset does not clear the flag
      - ``reset_core``, STATUS in a core reset after a clamp
+
+Scan after the release 1.4 ECO
+------------------------------
+
+The ECO's three flops are spares: ``spare_c07_a_flop`` (the flag, on
+``clk``) and ``spare_c17_a_flop`` and ``spare_c15_a_flop`` (the two
+synchronizer stages, on ``hclk``). Their SE and SI inputs stay on the tie
+cells of their clusters, so they are on no scan chain and take their D input
+in every mode, shift included.
+
+What scan cannot reach in the patch:
+
+- The flag and both stages can be neither loaded nor read by scan.
+- The eleven gates of the flag's next state (the count_enable copy, the four
+  per-counter ORs, the two AND3s, the clear inverter and the NOR3, with the
+  flag's own QN) feed only the flag, so no stuck-at fault on them is seen at
+  a scan flop or an output.
+- The synchronizer's two inverters feed only the stages.
+- Of the read side, the NOR3's input from the second stage is set by no
+  scan flop. The NOR3's read-source inputs and both inputs of the OR2 are
+  seen at ``ahb_hrdata[2]``, which scan captures through the bus, as in
+  release 1.3.
+
+These faults are left to the functional bench, which runs on the ECO's
+netlist in the sign-off's gate-level check. The shift check passes on the
+ECO's netlist with the bank's (12 chains, ``make checks-eco2``).

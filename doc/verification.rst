@@ -588,8 +588,8 @@ What scan cannot reach in the patch:
 - The synchronizer's two inverters feed only the stages.
 - Of the read side, the NOR3's input from the second stage is set by no
   scan flop. The NOR3's read-source inputs and both inputs of the OR2 are
-  seen at ``ahb_hrdata[2]``, which scan captures through the bus, as in
-  release 1.3.
+  seen at the output ``ahb_hrdata[2]``, with the read source registers on
+  their chain.
 
 These faults are left to the functional bench, which runs on the ECO's
 netlist in the sign-off's gate-level check. The shift check passes on the

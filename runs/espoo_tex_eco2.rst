@@ -214,8 +214,8 @@ Without the table's last row it failed as it should::
 
     FAIL spares/open: 1 spare output driving a net: spare_c14_b_or2_1 Y drives eco2_hrdata2 (1 other pins)
 
-The longest new net is ``eco2_stays_clear`` (the stage's report gives its
-length); the longest branch is that of the REQUESTS count_enable copy.
+The longest new net is ``eco2_count_disabled``, 26.4 um: the count_enable
+copy from the buffer of c19 to the four ORs in c07, c15 and c17.
 
 Synchronizer
 ============
@@ -224,7 +224,12 @@ The flag (``spare_c07_a_flop``, clk) crosses into hclk through
 ``spare_c17_a_flop`` and ``spare_c15_a_flop``, 4.6 um apart, both on
 ``clknet_leaf_3_hclk``. Between the stages run 9.0 um of wire (6.2 um from
 the first stage's QN to the inverter of c15 and 2.9 um on to the second
-stage's D). The crossings check passes with the synchroniser declared from
+stage's D). The stage-to-stage path has +2,327.8 ps of setup slack at SS,
+the time left to resolve within one ``hclk`` period::
+
+    sync     stage to stage 9.0 um of wire, setup +2327.8 ps at SS (time left to resolve)
+
+The crossings check passes with the synchroniser declared from
 ``spare_c07_a_flop``.
 
 Timing against release 1.3
@@ -264,8 +269,25 @@ not touch the spine).
 DRC windows
 ===========
 
-The ECO's new shapes lie in 5 of the die's 588 windows. The default draw of
-the sign-off's DRC holds 4 of them; window (1, 11) is not in it.
+The ECO's new shapes lie in 5 of the die's 588 windows, which
+``flow/drc_windows.py`` finds from the new wires and vias of the touched
+nets against the start. The default draw of the sign-off's DRC holds 4 of
+them, and window (1, 11) is not in it. Short starts of seeds 1 to 4 (each
+stopped once its window files were written) showed seed 1 holding it, so
+seed 1 ran in full with its own ``--out``, on the ECO's GDS (the same DEF
+as the release, ``fe60ab5c...``):
+
+=======  =======  =============  ===============  =====
+draw     verdict  windows told   changed windows  union
+=======  =======  =============  ===============  =====
+default  PASS     118            4 of 5           118
+1        PASS     118            4 of 5           165
+=======  =======  =============  ===============  =====
+
+Together they checked all 5 changed windows and 165 of the 588, with no
+marker beyond the 17 stock rules that the check does not judge. The one
+neighbour that changed, ``net4052``, lost a patch and gained no shape; its
+window (1, 10) is among the five.
 
 Not checked here
 ================

@@ -13,8 +13,9 @@ in *ESPOO-TEX integration notes*.
 Building the hand-off
 =====================
 
-``make handoff`` fills one folder for each level, ``build/handoff/l1_bank``
-and ``build/handoff/espoo_tex``. It first builds the views of both levels
+``make handoff`` fills one folder for each level, ``build/handoff/l1_bank``,
+``build/handoff/espoo_tex`` and, from release 1.4,
+``build/handoff/espoo_tex_eco2``. It first builds the views of both levels
 (``views-l1_bank``, ``views-espoo_tex``), which rebuild every layout stage
 whose inputs changed, and then only copies files and hashes them. Each folder
 holds the files below, named after the level, and a manifest.
@@ -67,6 +68,17 @@ The hand-off of ``release1.3`` holds these folders:
      - 11
      - 194,839,278
      - GDS 78.3 MB, SPEF 67.4 MB, DEF 41.0 MB
+
+Release 1.4 adds ``build/handoff/espoo_tex_eco2``, made by ``make handoff``
+in the clean checkout of ``da2b62d`` after its release runs (``make handoff
+HANDOFF_RUN="release1.4"``, run ``release1.4``). It holds the ECO's top in
+the same files as ``espoo_tex``, its spare list from the spare check with
+the table of used spares, and that table itself
+(``espoo_tex_spares_used.csv``): 12 files, 194,907,852 bytes. The top and
+bank folders of release 1.4 have the same files as release 1.3's, 11 files
+of 194,839,278 and 80,650,029 bytes, with DEFs equal to release 1.3's. The
+chip integrates the ECO's top; the top of release 1.3 stays in the hand-off
+as the start of the metal-only change.
 
 The file counts leave out the manifest and ``SHA256SUMS``. In the top's GDS
 the script found 4 placements of ``l1_bank``, whose structure has 195,937

@@ -9,6 +9,16 @@ specified in *ESPOO-TEX ports and registers*, its structure in *ESPOO-TEX
 design specification*, and the files we deliver in *ESPOO-TEX hand-off
 views*.
 
+Release 1.4 delivers the top of the level ``espoo_tex_eco2``: release 1.3's
+top with STATUS.saturated added in the metal and via masks from M1 to M4
+(*ESPOO-TEX design specification*, Release 1.4 ECO). Its pins, outline,
+supply grid, bank instances and every cell stand where release 1.3 put them,
+so every table of these notes holds for it, and the figures below that
+differ are given for both. The chip sees one change: STATUS bit 2 (*ESPOO-TEX
+ports and registers*, Counters). The ECO's figures come from the release run
+``release1.4`` on commit ``da2b62d``, with the ECO's final DEF sha256
+``fe60ab5c...``.
+
 Unless a figure names another run, the figures in these notes come from
 release 1.3's layouts: the bank of release 1.2, rebuilt with the same final
 DEF (sha256 ``b9db93a3...``), and the top of trial C5 of the clock plan
@@ -594,7 +604,10 @@ handshake stands.
 
 The counts are the crossings that the sign-off ``crossings`` check found in
 the final netlist, 827 in all, each with the structure of its scheme
-(``release1.3``). The chip needs no constraint of its own between the two
+(``release1.3``). Release 1.4 adds one: STATUS.saturated, from the flag
+``spare_c07_a_flop`` on ``clk`` through the two-flop synchronizer
+``spare_c17_a_flop`` and ``spare_c15_a_flop`` on ``hclk``, under the same
+bound; the ECO's hclk domain has 93 registers. The chip needs no constraint of its own between the two
 clocks, and no relation between their phases.
 
 
@@ -656,7 +669,10 @@ Scan
 
 The block has 12 scan chains behind ``scan_en``, ``scan_in[11:0]`` and
 ``scan_out[11:0]``. No chain mixes the two clocks. The two flops of the core
-reset synchronizer are the only registers left out. The lengths below are
+reset synchronizer are the only registers left out, and in release 1.4 the
+three spare flops of STATUS.saturated, whose scan inputs stay tied: the
+chains and their lengths are release 1.3's (shift check of ``release1.4``
+on the ECO's netlist). The lengths below are
 those of release 1.3, traced from ``scan_in`` to ``scan_out`` through the
 routed netlists of both levels by the shift check of ``release1.3``. Each of
 the top's ``clk`` chains takes the flops of one clock gate after another.

@@ -2,6 +2,106 @@
 ESPOO-TEX release notes
 =============================
 
+Release 1.4
+===========
+
+Release 1.4 adds STATUS.saturated, bit 2 of STATUS: it reads 1 once a
+counter has dropped events at its saturation since the last CMD clear or
+core reset (*ESPOO-TEX ports and registers*, Counters). It is made as a
+change to the metal and via masks of release 1.3's routed top, from its
+spare cells (*ESPOO-TEX design specification*, Release 1.4 ECO). The level
+is ``espoo_tex_eco2``. Its layout is release 1.3's in every cell, fill
+cell, pin and the outline, and in every mask from V4 up; M1 to M4 and V1 to
+V3 change. The bank is release 1.3's.
+
+What an integrator sees change is STATUS bit 2 alone. The pins, the
+outline, the bank, the timing views' ports and every other register bit and
+response are release 1.3's. A STATUS read that ignored bit 2 behaves as
+before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure of the top
+     - Release 1.3
+     - Release 1.4 (ECO)
+   * - setup at SS (sign-off)
+     - +81.9 ps
+     - +79.5 ps
+   * - hold at FF (sign-off)
+     - +9.2 ps
+     - +9.3 ps
+   * - skew over the top's registers at SS (clock report)
+     - 44.9 ps, 5,484 clk registers (release1.4's rebuild of it)
+     - 44.9 ps, 5,485
+   * - cells added, removed, moved, resized (frozen)
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted (frozen)
+     -
+     - 48, one of them not the change's own
+   * - spares used
+     -
+     - 16 of 280 (3 of the 20 flops)
+   * - masks changed
+     -
+     - M1 to M4, V1 to V3
+
+Changes
+-------
+
+- STATUS[2] saturated, on the fabric side through a two-flop synchronizer
+  without reset, so a fabric reset leaves it. It is set by an addition
+  that a counter clamps at 0xFFFF_FFFF with counting enabled and no load of
+  that counter in the cycle, and cleared by CMD clear counters and by a core
+  reset. A counter write does not clear it.
+- The hand-off gains ``build/handoff/espoo_tex_eco2``, with the ECO's
+  top in the same files as release 1.3's top, its spare list and the table
+  of the used spares (``espoo_tex_spares_used.csv``).
+- The spare check takes a table of used spares, and ``make signoff``
+  signs off the ECO level and runs the project's checks on its layout.
+
+What the spare plan taught
+--------------------------
+
+The change was made in the metal masks on its first well-founded attempt,
+but three points of the spare plan bore on it:
+
+- Synthesis keeps no carry out of a saturating addition and no read-select
+  decode, so a patch rebuilds them from nets that it did keep.
+- One flop a cluster puts the synchronizer's two stages in two clusters;
+  they stood 4.6 um apart here only because the counters had two clusters
+  side by side.
+- The nets of count_enable and of the reset tree near the counters reach
+  M5 to M7, so they were tapped once, beside their trees, through a spare
+  buffer and a tree net 0.8 um from the gate, to keep M5 and up unchanged.
+
+Open items
+----------
+
+- The return bus of ``u_bank1`` uses 545.8 ps of its 545 ps on the top side
+  on the ECO's layout too, with 152 ps of slack on the flat path
+  (``port-budget-return-bank1`` in ``signoff/pending``). The split is kept:
+  moving it would change the constraints that the bank, kept as released,
+  was signed off with.
+- Release 1.3's open items stand: skew over placer seeds, the route
+  reserve, the bank's DRC windows, the top's power, the spine's spares, top
+  mutant 26 and the SRAMs' typical-only views.
+- The twelve bench runs take about 44 s on a quiet machine (46 s in the
+  release run), over the 40 s that keep the gate-level and mutant checks
+  quick; release 1.3's took 41 s.
+
+Release 1.4 is commit ``da2b62d``. From a clean checkout of it with
+``build/`` empty and an empty home folder, ``make signoff`` rebuilt the bank
+and release 1.3's top to release 1.3's final DEFs, made the ECO on the
+rebuilt top (final DEF sha256 ``fe60ab5c...``, as in its development runs)
+and signed off the three levels in one pass of 71 minutes, with every project
+check passing; ``signoff run --release`` then passed on all three (36
+minutes side by side, run ``release1.4``). A first attempt on ``18687c1``
+failed only on the ECO's planted-fault check, when the machine's disk filled
+(``runs/release1.4.rst``).
+
 Release 1.3
 ===========
 

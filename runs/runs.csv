@@ -108,3 +108,12 @@ clock-C7,espoo_tex,route,65.2,0.0,7.6,0,,,"clock plan trial after the release ru
 release1.3,l1_bank,sign-off,35.7,0,7.9,0,0,3545.3,"make signoff from a clean checkout of 6b5217e with an empty home (34 min for both levels and the project checks): SIGNOFF PASS, 29 checks; then signoff run --release: SIGNOFF PASS; final DEF equal to release 1.2's (b9db93a3...)"
 release1.3,espoo_tex,sign-off,81.9,0,9.2,0,0,3856.7,"same checkout: SIGNOFF PASS, 30 checks, project checks pass (pins 616 of 616); then signoff run --release: SIGNOFF PASS (17.5 min); IR 2.34% VSS, 1.93% VDD at 169.3 mW; port skew 19.1 ps; skew 44.8 ps (clock report); 1,986 hold buffers; 22,829 cells; 4 edges in the route reserve; mutants 29/30, 19/20"
 drc-seeds-r13,espoo_tex,drc,,,,,0,,"signoff --only drc with seeds 1 and 2 on trial C6's GDS (same DEF as release 1.3): both PASS; with the default draw 191 of 588 windows checked"
+eco2-1,espoo_tex_eco2,eco,152.9,,33.7,,0,,"ECO stage on release 1.3's final top, touched nets by set_routing_layers M2-M4, reset tap net3661: route clean, new paths setup/hold as given; frozen failed, V4 to M7 changed on seven nets that gained pins"
+eco2-2,espoo_tex_eco2,eco,148.3,,34.5,,0,,"touched nets held to M2-M4 by set_net_routing: M7 held; count_enable lost its M5/M6 vias and the reset branch moved three neighbours onto M5/M6; frozen failed"
+eco2-3,espoo_tex_eco2,eco,119.1,,35.0,,0,,"count_enable and reset tapped once beside their trees (spare buffer of c19, net9058): frozen passes with V4 to M9 held, 0 cells added/removed/moved/resized, 48 nets rerouted; DEF fe60ab5c..., the same on a second run"
+eco2-signoff1,espoo_tex_eco2,sign-off,79.5,0,9.3,,0,3856.7,"whole sign-off of eco2-3 with the bench before its patch (record written): SIGNOFF PASS, 30 checks; then bench, gatesim, coverage, mutants and the eight planted faults with the bench patch: PASS"
+drc-seeds-eco2,espoo_tex_eco2,drc,,,,,0,,"signoff --only drc --seed 1 on eco2-3's GDS: PASS; with the default draw 165 of 588 windows, all 5 windows of the ECO's new shapes"
+release1.4,l1_bank,sign-off,35.7,0,7.9,0,0,3545.3,"make signoff from a clean checkout of da2b62d with an empty home (71 min for the three levels and the project checks): SIGNOFF PASS, 29 checks; then signoff run --release: SIGNOFF PASS; final DEF equal to release 1.2's (b9db93a3...)"
+release1.4,espoo_tex,sign-off,81.9,0,9.2,0,0,3856.7,"same checkout: SIGNOFF PASS, 30 checks; then --release: SIGNOFF PASS (31 min); final DEF equal to release 1.3's (5b91b501...); skew 44.9 ps (clock report)"
+release1.4,espoo_tex_eco2,sign-off,79.5,0,9.3,0,0,3856.7,"same checkout: SIGNOFF PASS, 32 checks (frozen: 0 cells added/removed/moved/resized, 48 nets rerouted, V4 to M9 unchanged; faults 8/8); then --release: SIGNOFF PASS (36 min); DEF fe60ab5c... as eco2-3; IR 2.34% VSS; skew 44.9 ps with the spare flops; mutants 29/30, 18/20"
+release1.4-attempt1,espoo_tex_eco2,sign-off,79.5,0,9.3,0,0,3856.7,"clean checkout of 18687c1: make signoff failed only on the ECO's faults check, all eight ended in an error as the disk filled while the check copied the project; every other check passed; not counted"

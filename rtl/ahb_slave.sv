@@ -25,7 +25,8 @@ module ahb_slave (
   output logic [1:0]  counter_index,
   output logic [31:0] counter_write_data,
   input  logic        counter_acknowledge,    // synchronized
-  input  logic [31:0] counter_snapshot        // held by the core while acknowledged
+  input  logic [31:0] counter_snapshot,       // held by the core while acknowledged
+  input  logic        counter_saturated       // synchronized
 );
 
   localparam logic [1:0] TRANS_NONSEQ = 2'b10;
@@ -236,7 +237,7 @@ module ahb_slave (
   always_comb begin
     case (read_source)
       SOURCE_CONTROL: ahb_hrdata = {29'd0, control};
-      SOURCE_STATUS: ahb_hrdata = {30'd0, core_reset, channel_busy};
+      SOURCE_STATUS: ahb_hrdata = {29'd0, counter_saturated, core_reset, channel_busy};
       SOURCE_COUNTER: ahb_hrdata = read_data;
       default: ahb_hrdata = 32'd0;
     endcase

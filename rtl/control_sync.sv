@@ -41,6 +41,7 @@ module control_sync (
   logic [1:0]  counter_index;
   logic [31:0] counter_write_data;
   logic [31:0] counter_snapshot;
+  logic        counter_saturated_fabric;
 
   logic        fabric_running_core;
   logic        fabric_reset_core;
@@ -49,6 +50,7 @@ module control_sync (
   logic        invalidate_acknowledge_core;
   logic        counter_request_core;
   logic        counter_acknowledge_core;
+  logic        counter_saturated_core;
 
   // FABRIC SIDE
   ahb_slave u_ahb (
@@ -73,7 +75,8 @@ module control_sync (
     .counter_index          (counter_index),
     .counter_write_data     (counter_write_data),
     .counter_acknowledge    (counter_acknowledge_fabric),
-    .counter_snapshot       (counter_snapshot)
+    .counter_snapshot       (counter_snapshot),
+    .counter_saturated      (counter_saturated_fabric)
   );
 
   // INTO HCLK
@@ -100,6 +103,15 @@ module control_sync (
     .rst_n (hresetn),
     .d     (counter_acknowledge_core),
     .q     (counter_acknowledge_fabric)
+  );
+
+  // STATUS.saturated has no reset on this side: a fabric reset leaves it, and
+  // it follows the core side's flag, which a core reset clears.
+  sync_2ff u_saturated_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (counter_saturated_core),
+    .q     (counter_saturated_fabric)
   );
 
   // INTO CLK
@@ -177,7 +189,8 @@ module control_sync (
     .counter_index       (counter_index),
     .counter_write_data  (counter_write_data),
     .counter_acknowledge (counter_acknowledge_core),
-    .counter_snapshot    (counter_snapshot)
+    .counter_snapshot    (counter_snapshot),
+    .counter_saturated   (counter_saturated_core)
   );
 
 endmodule

@@ -18,7 +18,10 @@ module hit_counters (
   input  logic [1:0]  counter_index,
   input  logic [31:0] counter_write_data,
   output logic        counter_acknowledge,
-  output logic [31:0] counter_snapshot
+  output logic [31:0] counter_snapshot,
+
+  // STATUS.saturated, on the free-running clock
+  output logic        counter_saturated
 );
 
   localparam logic [1:0] OPERATION_READ = 2'd0;
@@ -34,6 +37,7 @@ module hit_counters (
   logic [2:0]  l1_miss_event;
   logic [2:0]  increment [4];
   logic [31:0] value [4];
+  logic [3:0]  clamped;
 
   // EVENT REGISTER
   always_ff @(posedge clk) begin
@@ -105,6 +109,23 @@ module hit_counters (
     end
 
     assign value[index] = count;
+
+    // An addition that the saturation clamps: counting enabled, no load of this
+    // counter, and a carry out of bit 31. A clear takes the flag below.
+    assign clamped[index] = count_enable && !load && sum[32];
+  end
+
+  // SATURATED
+  // Sticky: set when any counter drops events at its saturation, cleared by a
+  // clear and by a core reset. A load leaves it, since it cannot restore the
+  // events that were dropped. The register takes the free-running clock, not a
+  // counter's gated one, so that it sees every counter's clamps.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      counter_saturated <= 1'b0;
+    end else if (clamped != 4'd0) begin
+      counter_saturated <= 1'b1;
+    end
   end
 
   // SNAPSHOT

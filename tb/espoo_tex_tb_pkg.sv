@@ -19,6 +19,7 @@ package espoo_tex_tb_pkg;
   localparam logic [31:0] CMD_CLEAR         = 32'h2;
   localparam logic [31:0] STATUS_BUSY       = 32'h1;
   localparam logic [31:0] STATUS_CORE_RESET = 32'h2;
+  localparam logic [31:0] STATUS_SATURATED  = 32'h4;
 
   // AHB CODES
   localparam logic [1:0] TRANS_IDLE   = 2'b00;

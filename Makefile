@@ -18,8 +18,6 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/spares.mk
 -include flow/pins.mk
--include flow/eco2.mk
--include tools/eco.mk
 -include flow/pictures.mk
 -include flow/flow.mk
 -include model/model.mk
@@ -44,13 +42,11 @@ doc-images:
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/doc_image.tcl
 
 # SIGN-OFF
-# Every level is rebuilt from its sources to GDS, the sign-off command runs on each, the bank first because the
-# top's run reads the bank's, then on the ECO of release 1.4 made on the rebuilt top, and then the project's own
-# checks on release 1.3's levels and on the ECO, the spare-cell and pin checks among them. Each step runs even
-# when an earlier one failed, so that one pass shows every failure, and the target fails at the end.
-SIGNOFF_STEPS = signoff-l1_bank signoff-espoo_tex signoff-espoo_tex_eco2 checks check-spares-l1_bank \
-  check-spares-espoo_tex check-pins-espoo_tex checks-eco2 check-spares-espoo_tex_eco2 check-spares-eco2-selftest \
-  check-pins-espoo_tex_eco2
+# Both levels are rebuilt from their sources to GDS, the sign-off command runs on each, the bank first because the
+# top's run reads the bank's, and then the project's own checks, the spare-cell and pin checks among them. Each
+# step runs even when an earlier one failed, so that one pass shows every failure, and the target fails at the end.
+SIGNOFF_STEPS = signoff-l1_bank signoff-espoo_tex checks check-spares-l1_bank check-spares-espoo_tex \
+  check-pins-espoo_tex
 
 signoff:
 	@status=0; \
@@ -64,4 +60,4 @@ signoff:
 # levels, with a manifest, under build/handoff/LEVEL. On a frozen build folder, add HANDOFF_FROM_VIEWS=1 (see
 # flow/handoff.mk).
 .PHONY: handoff
-handoff: handoff-l1_bank handoff-espoo_tex handoff-espoo_tex_eco2
+handoff: handoff-l1_bank handoff-espoo_tex

@@ -9,7 +9,7 @@ CHECK_FLOORPLAN = python3 flow/check_floorplan.py
 .PHONY: ci ci-lock ci-sources-l1_bank ci-sources-espoo_tex ci-early-l1_bank ci-early-espoo_tex \
   check-floorplan-l1_bank check-floorplan-espoo_tex check-floorplan-selftest
 
-ci: ci-lock check-floorplan-selftest ci-sources-l1_bank ci-sources-espoo_tex ci-sources-espoo_tex_eco2 \
+ci: ci-lock check-floorplan-selftest ci-sources-l1_bank ci-sources-espoo_tex \
   place-l1_bank equiv-l1_bank \
   ci-early-l1_bank ci-early-espoo_tex check-floorplan-l1_bank check-floorplan-espoo_tex checks-selftest \
   check-xprop check-slvt check-shift check-spares-selftest check-pins-selftest ci-spares-l1_bank

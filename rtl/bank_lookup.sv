@@ -49,6 +49,7 @@ module bank_lookup (
   output logic        miss_push,
 
   // SRAM PORT
+  output logic        ram_access,
   output logic        ram_enable,
   output logic        ram_write,
   output logic [7:0]  ram_row,
@@ -183,6 +184,7 @@ module bank_lookup (
   // entry. The way bits take the read ways last, as they come latest.
   assign other_row = beat_valid ? {beat_set, beat_way, beat_sector} : {queue_set, queue_way, queue_sector};
   assign ram_enable = beat_valid || fast_hit || (port_free && queue_ready);
+  assign ram_access = beat_valid || (slot_owned && (head_valid || queue_ready));
   assign ram_write = beat_valid;
   assign ram_row[7:4] = fast_hit ? head_set : other_row[7:4];
   assign ram_row[3] = read_ways[2] || read_ways[3] || (other_row[3] && !read_ways[0] && !read_ways[1]);

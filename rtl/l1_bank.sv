@@ -107,6 +107,7 @@ module l1_bank #(
   logic         miss_blocked;
   logic         miss_push;
 
+  logic         ram_access;
   logic         ram_enable;
   logic         ram_write;
   logic [7:0]   ram_row;
@@ -248,6 +249,7 @@ module l1_bank #(
     .queue_pop        (queue_pop),
     .miss_blocked     (miss_blocked),
     .miss_push        (miss_push),
+    .ram_access       (ram_access),
     .ram_enable       (ram_enable),
     .ram_write        (ram_write),
     .ram_row          (ram_row),
@@ -313,6 +315,8 @@ module l1_bank #(
   for (genvar slice = 0; slice < 4; slice++) begin : g_ram
     bank_ram u_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
+      .access     (ram_access),
       .enable     (ram_enable),
       .write      (ram_write),
       .row        (ram_row),
@@ -354,6 +358,7 @@ module l1_bank #(
 
   // CHECKS
   port_conflict: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ##2 ~(ram_write && read_valid));
+  access_covers_enable: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ##2 (~ram_enable || ram_access));
   read_without_slot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ##2 (~read_valid || slot_owned));
 
 endmodule

@@ -42,6 +42,7 @@ module reorder_buffer (
   logic [4:0]         tag [ENTRIES];
   logic               read_valid;
   logic               read_issue;
+  logic               read_access;
   logic [5:0]         read_index;
   logic [127:0]       read_data;
   logic               output_free;
@@ -119,9 +120,11 @@ module reorder_buffer (
 
   rob_ram u_ram_low (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (merge_valid),
     .write_address (merge_index),
     .write_data    (merge_data[63:0]),
+    .read_access   (read_access),
     .read_enable   (read_issue),
     .read_address  (read_index),
     .read_data     (read_data[63:0])
@@ -129,9 +132,11 @@ module reorder_buffer (
 
   rob_ram u_ram_high (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (merge_valid),
     .write_address (merge_index),
     .write_data    (merge_data[127:64]),
+    .read_access   (read_access),
     .read_enable   (read_issue),
     .read_address  (read_index),
     .read_data     (read_data[127:64])
@@ -148,6 +153,7 @@ module reorder_buffer (
   assign issue_now = !read_valid & head_ready;
   assign issue_when_free = after_ready & any_select;
   assign read_issue = issue_now | (output_free & issue_when_free);
+  assign read_access = issue_now | after_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -188,5 +194,6 @@ module reorder_buffer (
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accept && count[6]));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0({read_valid, hit_select, merge_select}));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(merge_valid && ready[merge_index]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !read_issue || read_access);
 
 endmodule

@@ -130,11 +130,18 @@ module hit_counters (
 
   // SNAPSHOT
   // No reset, so a core reset cannot change a value that the fabric side is
-  // about to take.
-  always_ff @(posedge clk) begin
-    if (take_snapshot) begin
-      counter_snapshot <= value[counter_index];
-    end
+  // about to take. Its clock gate opens only for a read operation.
+  logic snapshot_clock;
+
+  clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (take_snapshot),
+    .test_enable (scan_en),
+    .gclk        (snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock) begin
+    counter_snapshot <= value[counter_index];
   end
 
 endmodule

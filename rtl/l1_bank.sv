@@ -298,6 +298,7 @@ module l1_bank #(
   miss_queue u_miss (
     .clk         (clk),
     .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .push        (miss_push),
     .push_tag    (head_tag),
     .push_set    (head_set),

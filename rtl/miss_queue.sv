@@ -5,6 +5,7 @@ module miss_queue #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // PUSH FROM THE LOOKUP
   input  logic        push,
@@ -65,13 +66,29 @@ module miss_queue #(
 
   // ENTRIES
   // The tail is loaded at every edge with room, push or not, so the late push
-  // only moves the pointer.
-  always_ff @(posedge clk) begin
-    if (!queue_full || send) begin
-      queue_tag[write_pointer] <= push_tag;
-      queue_set[write_pointer] <= push_set;
-      queue_way[write_pointer] <= push_way;
+  // only moves the pointer. Each entry has a clock gate, enabled from registers.
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic        entry_clock;
+    logic [33:0] stored_tag;
+    logic [3:0]  stored_set;
+    logic [1:0]  stored_way;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((!queue_full || send) && write_pointer == POINTER_WIDTH'(index)),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      stored_tag <= push_tag;
+      stored_set <= push_set;
+      stored_way <= push_way;
     end
+
+    assign queue_tag[index] = stored_tag;
+    assign queue_set[index] = stored_set;
+    assign queue_way[index] = stored_way;
   end
 
   // MISS OUTPUT REGISTER

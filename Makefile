@@ -18,6 +18,7 @@ include tools/tools.mk
 -include flow/handoff.mk
 -include flow/spares.mk
 -include flow/pins.mk
+-include flow/sram_clocks.mk
 -include flow/pictures.mk
 -include flow/flow.mk
 -include model/model.mk
@@ -43,10 +44,11 @@ doc-images:
 
 # SIGN-OFF
 # Both levels are rebuilt from their sources to GDS, the sign-off command runs on each, the bank first because the
-# top's run reads the bank's, and then the project's own checks, the spare-cell and pin checks among them. Each
-# step runs even when an earlier one failed, so that one pass shows every failure, and the target fails at the end.
+# top's run reads the bank's, and then the project's own checks, the spare-cell, pin and SRAM clock checks among
+# them. Each step runs even when an earlier one failed, so that one pass shows every failure, and the target fails
+# at the end.
 SIGNOFF_STEPS = signoff-l1_bank signoff-espoo_tex checks check-spares-l1_bank check-spares-espoo_tex \
-  check-pins-espoo_tex
+  check-pins-espoo_tex check-sram-clocks-l1_bank check-sram-clocks-espoo_tex check-sram-clocks-selftest
 
 signoff:
 	@status=0; \

@@ -1303,181 +1303,169 @@ the step meant to remove them:
 Release 1.4 ECO
 ===============
 
-Release 1.4 adds STATUS.saturated (*ESPOO-TEX ports and registers*,
-Registers and Counters) as a change to the metal and via masks of release 1.3's routed
-top. Every cell, the fill, the pins and the outline stay where release 1.3
-put them. The patch is built from release 1.3's spare cells, and its new
-wires run on M1 to M4, so every mask from V4 up is reused. The bank and
-release 1.3's own top level are not touched.
+Release 1.4 added STATUS.saturated (*ESPOO-TEX ports and registers*,
+Registers and Counters) as a change to the metal and via masks of release
+1.3's routed top, built from its spare cells, with the bank untouched. Its
+patches, stage script, spare table and sign-off configuration live at
+commit ``da2b62d`` (see the README's release table). Release 1.5 carries
+the same function in the RTL.
 
-The RTL change stands as ``eco/eco2_rtl.patch``, with the bench and model
-changes beside it, and ``make eco2-src`` applies them to a copy. The layout
-change is ``flow/espoo_tex_eco2/eco.tcl``, run by ``make eco2`` on release
-1.3's final database, which ``make`` rebuilds from the same inputs. It
-writes the level ``espoo_tex_eco2``.
 
-Taps
-----
+Release 1.5
+===========
 
-The patch reads nets of release 1.3's netlist. Synthesis kept neither the
-carry out of bit 31 of any counter's saturating addition nor a decode of
-the STATUS read, because the clamp of each bit was merged into that bit's
-next-state logic. It did keep the carries into bits 30 and 31 and the count
-bits themselves, so the carry out is rebuilt from them:
+Release 1.5 rebuilds both levels to take back the power that the SRAM clock
+pins draw on cycles with no access. Release 1.4's sign-off puts
+``espoo_tex`` at 169.26 mW at TT on the bench's workload, four banks at
+34.32 mW and 32.00 mW of the top's own. The kit's SRAM models charge
+1.345 pJ on every clock edge, 2.96 mW a pin, whatever the enable holds, so
+the 18 SRAMs' 20 clock pins draw 59 mW, most of it on cycles without an
+access. Every figure here comes from *ESPOO-TEX power record*, Release 1.4
+baseline, and the gains measured on the release run are in its release 1.5
+section.
 
-- L0_HITS and REQUESTS: carry out = carry into bit 31 and count[31].
-- L1_HITS: carry out = carry into bit 30, count[30] and count[31]. No net
-  carries the carry into bit 31.
-- L1_MISSES: as L1_HITS, since only the true carry into bit 31 is kept and
-  the OR gates need it inverted.
+RTL freeze
+----------
 
-``flow/espoo_tex_eco2/taps.py`` finds every net that carries a wanted
-signal by simulating release 1.3's netlist on 4,096 random register states
-against the RTL's function of that signal. ``flow/espoo_tex_eco2/taps.csv``
-lists the taps that the patch uses with their polarity, and the stage
-starts only when each one still carries its signal. The tap list with each
-net's setup slack at SS and the spares within reach is the first section
-of the ECO's report (see the run record).
+The RTL freeze of release 1.2 is reopened for the measures below only.
+Commit ``beda59d`` folds release 1.4's two patches into ``rtl/`` and
+``tb/`` unchanged, and the bench stays as it is from there on, so the
+workload that the power is measured on does not move. Each later RTL
+change names its measure here and in its commit. The RTL is frozen again
+at the commit named in the last subsection, before the final layouts.
 
-Logic
------
+SRAM clock gates
+----------------
 
-The flag's next state is
-
-    saturated' = core running and no clear and (saturated or clamped)
-
-where a counter clamps when its carry out is 1, counting is enabled and
-that counter is not loaded. The gates work on the inverted outputs of the
-flops:
-
-- one OR4 or OR5 per counter gives "adds nothing that is clamped" from the
-  inverted carry, the inverted top count bits, the load of that counter and
-  count_enable low;
-- two AND3 gates join the four with the flag's own QN ("stays clear");
-- a NOR3 of "stays clear", the core reset (high in reset) and the clear
-  gives the D input of the flag.
-
-count_enable and the core reset are tapped once each, beside their own
-trees, because their nets reach M5 and M6. count_enable low is copied by
-the spare buffer of cluster c19, 4.1 um from its flop, and the reset is
-taken from the tree net ``net9058``, 0.8 um from the NOR3. The read side
-adds ``(read source = STATUS) and synchronized flag`` to read data bit 2
-ahead of its port buffer: a NOR3 of the read source flops and the second
-stage's QN, and an OR2 with the old bit.
-
-Spare table
------------
-
-``flow/espoo_tex_eco2/spares.csv`` gives each of the patch's 16 gates one
-spare, with its inputs and output net, and each spare flop its clock leaf.
-The stage reads it as it stands.
+Each SRAM clock pin gets a clock gate of its own, an ICGx1 in
+``bank_ram`` and ``rob_ram``: four in each bank and two in each ROB
+register file, one for ``rclk`` and one for ``wclk``. ``ce_in``,
+``ren_in`` and ``wen_in`` stay exact. The gate's enable must settle before
+the gate's clock edge, which comes about 40 ps ahead of the registers'
+(see *Clocking the SRAM gates*), so where the exact access is decided late
+in the cycle the gate takes a superset of it built from registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 8 54
+   :widths: 20 36 16 28
 
-   * - Gate
-     - Spare
-     - Cluster
-     - Inputs
-   * - count_disabled
-     - buffer
-     - c19
-     - count_enable low (``_05152_``)
-   * - no_clamp_l0_hits
-     - or4
-     - c07
-     - carry into 31, count[31], load, count_enable low
-   * - no_clamp_l1_hits
-     - or5
-     - c07
-     - carry into 30, count[30], count[31], load, count_enable low
-   * - no_clamp_l1_misses
-     - or5
-     - c15
-     - carry into 30, count[30], count[31], load, count_enable low
-   * - no_clamp_requests
-     - or4
-     - c17
-     - carry into 31, count[31], load, count_enable low
-   * - no_clamp_low
-     - and3
-     - c17
-     - the first three counters
-   * - stays_clear
-     - and3
-     - c07
-     - no_clamp_low, REQUESTS, the flag's QN
-   * - clear
-     - inverter
-     - c16
-     - clear, inverted (``_09553_``)
-   * - saturated_next
-     - nor3
-     - c16
-     - stays_clear, core reset, clear
-   * - saturated
-     - flop
-     - c07
-     - D from saturated_next, clock ``clknet_leaf_60_clk_tap_west_block``
-   * - sync1_d, sync1
-     - inverter, flop
-     - c17
-     - the flag; clock ``clknet_leaf_3_hclk``
-   * - sync2_d, sync2
-     - inverter, flop
-     - c15
-     - the first stage; clock ``clknet_leaf_3_hclk``
-   * - status_saturated
-     - nor3
-     - c14
-     - read source bits, the second stage's QN
-   * - hrdata2
-     - or2
-     - c14
-     - old read data bit 2 (``net401``), status_saturated; drives the
-       port buffer ``output401``
+   * - Clock pin
+     - Gate enable
+     - Duty
+     - Expected gain
+   * - bank SRAM ``clk`` (4 a bank)
+     - ``beat_valid or (slot_owned and (head_valid or queue_ready))``, a
+       superset of ``ce_in``, whose fast hit comes from this cycle's tag
+       compare
+     - 0.195 to 0.235 (``ce_in`` 0.195)
+     - 9.06 to 9.52 mW a bank, 36.2 to 38.1 mW for four
+   * - ROB ``rclk`` (2)
+     - ``issue_now or after_ready``, a superset of ``ren_in``, which goes
+       through ``ret_ready``
+     - at least 0.421 (``ren_in``)
+     - up to 3.43 mW
+   * - ROB ``wclk`` (2)
+     - ``merge_valid``, equal to ``wen_in`` and a register
+     - 0.727
+     - 1.61 mW
 
-The spare flops keep SE and SI on their ties, so none is on a scan chain.
-Each spare flop stores the RTL register's value, not its complement: the
-synchronizer stages take their D inputs through an inverter from the QN
-before them, as the synthesized synchronizers do.
+The supersets hold by construction: a fast hit needs a valid head and an
+owned slot, and a read issue needs the head ready with nothing in the read
+stage or the entry after it ready. Assertions in ``l1_bank`` and
+``reorder_buffer`` check them on every cycle of every bench run. Both SRAM
+models hold their read data over an edge with the enable low, so a
+suppressed edge changes nothing that the logic sees.
 
-Clock leaves
-------------
+The gates' test enable is ``scan_en``. In shift mode every gate is open and
+the SRAMs are clocked at every shift edge, with ``ce_in``, ``we_in`` and
+the addresses driven from flops that are shifting, as in release 1.4, so
+an SRAM's content after a shift is undefined. No SRAM is on a chain.
 
-A spare flop joins a leaf net of its clock's tree with no clock gate
-between the leaf and the root. The counters' own gated clocks would miss a
-clamp of another counter in a cycle with no event of their own. Of the
-ungated leaves within 30 um of the flop, the stage takes one whose sinks
-keep at least 15 ps of hold at FF (the 5 ps target and 10 ps for the new
-load and branch) and whose wire stays on M1 to M4, and of those the one
-whose mean arrival at SS lies nearest the clock's mean, so that the skew
-over the top's registers does not grow. The spare table names the result,
-and the stage stops when the two differ. Both synchronizer stages hang on
-one hclk leaf, whose single sink had +37.8 ps of hold; the three hclk
-leaves of the AHB slave had 9.3 to 12.9 ps and were passed over.
+The overhead is one ICGx1 a pin and, at the top, one more BUFx12f, since
+the ROB's two pins no longer share a buffer. The expected gain of the gates
+is 36.2 to 38.1 mW in the four banks and up to 5.04 mW in the ROB, at most
+43.1 mW for ``espoo_tex``, against the targets of at most 26.0 mW for the
+bank, 28.0 mW for the top's own and 132 mW in all. The saving is the kit's
+models': a real SRAM draws less on an edge without an access, so on silicon
+the gates save less. The 4 mW allowance for each SRAM stands unchanged.
 
-Routing and masks
------------------
+Register gating
+---------------
 
-Nets that lost a pin (the ties of the used spares and the old read data
-net) are routed again, nets that gained pins keep their wires and get a
-branch, and new nets are routed. Every touched net whose own wire stays on
-M4 or below is held to M2 to M4. The frozen check holds V4 to M9, and the
-stage's report, the frozen figures and ``flow/espoo_tex_eco2/layer_diff.py``
-give what changed on the lower layers.
+A register group gets a clock gate when its enable is low on most of the
+workload's cycles, it has at least eight flops to a gate, it is not a port
+register (its D from an input port or its Q into an output port with no
+register between), its enable comes straight from registers or kept at
+least 90 ps of setup at SS in release 1.4, and it is not state that the
+lookup writes in its own cycle (LRU, ready bits, lock counters keep their
+data enables). The gate moves the check to its enable pin, clocked earlier
+and with more setup than a flop.
 
-Crossing
---------
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 12 34
 
-The flag crosses into hclk through the two spare flops of clusters c17 and
-c15, 4.6 um apart on one leaf, declared to the crossings check as a
-synchroniser from ``spare_c07_a_flop``. The clk to hclk paths keep the
-SDC's bound of one clk period. The order of the flag's crossing against
-STATUS.busy after a CMD clear is counted in edges in *ESPOO-TEX ports
-and registers*, Counters.
+   * - Group
+     - Flops
+     - Load duty
+     - Gain
+     - Decision
+   * - bank miss queue entries
+     - 160
+     - 0.25 to 0.5
+     - 0.105 mW
+     - a gate for each of the four entries, enabled from the pointer,
+       count and credits
+   * - top counter snapshot
+     - 32
+     - 0.002
+     - 0.024 mW
+     - one gate, enabled by the read operation
+   * - bank input buffer entries
+     - 400
+     - 0.125 to 0.25
+     - 0.395 mW
+     - none: port registers of ``dsp_*``
+   * - bank pending queue age bits
+     - 276
+     - 0.08
+     - 0.220 mW
+     - none: each bit is written when either of its two entries is the
+       free one, so no eight bits share an enable
+   * - top L0 age bits
+     - 32
+     - 0.08 to 0.12
+     - 0.022 mW
+     - none: 26 enables over 32 bits
+   * - AHB read data and counter write data
+     - 32 each
+     - 0.01, 0.0
+     - 0.015 mW each
+     - none: port registers of ``ahb_hrdata`` and ``ahb_hwdata``
 
+The spine stations are gated already, and the record puts the data that
+moves on the spine without a valid at 0.15 mW, so no spine measure is
+made. The threshold mix is no measure either: the top's SLVT cells leak
+about 0.1 mW at TT in all. The SLVT share stays at or below release 1.4's
+22.5% and is reported.
+
+Clocking the SRAM gates
+-----------------------
+
+An ICGx1 cannot drive the SRAM's 25 fF clock pin within the SRAMs' 227 ps
+transition at SS (357 ps of transition and 176 ps of delay), and ICG cells
+are kept from repair. Each gate therefore drives a BUFx12f beside its pin,
+the buffer that fed the pin before, and the pair takes about 63 ps at SS.
+Both levels' clock scripts take each gate's clock input off the clock before
+the tree is built and, once it is built, join it to the register tree near
+the leaf buffer nearest to the pin: at that leaf's input net or up to three
+levels above it, whichever brings the SRAM pin nearest to the mean arrival
+of that leaf's registers at the worse corner. The SRAM pins so keep the
+arrival of release 1.4's clock plan (the bank's mean, the west block's aim
+at the top), and the clock report gives them as a region with their
+buffer and gate. The scripts stop when an SRAM pin is on a net without a
+gate, is unconnected, or a gate is unloaded; ``make
+check-sram-clocks-selftest`` shows the routed check failing on both faults.
 
 Protocol models
 ===============

@@ -226,6 +226,65 @@ if {[dict size $regions] && [dict exists $means clk]} {
   }
 }
 
+# SRAM CLOCK PINS
+# The SRAMs' clock pins form a region of their own, aimed at the mean arrival of clk (SRAM_PLAN in ps moves the
+# aim), each with the cells between it and the register tree: its buffer and its clock gate.
+proc branch_cells {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      lappend cells "[string map {\\ ""} [$inst getName]] ($master)"
+      break
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      break
+    }
+    lappend cells "[string map {\\ ""} [$inst getName]] ($master)"
+    set net [[$inst findITerm A] getNet]
+  }
+  return $cells
+}
+
+if {[dict exists $means clk]} {
+  set mean [dict get $means clk]
+  set planned [expr {[info exists ::env(SRAM_PLAN)] && $::env(SRAM_PLAN) ne "" ? double($::env(SRAM_PLAN)) : 0.0}]
+  set limit [expr {[info exists ::env(REGION_LIMIT)] ? $::env(REGION_LIMIT) : 20}]
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [block_latency [$master getName] 0.0] ne ""} {
+      continue
+    }
+    foreach name {clk rclk wclk} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend pins $iterm [sta::find_pin [string map {\\ ""} "[$inst getName]/$name"]]
+      }
+    }
+  }
+  if {[llength $pins]} {
+    set times [lmap {iterm pin} $pins { latency $pin }]
+    set aim [expr {$mean + $planned}]
+    set region_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set minimum [tcl::mathfunc::min {*}$times]
+    set maximum [tcl::mathfunc::max {*}$times]
+    set worst [expr {max(abs($minimum - $aim), abs($maximum - $aim))}]
+    line ""
+    line [format "%-12s %8s %8s %8s %8s %8s %8s %8s  %s" region pins planned mean minimum maximum "mean off" \
+      "worst off" "within $limit ps of the plan"]
+    line [format "%-12s %8d %+8.1f %8.1f %8.1f %8.1f %+8.1f %8.1f  %s" sram_clocks [llength $times] $planned \
+      $region_mean $minimum $maximum [expr {$region_mean - $aim}] $worst \
+      [expr {abs($region_mean - $aim) <= $limit ? "mean yes" : "mean NO"}][expr {$worst <= $limit ? ", all yes" : ", all no"}]]
+    foreach {iterm pin} $pins {
+      line [format "  %-44s %8.1f %+8.1f  %s" [get_full_name $pin] [latency $pin] [expr {[latency $pin] - $aim}] \
+        [join [branch_cells $iterm] " < "]]
+    }
+  }
+}
+
 # PORT REGISTERS
 set inputs {}
 foreach port [all_inputs -no_clocks] {

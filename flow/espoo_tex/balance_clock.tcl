@@ -304,6 +304,7 @@ proc balance_gates {update} {
       }
       $iterm disconnect
       $iterm connect [[$driver findITerm A] getNet]
+      lappend ::removed_delay_nets [$net getName] [[[$driver findITerm A] getNet] getName]
       lappend moves $inst $net $error
     }
     if {![llength $moves]} {
@@ -319,6 +320,7 @@ proc balance_gates {update} {
           $region($tap,$corner)))}]
       }
       if {$now >= $error} {
+        lappend ::removed_delay_nets [[[$inst findITerm CLK] getNet] getName] [$net getName]
         [$inst findITerm CLK] disconnect
         [$inst findITerm CLK] connect $net
         incr undone

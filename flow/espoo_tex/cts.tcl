@@ -33,21 +33,13 @@ if {[info exists ::env(ROUTER_SETTINGS_TCL)]} {
 # The tree is estimated on M5, where its middle levels run, instead of the platform's clock average.
 set_wire_rc -clock -layer M5
 
-# SRAM CLOCK PINS
-# The ROB SRAMs come off the clock here and join the register tree after it is built, so that the builder
-# does not give them a macro tree of their own, clocked well before the registers around them.
+# SRAM CLOCK GATES
+# The gates of the ROB SRAMs come off the clock here and join the register tree after it is built, so that the
+# builder neither gives the SRAMs a macro tree of their own, clocked well before the registers around them, nor
+# builds a tree behind their gates.
+source [file join [file dirname [info script]] .. sram_clocks.tcl]
+sram_gates_off_clock
 set clock_net [[$block findBTerm clk] getNet]
-set ::sram_clocks {}
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "l1_bank"} {
-    lappend ::sram_clocks [$inst getName] [[$iterm getMTerm] getName]
-  }
-}
-foreach {name pin} $::sram_clocks {
-  [[$block findInst $name] findITerm $pin] disconnect
-}
-puts "SRAM clock pins taken off the clock: [expr {[llength $::sram_clocks] / 2}]"
 
 # TRUNK
 # clk comes down the pair channel, which has no rows, to a root buffer in the spine. From there the trunk runs
@@ -139,7 +131,7 @@ detailed_placement
 # get no tree.
 set gated {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $::sram_gates} {
     lappend gated [[[$inst findITerm GCLK] getNet] getName]
   }
 }

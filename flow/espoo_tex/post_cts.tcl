@@ -32,16 +32,13 @@ if {![llength $leaves]} {
 }
 
 # SRAM CLOCK PINS
-# Each ROB SRAM gets a buffer of its own for its read and write clock, fed from the net that feeds the leaf
-# buffer nearest to its pins, so that it is clocked with the registers around it.
-set srams [dict create]
-foreach {name pin} $::sram_clocks {
-  dict lappend srams $name $pin
-}
+# Each ROB SRAM clock pin gets its gate's BUFx12f beside it, and the gate joins the west block's tree near the
+# leaf buffer nearest to the pin, so that the SRAM is clocked with the registers around it.
+set entries {}
 set index 0
-dict for {name pins} $srams {
+foreach {name pin gate} $::sram_gates {
   set sram [$block findInst $name]
-  lassign [[$sram findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
+  lassign [[$sram findITerm $pin] getAvgXY] found pin_x pin_y
   set nearest ""
   foreach leaf $leaves {
     lassign [$leaf getLocation] x y
@@ -51,25 +48,21 @@ dict for {name pins} $srams {
       set shortest $distance
     }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "sram_clock_buffer_$index"]
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [$sram findITerm $pin] connect $net
-  }
+  set buffer [sram_gate_buffer $name $pin $gate $index]
 
-  # Placed 3 um out from the pins, on the side of the SRAM that they face; legalized below
+  # Placed 3 um out from the pin, on the side of the SRAM that it faces; legalized below
   set box [$sram getBBox]
   set outward [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
   $buffer setLocation [expr {$pin_x + $outward * 3 * $dbu}] [expr {$pin_y - $dbu}]
   $buffer setPlacementStatus PLACED
-  puts [format "SRAM %s clocked beside %s" $name [$nearest getName]]
+  sram_gate_beside $gate $buffer $outward
+  lappend entries $name $pin $gate $nearest
   incr index
 }
 detailed_placement
 estimate_parasitics -placement
+sram_gates_join $entries {estimate_parasitics -placement}
+check_sram_clocks
 
 # BALANCE
 # The trunk's branches are evened out on the placement's wire estimates, and again at global route.
@@ -100,6 +93,7 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+check_sram_clocks
 
 # REPORTS
 set stage cts

@@ -111,24 +111,24 @@ proc sram_buffer_place {buffer x y channel_left channel_right} {
 }
 
 # SRAM CLOCK PINS
-# Each SRAM gets a buffer of its own, fed from the net that feeds the leaf buffer nearest to its clock pin, so
-# that it is clocked with the registers around it. On a leaf net itself its 25 fF pin slowed that leaf's edges
-# to 140 ps, and behind a BUFx4 like the leaf's it was clocked 30 ps after the mean at SS. Behind a BUFx12f it
-# comes within 7 ps of the mean. Only leaves in the channel that the pin faces count: a leaf beyond an SRAM is
-# near only as the crow flies, and its wire round the SRAM through the band below clocked SRAM 2 11 ps late.
+# Each SRAM's gate drives a BUFx12f of its own beside the pin, and joins the tree near the leaf buffer nearest to
+# the pin, so that the SRAM is clocked with the registers around it. On a leaf net itself the 25 fF pin slowed
+# that leaf's edges to 140 ps. Only leaves in the channel that the pin faces count: a leaf beyond an SRAM is near
+# only as the crow flies, and its wire round the SRAM through the band below clocked SRAM 2 11 ps late.
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set srams [lsort -unique [lmap {name pin gate} $::sram_gates { set name }]]
+set entries {}
 set index 0
-foreach name $::sram_clocks {
+foreach {name pin gate} $::sram_gates {
   set sram [$block findInst $name]
-  set pin [$sram findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
+  lassign [[$sram findITerm $pin] getAvgXY] found pin_x pin_y
   set box [$sram getBBox]
   set outward [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
   if {$outward > 0} {
     set channel_left [$box xMax]
     set channel_right [$core xMax]
-    foreach other $::sram_clocks {
+    foreach other $srams {
       set other_left [[[$block findInst $other] getBBox] xMin]
       if {$other_left >= $channel_left} {
         set channel_right [expr {min($channel_right, $other_left)}]
@@ -137,7 +137,7 @@ foreach name $::sram_clocks {
   } else {
     set channel_left [$core xMin]
     set channel_right [$box xMin]
-    foreach other $::sram_clocks {
+    foreach other $srams {
       set other_right [[[$block findInst $other] getBBox] xMax]
       if {$other_right <= $channel_right} {
         set channel_left [expr {max($channel_left, $other_right)}]
@@ -159,19 +159,18 @@ foreach name $::sram_clocks {
   if {$nearest eq ""} {
     error "no leaf buffer of the clock tree in the channel that $name faces"
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] "sram_clock_buffer_$index"]
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-
+  set buffer [sram_gate_buffer $name $pin $gate $index]
   sram_buffer_place $buffer [expr {$pin_x + $outward * 3 * $dbu}] [expr {$pin_y - $dbu}] $channel_left $channel_right
-  puts [format "SRAM %s clocked beside %s" $name [$nearest getName]]
+  sram_gate_beside $gate $buffer $outward
+  lappend entries $name $pin $gate $nearest
   incr index
 }
 detailed_placement
 set_dont_touch [get_cells sram_clock_buffer_*]
+estimate_parasitics -placement
+sram_gates_join $entries {estimate_parasitics -placement}
+set_dont_touch [get_nets sram_clock_*]
+check_sram_clocks
 
 # CONSTRAINTS AFTER THE TREE
 # Sourced once more with the tree built, so that the port delays count from the register nearest the mean
@@ -185,6 +184,7 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+check_sram_clocks
 
 # REPORTS
 set stage cts

@@ -19,8 +19,10 @@ export CTS_ARGS = -root_buf BUFx16f_ASAP7_75t_L \
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # REPAIR
-# The hold margin stays in the bank, because flat timing at the top reads hold inside it 4 to 6 ps worse.
-export SETUP_SLACK_MARGIN = 5
+# The hold margin stays in the bank, because flat timing at the top reads hold inside it 4 to 6 ps worse. Setup
+# is repaired to 40 ps, since the inputs have no time outside and their hold buffers otherwise took the input
+# registers below the project's 30 ps at SS (three on dsp_tag left +23.3 ps with a margin of 5).
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE

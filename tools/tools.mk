@@ -132,7 +132,8 @@ write_def_l1_bank = ODB_FILE=$(RESULTS_l1_bank)/$(1) DEF_FILE=$(2) $(LAYPNR) -ex
 LEFS_l1_bank = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_LEF)/fakeram_256x64.lef
 
-CTS_INPUTS_l1_bank = flow/l1_bank/route.mk flow/l1_bank/cts.tcl flow/l1_bank/post_cts.tcl flow/l1_bank/report_timing.tcl
+CTS_INPUTS_l1_bank = flow/l1_bank/route.mk flow/l1_bank/cts.tcl flow/l1_bank/post_cts.tcl flow/l1_bank/report_timing.tcl \
+  flow/sram_clocks.tcl
 GRT_INPUTS_l1_bank = flow/l1_bank/route_blockages.tcl flow/l1_bank/global_route.tcl
 ROUTE_INPUTS_l1_bank = flow/l1_bank/detail_route.tcl flow/l1_bank/fill.tcl
 FINAL_INPUTS_l1_bank = flow/l1_bank/final_report.tcl flow/l1_bank/image.tcl

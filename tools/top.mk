@@ -140,7 +140,7 @@ write_def_espoo_tex = ODB_FILE=$(RESULTS_espoo_tex)/$(1) DEF_FILE=$(2) $(LAYPNR)
 
 CTS_INPUTS_espoo_tex = tools/layout_settings.tcl flow/espoo_tex/route.mk flow/espoo_tex/cts.tcl flow/espoo_tex/post_cts.tcl \
   flow/espoo_tex/balance_clock.tcl flow/espoo_tex/scan_enable.tcl \
-  flow/espoo_tex/clock_latency.tcl flow/espoo_tex/report_timing.tcl
+  flow/espoo_tex/clock_latency.tcl flow/espoo_tex/report_timing.tcl flow/sram_clocks.tcl
 GRT_INPUTS_espoo_tex = flow/espoo_tex/pre_global_route.tcl flow/espoo_tex/global_route.tcl flow/espoo_tex/balance_clock.tcl
 ROUTE_INPUTS_espoo_tex = flow/espoo_tex/detail_route.tcl tools/finish_route.tcl flow/espoo_tex/fill.tcl \
   flow/espoo_tex/route_clock.tcl flow/espoo_tex/balance_clock.tcl flow/espoo_tex/clock_latency.tcl

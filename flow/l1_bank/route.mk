@@ -32,6 +32,8 @@ export POST_GLOBAL_ROUTE_TCL = $(BANK_DIR)/global_route.tcl
 # DETAILED ROUTE
 export PRE_DETAIL_ROUTE_TCL = $(BANK_DIR)/detail_route.tcl
 export GRT_SETUP_LIMIT = -10
+export POST_DETAIL_ROUTE_TCL = $(BANK_DIR)/route_hold.tcl
+export ROUTE_HOLD_MARGIN = 10
 
 # FILL
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \

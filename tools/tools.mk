@@ -135,7 +135,7 @@ LEFS_l1_bank = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7
 CTS_INPUTS_l1_bank = flow/l1_bank/route.mk flow/l1_bank/cts.tcl flow/l1_bank/post_cts.tcl flow/l1_bank/report_timing.tcl \
   flow/sram_clocks.tcl
 GRT_INPUTS_l1_bank = flow/l1_bank/route_blockages.tcl flow/l1_bank/global_route.tcl
-ROUTE_INPUTS_l1_bank = flow/l1_bank/detail_route.tcl flow/l1_bank/fill.tcl
+ROUTE_INPUTS_l1_bank = flow/l1_bank/detail_route.tcl flow/l1_bank/fill.tcl flow/l1_bank/route_hold.tcl
 FINAL_INPUTS_l1_bank = flow/l1_bank/final_report.tcl flow/l1_bank/image.tcl
 
 $(BUILD)/l1_bank/cts/inputs.sha: $(BUILD)/l1_bank/place/l1_bank.def FORCE

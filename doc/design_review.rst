@@ -309,7 +309,9 @@ reviewed the RTL patch, the spare table and the tap table of the change in the
 same way as the plan, by working cases through them. Rows E1 to E5 give the
 findings. Bench runs are those of the ECO's sign-off configuration, which
 applies the bench patch to release 1.3's bench, and the planted faults are its
-``[[fault]]`` entries (*ESPOO-TEX verification*, Release 1.4 bench).
+``[[fault]]`` entries (*ESPOO-TEX verification*, Release 1.4 bench). That
+configuration, its faults and the spare table stay at release 1.4's commit
+``da2b62d``.
 
 .. list-table::
    :header-rows: 1
@@ -383,3 +385,76 @@ applies the bench patch to release 1.3's bench, and the planted faults are its
      - *ESPOO-TEX ports and registers*, Saturated flag (the edge count), and
        ``+test=ahb`` (STATUS read back to back after each clear, the first
        read with busy at 0 returning 0)
+
+
+Release 1.5 review
+==================
+
+Release 1.5 gates the SRAM clocks and a few register groups to recover
+power (*ESPOO-TEX design specification*, Release 1.5). The review of its
+plan against the RTL, the clock scripts and release 1.4's power and
+activity figures found five faults, P1 to P5. Each row gives the fix in the
+plan and the test or run that covers it. Run names are those of the run
+records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - Both levels' clock scripts took every SRAM clock pin off the clock
+       and hung it on a new BUFx12f of the ungated tree. With a gate in
+       front of each SRAM, the gate would be left unloaded and the SRAMs
+       clocked on every edge again, and equivalence would fail only after
+       layout.
+     - serious
+     - The scripts take the gate's clock pin off the clock instead, keep the
+       BUFx12f between gate and pin, join the gate to the register tree, and
+       stop on an SRAM pin on an ungated net or an unloaded gate.
+     - ``make check-sram-clocks-l1_bank`` and ``-espoo_tex`` on the routed
+       layouts, ``check-sram-clocks-selftest`` (both faults fail), sign-off
+       ``equiv`` and ``power`` of the release run
+   * - P2
+     - An ICGx1 driving the 25 fF pin gives 357 ps of transition and 176 ps
+       of delay at SS, over the SRAMs' 227 ps limit, and repair cannot upsize
+       it. Clocked that much earlier, the ROB's read enable through
+       ``ret_ready`` would miss setup.
+     - serious
+     - The gate drives the BUFx12f beside the pin (about 63 ps together),
+       joined to the tree up to three levels above the pin's leaf. The bank
+       and ROB read gates take registered supersets of their enables, with
+       the duty that they cost in the power record.
+     - sign-off ``electrical`` and ``slack`` at SS, the ``sram_clocks``
+       region of the clock report, *ESPOO-TEX power record*
+   * - P3
+     - Gating register groups by duty alone moves their check to the gate's
+       enable, clocked 19 to 52 ps earlier with more setup than a flop. The
+       LRU, ready bits and lock counters, written by the lookup in its own
+       cycle, would fall under the 30 ps target in flat timing.
+     - serious
+     - Gates only for groups whose enable comes from registers or kept
+       90 ps at SS, never on port registers, and never on lookup-written
+       state. Two groups qualify.
+     - the register gating table of the specification, flat timing at SS
+       (``make checks``)
+   * - P4
+     - The top's SLVT cells leak 0.1 mW at TT in all, so a lower share
+       recovers almost no power.
+     - minor
+     - The threshold mix is no measure of the release, and its share stays
+       at or below release 1.4's 22.5%.
+     - sign-off SLVT figure and ``check-slvt`` of the release run
+   * - P5
+     - The 45 ps skew over the top's registers was met on one kept layout
+       only (69.7 ps on another seed), and the rebuilt top adds gated SRAM
+       branches in the west block.
+     - minor
+     - 45 ps stays the aim. A miss after three attempts stays open with its
+       cause from the clock survey.
+     - clock report of the release run and of a repeat run on another
+       placer seed (run record ``release1.5``)

@@ -98,8 +98,8 @@ proc sram_arrival {pin scene} {
 # whichever brings the SRAM pin nearest to the mean arrival of that leaf's registers at the worse corner. The gate
 # and buffer take about 63 ps at SS, some 40 more than the buffer alone that fed the pin before, so the gate
 # usually sits a level or two above the leaf. entries holds name, pin, gate and leaf for each SRAM pin; update
-# brings the parasitics up to date.
-proc sram_gates_join {entries update} {
+# brings the parasitics up to date; delay_limit is in ps.
+proc sram_gates_join {entries update {delay_limit ""}} {
   set block [ord::get_db_block]
   set scenes $::env(CORNERS)
   foreach {name pin gate leaf} $entries {
@@ -160,10 +160,82 @@ proc sram_gates_join {entries update} {
     set iterm [[$block findInst $gate] findITerm CLK]
     $iterm disconnect
     $iterm connect $net
-    puts [format "SRAM %s/%s: gate %s on %s, %d levels above leaf %s, off its registers %s" $name $pin $gate \
-      [$net getName] $level [$leaf getName] $offsets]
   }
   uplevel #0 $update
+
+  # DELAY BUFFER
+  # Given a delay limit, a gate whose SRAM is further off than that gets a BUFx2 (about 22 ps at SS) ahead of its
+  # clock pin, from the net chosen or the one above it, where that brings the SRAM nearer. The top's shallow west
+  # block tree left one ROB SRAM 21 ps late on the nearest net. The bank passes no limit: there such buffers put
+  # the SRAMs within 6 ps on the placement's estimates, but no nearer than without them once routed, and they
+  # left its global route three tracks into the reserve.
+  set index 0
+  foreach {name pin gate leaf} $entries {
+    lassign $best($gate) level error offsets
+    set chain $candidates($gate)
+    if {$delay_limit eq "" || $error <= $delay_limit} {
+      continue
+    }
+    set inst [$block findInst $gate]
+    set iterm [$inst findITerm CLK]
+    set chosen [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "sram_gate_delay_$index"]
+    set delayed [odb::dbNet_create $block "sram_gate_delay_$index"]
+    $delayed setSigType CLOCK
+    [$buffer findITerm Y] connect $delayed
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $delayed
+    set kept ""
+    foreach step {0 1} {
+      set above [lindex $chain [expr {min($level + $step, [llength $chain] - 1)}]]
+      [$buffer findITerm A] connect $above
+      detailed_placement
+      uplevel #0 $update
+      set now 0.0
+      set now_offsets {}
+      foreach scene $scenes {
+        set times [lmap sink $registers($gate) { sram_arrival $sink $scene }]
+        set aim [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set offset [expr {[sram_arrival [sta::find_pin [string map {\\ ""} $name/$pin]] $scene] - $aim}]
+        lappend now_offsets $scene [format %+.1f $offset]
+        set now [expr {max($now, abs($offset))}]
+      }
+      if {$now < $error} {
+        set error $now
+        set offsets $now_offsets
+        set kept $above
+        set best($gate) [list [expr {min($level + $step, [llength $chain] - 1)}] $error $offsets]
+      }
+      [$buffer findITerm A] disconnect
+    }
+    if {$kept eq ""} {
+      $iterm disconnect
+      $iterm connect $chosen
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $delayed
+    } else {
+      [$buffer findITerm A] connect $kept
+      incr index
+    }
+    detailed_placement
+    uplevel #0 $update
+  }
+
+  if {$index} {
+    set_dont_touch [get_cells sram_gate_delay_*]
+  }
+  foreach {name pin gate leaf} $entries {
+    lassign $best($gate) level error offsets
+    set net [[[$block findInst $gate] findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    set through [expr {$driver ne "NULL" && [string match sram_gate_delay_* [[$driver getInst] getName]] ? \
+      " through [[$driver getInst] getName]" : ""}]
+    puts [format "SRAM %s/%s: gate %s%s, %d levels above leaf %s, off its registers %s" $name $pin $gate \
+      $through $level [$leaf getName] $offsets]
+  }
 }
 
 # CHECK

@@ -61,7 +61,7 @@ foreach {name pin gate} $::sram_gates {
 }
 detailed_placement
 estimate_parasitics -placement
-sram_gates_join $entries {estimate_parasitics -placement}
+sram_gates_join $entries {estimate_parasitics -placement} 12.0
 check_sram_clocks
 
 # BALANCE

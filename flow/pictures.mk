@@ -26,7 +26,8 @@ pictures_top_def = $(firstword $(wildcard $(BUILD)/espoo_tex/final/espoo_tex.def
   pictures-selftest
 
 doc-pictures: picture-congestion-l1_bank picture-congestion-espoo_tex picture-units picture-merged \
-  picture-spares-l1_bank picture-spares-espoo_tex picture-clock-espoo_tex
+  picture-spares-l1_bank picture-spares-espoo_tex picture-clock-espoo_tex picture-sram-gates-l1_bank \
+  picture-sram-gates-espoo_tex
 
 picture-congestion-l1_bank picture-congestion-espoo_tex: picture-congestion-%:
 	$(PICTURES)/congestion_map.py --def $(BUILD)/$*/grt/$*.def \
@@ -75,6 +76,15 @@ picture-spares-l1_bank picture-spares-espoo_tex: picture-spares-%:
 	  --lef $(PICTURES_TECH_LEF) $(PICTURES_CELL_LEFS) $(PICTURES_MACRO_LEFS_$*) \
 	  --title "$* spare clusters" --run "$(PICTURES_RUN)" --width $(PICTURES_WIDTH_$*) \
 	  --out $(PICTURES_OUT)/$*_spares.png
+
+# SRAM CLOCK GATES
+# Each level's SRAMs with the clock gate and buffer in front of every clock pin and the routed wires between them.
+.PHONY: picture-sram-gates-l1_bank picture-sram-gates-espoo_tex
+picture-sram-gates-l1_bank picture-sram-gates-espoo_tex: picture-sram-gates-%:
+	$(PICTURES)/sram_gates.py --def $(BUILD)/$*/final/$*.def \
+	  --lef $(PICTURES_TECH_LEF) $(PICTURES_CELL_LEFS) $(PICTURES_MACRO_LEFS_$*) \
+	  --title "$* SRAM clock gates" --run "$(PICTURES_RUN)" --width $(PICTURES_WIDTH_$*) \
+	  --out $(PICTURES_OUT)/$*_sram_gates.png
 
 # CLOCK TREE
 # The top's registers coloured by clock arrival at SS, from a clock survey of the final layout with its extracted

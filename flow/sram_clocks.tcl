@@ -180,7 +180,7 @@ proc sram_gates_join {entries update {delay_limit ""}} {
     set iterm [$inst findITerm CLK]
     set chosen [$iterm getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "sram_gate_delay_$index"]
-    set delayed [odb::dbNet_create $block "sram_gate_delay_$index"]
+    set delayed [odb::dbNet_create $block "sram_gate_clock_$index"]
     $delayed setSigType CLOCK
     [$buffer findITerm Y] connect $delayed
     lassign [$inst getLocation] x y

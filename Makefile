@@ -48,7 +48,8 @@ doc-images:
 # them. Each step runs even when an earlier one failed, so that one pass shows every failure, and the target fails
 # at the end.
 SIGNOFF_STEPS = signoff-l1_bank signoff-espoo_tex checks check-spares-l1_bank check-spares-espoo_tex \
-  check-pins-espoo_tex check-sram-clocks-l1_bank check-sram-clocks-espoo_tex check-sram-clocks-selftest
+  check-pins-espoo_tex check-pins-l1_bank check-sram-clocks-l1_bank check-sram-clocks-espoo_tex \
+  check-sram-clocks-selftest
 
 signoff:
 	@status=0; \

@@ -8,7 +8,7 @@ PINS_OUT = $(BUILD)/checks/pins
 PINS_SELFTEST = $(BUILD)/checks/selftest
 PINS_CASES = tests/cases/pins
 
-.PHONY: pin-plan check-pins-espoo_tex check-pins-selftest
+.PHONY: pin-plan check-pins-espoo_tex check-pins-l1_bank check-pins-selftest
 
 # The floorplan numbers are taken as they stand, so that writing the table never rebuilds a layout.
 pin-plan:
@@ -22,6 +22,12 @@ check-pins-espoo_tex:
 	@mkdir -p $(PINS_OUT)
 	@$(call pins_check,$(BUILD)/espoo_tex/final/espoo_tex.def,$(PIN_PLAN)) > $(PINS_OUT)/espoo_tex.txt 2>&1; \
 	  status=$$?; cat $(PINS_OUT)/espoo_tex.txt; test $$status -eq 0
+
+# The bank's pins are those of release 1.4, from the table that flow/l1_bank/pins.tcl places them by.
+check-pins-l1_bank:
+	@mkdir -p $(PINS_OUT)
+	@$(call pins_check,$(BUILD)/l1_bank/final/l1_bank.def,flow/l1_bank/pins.csv) > $(PINS_OUT)/l1_bank.txt 2>&1; \
+	  status=$$?; cat $(PINS_OUT)/l1_bank.txt; test $$status -eq 0
 
 # SELF TEST
 # $(call pins_case,CASE) checks one layout of tests/cases/pins against the table beside it, into its own log.

@@ -41,6 +41,7 @@ export POST_PDN_TCL = $(BANK_DIR)/check_supply.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(BANK_DIR)/pins.tcl
+export BANK_PIN_TABLE = $(BANK_DIR)/pins.csv
 export PLACE_PINS_ARGS = -exclude left:* -exclude right:* -exclude top:*
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

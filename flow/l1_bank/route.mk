@@ -26,7 +26,11 @@ export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
+# On the router's default draw, release 1.5's bank with release 1.4's pins kept one gcell edge a track into the
+# reserve at the inner corner of SRAM 3 after repair, and a full route after the repair left six. Draw 1 ends
+# with none.
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_DIR)/route_blockages.tcl
+export ROUTE_DRAW = 1
 export POST_GLOBAL_ROUTE_TCL = $(BANK_DIR)/global_route.tcl
 
 # DETAILED ROUTE

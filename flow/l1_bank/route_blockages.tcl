@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTE DRAW
-# The flow routes on the router's default draw. ROUTE_DRAW, unset in the flow, lets a run judge another one.
+# ROUTE_DRAW picks the router's draw (route.mk sets it for the bank).
 if {[info exists ::env(ROUTE_DRAW)] && $::env(ROUTE_DRAW) ne ""} {
   set_global_routing_random -seed $::env(ROUTE_DRAW)
 }

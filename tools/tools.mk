@@ -150,14 +150,13 @@ $(BUILD)/l1_bank/grt/inputs.sha: $(BUILD)/l1_bank/cts/l1_bank.def FORCE
 	$(call content_stamp,cat $(BUILD)/l1_bank/cts/inputs.sha; sha256sum $(GRT_INPUTS_l1_bank))
 
 # laypnr ends a route that overfills the derated capacity with GRT-9010 and one that fits with none, so the
-# overflow is read from what follows the stage's last route, incremental or the hook's full one. Detailed routing
-# starts only from none.
+# overflow is read from what follows the stage's last incremental route. Detailed routing starts only from none.
 GRT_LOG_l1_bank = $(BUILD)/l1_bank/logs/asap7/l1_bank/base/5_1_grt.log
 
 $(BUILD)/l1_bank/grt/l1_bank.def: $(BUILD)/l1_bank/grt/inputs.sha
 	$(ORFS_ROUTE_l1_bank) do-5_1_grt
 	cp $(REPORTS_l1_bank)/l1_bank_grt_*.rpt $(@D)/
-	overflow=$$(sed -n '/^global_route -end_incremental\|^Full global route/h; /^global_route -end_incremental\|^Full global route/!H; $${x;p;}' \
+	overflow=$$(sed -n '/^global_route -end_incremental/h; /^global_route -end_incremental/!H; $${x;p;}' \
 	  $(GRT_LOG_l1_bank) | sed -n 's/.*GRT-9010\] [0-9]* gcell edges exceed the adjusted capacity by \([0-9]*\) tracks.*/\1/p' \
 	  | tail -1); \
 	echo "overflow     $${overflow:-0}" >> $(@D)/l1_bank_grt_summary.rpt; \

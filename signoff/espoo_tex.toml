@@ -296,3 +296,21 @@ sources.VSS = [
   ["M9", 453.340, 100.900],
   ["M9", 453.340, 104.900],
 ]
+
+# FAULTS
+# Planted faults in the clock gates of release 1.5, each a patch of the RTL that the bench must catch.
+[[fault]]
+patch = "tests/faults/gate_bank_access_narrow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_rob_read_narrow.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_miss_entry_any.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_snapshot_first_only.patch"
+fails = "bench"

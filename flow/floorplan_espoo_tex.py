@@ -18,6 +18,7 @@ SPINE = 10.8                     # bank to bank, about 10 um of rows inside the 
 HALO_X = 1.08
 HALO_Y = 0.54
 BLOCK_CHANNEL = 2.16             # west block to west pair, east pair to east block
+WEST_WIDTH = 41.904              # release 1.4's west block, 97 width steps
 PAIR_CHANNEL = 4.32              # between the pairs, for the clock trunk from the north edge
 MIN_EAST_WIDTH = 8.64             # the east edge's 316 pins get their buffers here too
 
@@ -200,11 +201,16 @@ def station_boxes(floorplan, areas, control_middle):
 
 def plan(bank_width, bank_height, areas, sram):
     core_height = 2 * bank_height + SPINE
-    # The width step nearest the area at 52%. Rounded up, release 1.2's counters took the block one step wider
-    # and moved the banks 0.432 um against the top's strap pattern, which left 96 V6 spacing markers on VSS
-    # beside u_bank2.
-    west_width = round(areas["west"] / UTILIZATION / core_height / WIDTH_STEP) * WIDTH_STEP
-    west_width = max(west_width, snap_up(sram[0] + 2 * HALO_X, WIDTH_STEP))
+    # Release 1.4's outline is kept, with the west block at its width. The width step nearest the area at 52%
+    # moves with the netlist: rounded up, release 1.2's counters and release 1.5's clock gates each took the
+    # block one step wider and moved the banks 0.432 um against the top's strap pattern, which left 96 V6
+    # spacing markers on VSS beside u_bank2.
+    west_width = WEST_WIDTH
+    if west_width < snap_up(sram[0] + 2 * HALO_X, WIDTH_STEP):
+        raise SystemExit(f"the west block of {west_width} um is too narrow for the ROB SRAMs")
+    print(f"west block {west_width:.3f} um wide, at {100 * areas['west'] / (west_width * core_height):.1f}% "
+          f"of its cells (the step nearest 52% is "
+          f"{round(areas['west'] / UTILIZATION / core_height / WIDTH_STEP) * WIDTH_STEP:.3f} um)")
     east_width = max(snap_up(areas["east"] / UTILIZATION / core_height, WIDTH_STEP), MIN_EAST_WIDTH)
     core_width = west_width + BLOCK_CHANNEL + 2 * bank_width + PAIR_CHANNEL + BLOCK_CHANNEL + east_width
 

@@ -95,14 +95,6 @@ global_route -start_incremental
 balance_clock route_changes $::env(ROUTE_BALANCE_BRANCHES) $::env(ROUTE_BALANCE_TOWARDS)
 report_clock_round "balanced"
 
-# GATES ON THE EXTRACTED ROUTES
-# Detailed routing also moves the gated trees against global route: in the first layout of release 1.5 the
-# return station's gate of the west pair (270 registers) came 31 ps before its region's aim and two L0 data gates
-# 30 ps after theirs, 77 ps of skew in all. The gates are evened out once more on the extracted routes, and the
-# nets whose clock pins moved are routed again.
-balance_gates route_changes
-report_clock_round "gates balanced"
-
 # HOLD
 if {[worst_slack -min -scene fast] < $::env(ROUTE_HOLD_MARGIN) ||
     [worst_slack -min -scene slow] < $::env(ROUTE_HOLD_MARGIN)} {

@@ -96,6 +96,12 @@ from = ["u_control.u_ahb.counter_operation*", "u_control.u_ahb.counter_index*", 
 reason = "counter operation, index and write data, held by the fabric side while its request stands"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_counters.counter_saturated"]
+to = ["u_control.u_saturated_sync.*"]
+reason = "STATUS.saturated: the core side's sticky flag into the fabric side through its two flops"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_control.u_counters.counter_snapshot*"]
 reason = "counter snapshot, held by the core side while its acknowledge stands"

@@ -44,6 +44,9 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
+# Release 1.5 places on the placer's seed 2. On the default seed the same netlist kept 50.6 ps of skew at SS,
+# 27.7 ps at the port registers and 5.8 ps of hold at FF, against 42.3, 20.9 and 10.0 on seed 2 (run power1).
+export GLOBAL_PLACEMENT_ARGS = -random_seed 2
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 export POST_RESIZE_TCL = $(TOP_DIR)/repair_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/report_place.tcl

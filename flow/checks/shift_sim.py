@@ -7,7 +7,7 @@ from netlist import NetlistError, read_all
 
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG")
 MARGIN = 100              # bits of the pattern beyond the longest chain
 

@@ -1331,8 +1331,10 @@ The RTL freeze of release 1.2 is reopened for the measures below only.
 Commit ``beda59d`` folds release 1.4's two patches into ``rtl/`` and
 ``tb/`` unchanged, and the bench stays as it is from there on, so the
 workload that the power is measured on does not move. Each later RTL
-change names its measure here and in its commit. The RTL is frozen again
-at the commit named in the last subsection, before the final layouts.
+change names its measure here and in its commit: ``e365cec`` adds the
+SRAM clock gates and ``a37f87a`` the two register gates. The RTL is frozen
+again at ``a37f87a``, before the final layouts. A later RTL change needs a
+reason from a report, the review table or a failing test.
 
 SRAM clock gates
 ----------------
@@ -1449,6 +1451,17 @@ made. The threshold mix is no measure either: the top's SLVT cells leak
 about 0.1 mW at TT in all. The SLVT share stays at or below release 1.4's
 22.5% and is reported.
 
+Kept from release 1.4
+---------------------
+
+The outline, the top's pin table, the bank placements, the power grid and
+the spare plan are release 1.4's. The bank's pins are placed from
+``flow/l1_bank/pins.csv``, a table written from release 1.4's final bank
+layout, because the router would otherwise place the control pins anew
+for the new netlist. The top's west block is held at release 1.4's 41.904
+um: the width step nearest 52% of its new cell area is one step wider,
+which would move the banks 0.432 um against the strap pattern.
+
 Clocking the SRAM gates
 -----------------------
 
@@ -1460,7 +1473,10 @@ Both levels' clock scripts take each gate's clock input off the clock before
 the tree is built and, once it is built, join it to the register tree near
 the leaf buffer nearest to the pin: at that leaf's input net or up to three
 levels above it, whichever brings the SRAM pin nearest to the mean arrival
-of that leaf's registers at the worse corner. The SRAM pins so keep the
+of that leaf's registers at the worse corner. At the top, whose west block
+tree is shallow, a gate still more than 12 ps off gets a BUFx2 ahead of its
+clock pin where that brings it nearer. The bank takes none: there such
+buffers gained nothing once routed (run record power1). The SRAM pins so keep the
 arrival of release 1.4's clock plan (the bank's mean, the west block's aim
 at the top), and the clock report gives them as a region with their
 buffer and gate. The scripts stop when an SRAM pin is on a net without a

@@ -406,13 +406,68 @@ Where these change, ``ahb`` fails with its message, and the schedule has to
 be worked out again. The ``ahb`` run grows from 2,898 to 8,140 cycles.
 
 
+Release 1.5 bench
+=================
+
+Release 1.5's bench is release 1.4's, folded into ``tb/`` unchanged and
+locked before the power work, so the workload that the power is measured
+on does not move (*ESPOO-TEX design specification*, Release 1.5). The
+clock gates change no cycle of any output, and every run passes as it
+did.
+
+The gates add checks of their own:
+
+- An assertion in ``l1_bank`` fails when the SRAM slices' enable is high
+  without their gate's enable (``access_covers_enable``), and one in
+  ``reorder_buffer`` when a read issues without the read gate's enable.
+  Both are checked on every cycle of every run.
+- Four planted faults in ``tests/faults`` narrow or widen a gate's enable
+  and are ``[[fault]]`` entries of the top's sign-off configuration. The
+  sign-off's ``faults`` check caught all four (run below).
+- ``make check-sram-clocks-l1_bank`` and ``-espoo_tex`` check on the routed
+  layouts that every SRAM clock pin hangs behind its gate through buffers
+  only and that no gate is unloaded, and the self-test shows the check
+  failing on an ungated pin and on an unloaded gate.
+- The scan shift check flushes every chain through the gated registers, and
+  the gates' test enable is ``scan_en``, so in shift mode the SRAMs are
+  clocked at every edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Fault
+     - Change
+     - Caught by
+   * - ``gate_bank_access_narrow``
+     - the bank's SRAM gate enable leaves out a valid head's fast hit
+     - ``workload``: the assertion in ``l1_bank`` and a wrong quad
+   * - ``gate_rob_read_narrow``
+     - the ROB read gate enable leaves out the read of the entry after the
+       head
+     - ``workload``: the assertion in ``reorder_buffer``
+   * - ``gate_miss_entry_any``
+     - every miss queue entry's gate opens at the tail's load
+     - ``locks``: a miss sent again for a line still unfilled
+   * - ``gate_snapshot_first_only``
+     - the snapshot gate opens only for a read of the first counter
+     - ``workload``: a read of L1_MISSES returns a stale value
+
+The faults ran on commit ``4d460b2`` (``signoff run signoff/espoo_tex.toml
+--only faults``). The mutant figures of release 1.5 are in the release
+record ``release1.5``. A mutant in the new gating logic that changes no
+output is listed there with that reason.
+
+
 Release 1.4 bench
 =================
 
 Release 1.4 adds STATUS.saturated (*ESPOO-TEX ports and registers*, Saturated
-flag). As with the RTL, ``tb/`` stays as it is. The bench change is
-``eco/eco2_bench.patch``, which ``make eco2-src`` applies to the copy of
-``tb/`` beside the patched RTL. It only adds. Release 1.3's cases run first
+flag). As with the RTL, ``tb/`` stayed as it was in release 1.4. The bench
+change was ``eco/eco2_bench.patch``, which ``make eco2-src`` applied to the
+copy of ``tb/`` beside the patched RTL. Release 1.5 folds the patch into
+``tb/`` unchanged (commit ``beda59d``); the patch, the ECO's configuration
+and its planted faults stay at release 1.4's commit ``da2b62d``. It only adds. Release 1.3's cases run first
 and unchanged, and the new cases follow them in three of the twelve runs, so
 the list of runs is the same. The model needs no patch, because it has no
 STATUS and no counter write, and the case files hold no STATUS record.
@@ -571,6 +626,10 @@ them. It caught all eight.
 
 Scan after the release 1.4 ECO
 ------------------------------
+
+This section holds for release 1.4's ECO alone. From release 1.5 the flag
+and its synchronizer are synthesized flops of ``hit_counters`` and
+``control_sync``, stitched into the chains like every other flop.
 
 The ECO's three flops are spares: ``spare_c07_a_flop`` (the flag, on
 ``clk``) and ``spare_c17_a_flop`` and ``spare_c15_a_flop`` (the two

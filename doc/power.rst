@@ -695,3 +695,357 @@ What we could not measure
 * Glitch power. The sign-off's activity comes from a simulation without cell delays.
 * The power of the flat 4.0 mW per SRAM. It is a setting of the sign-off, not a measure, and no gate changes it.
 * The power of nets that a bank drives in the top, beyond their wire capacitance. The top's table gives the bank instances no power, and the bank's own run loads its outputs with 5 fF.
+
+
+Release 1.5
+===========
+
+The figures of this section come from release 1.5's development sign-off runs of the layouts that the release run rebuilds (commit 05e8131), against release 1.4's release run as above. Both are the sign-off's power check at TT in the ``func`` mode, on the same workload test of 5,450 cycles. The generator's ``gains`` step writes the tables, and ``make -f flow/power/power.mk power-record-1.5`` runs it with ``R14_BUILD``, ``R15_BANK`` and ``R15_TOP`` set to the three sign-off folders.
+
+.. list-table:: Sign-off runs
+   :header-rows: 1
+
+   * - Level
+     - Release 1.4 DEF sha256
+     - Release 1.5 DEF sha256
+     - Verdict
+   * - l1_bank
+     - b9db93a3...
+     - aabf8443...
+     - PASS, PASS
+   * - espoo_tex
+     - 5b91b501...
+     - df6ec8d0...
+     - PASS, PASS
+
+The top's sign-off counts each bank with the 24.9616 mW of the bank's run above, and the generator checks its sums against every group of both reports to 0.01 mW.
+
+Power by group
+--------------
+
+.. list-table:: Power by the sign-off's groups at TT, mW
+   :header-rows: 1
+
+   * - Group
+     - l1_bank 1.4
+     - l1_bank 1.5
+     - espoo_tex own 1.4
+     - espoo_tex own 1.5
+     - espoo_tex 1.4
+     - espoo_tex 1.5
+   * - clock
+     - 1.5709
+     - 1.6672
+     - 3.1728
+     - 2.8522
+     - 3.1728
+     - 2.8522
+   * - sequential
+     - 3.2547
+     - 3.1146
+     - 3.4816
+     - 3.4282
+     - 3.4816
+     - 3.4282
+   * - combinational
+     - 1.0936
+     - 1.1104
+     - 5.2210
+     - 5.0300
+     - 5.2210
+     - 5.0300
+   * - macro
+     - 28.3959
+     - 19.0694
+     - 20.1253
+     - 15.6662
+     - 157.3854
+     - 115.5127
+   * - total
+     - 34.3150
+     - 24.9616
+     - 32.0007
+     - 26.9766
+     - 169.2608
+     - 126.8232
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Level
+     - Release 1.5 mW
+     - Target mW
+     - Margin mW
+     - Saved against 1.4 mW
+   * - l1_bank
+     - 24.96
+     - 26.0
+     - 1.04
+     - 9.35
+   * - espoo_tex own
+     - 26.98
+     - 28.0
+     - 1.02
+     - 5.02
+   * - espoo_tex
+     - 126.82
+     - 132
+     - 5.18
+     - 42.44
+
+All three levels meet their targets. The bank's clock group grew by 0.10 mW while the top's fell by 0.32 mW. Nearly all the rest of the saving is in the macro group.
+
+SRAM clock gates
+----------------
+
+We found each SRAM clock pin's gate by tracing the pin's net back through its buffer to the ICG's ``GCLK``, and took the gate's duty at its ``ENA`` pin. The pin power is the Liberty energy times the clock's toggle rate at the pin, as in the baseline.
+
+.. list-table:: SRAM clock pins
+   :header-rows: 1
+
+   * - Macros
+     - Pin
+     - Gate enable net
+     - Gate duty
+     - Exact enable duty
+     - 1.4 mW each
+     - 1.5 mW each
+     - Gain mW each
+     - Expected mW each
+   * - g_ram[0..3]
+     - clk
+     - net1967 (slices 0, 1), net5764 (slices 2, 3)
+     - 0.212110
+     - ce_in 0.195413
+     - 2.9593
+     - 0.6277
+     - 2.3316
+     - 2.264 to 2.381
+   * - u_ram_low, u_ram_high
+     - rclk
+     - _09514_
+     - 0.519817
+     - ren_in 0.420734
+     - 2.9593
+     - 1.5383
+     - 1.4210
+     - up to 1.714
+   * - u_ram_low, u_ram_high
+     - wclk
+     - net1264
+     - 0.727339
+     - wen_in 0.727339
+     - 2.9593
+     - 2.1524
+     - 0.8069
+     - 0.807
+
+The two bank nets are repair buffers of one enable and have the same duty. The write gates share their net with ``wen_in``, so their enable is exact.
+
+.. list-table:: SRAM gate gains
+   :header-rows: 1
+
+   * - Measure
+     - Pins
+     - Gain mW
+     - Expected mW
+   * - bank SRAM gates, a bank
+     - 4
+     - 9.33
+     - 9.06 to 9.52
+   * - bank SRAM gates, four banks
+     - 16
+     - 37.31
+     - 36.24 to 38.08
+   * - ROB rclk
+     - 2
+     - 2.84
+     - up to 3.43
+   * - ROB wclk
+     - 2
+     - 1.61
+     - 1.61
+   * - all SRAM gates
+     - 20
+     - 41.76
+     - up to 43.12
+
+The bank's gate enable runs at 0.212, inside the bounds of 0.195 to 0.235 that the baseline gave for the superset, and the bank gains within the expected range. The ROB read gate's enable runs at 0.520, 0.099 above ``ren_in``. This is the first measure of that superset, for which the baseline had no upper bound, and it costs 0.59 mW against the most that ``ren_in`` would allow. The SRAM instances' own power falls by 2.33 mW for each bank slice and 2.23 mW for each ROB macro, 41.76 mW in all, which agrees with the pins.
+
+In the kit's models the pin power is linear in the toggle rate, and the gated pins toggle at twice the gate's duty. The measured gain is therefore the expected gain at the measured duty, to the last digit. The 4.0 mW allowance for each SRAM (``power.macro_mw``) is the same in both releases. It stays 16 mW of each bank and 8 mW of the top, 72 mW of espoo_tex's 126.82 mW.
+
+Overhead
+--------
+
+.. list-table:: Overhead of the measures
+   :header-rows: 1
+
+   * - Level
+     - Item
+     - 1.4 cells
+     - 1.4 mW
+     - 1.5 cells
+     - 1.5 mW
+   * - l1_bank
+     - SRAM clock gates
+     - 0
+     - 0
+     - 4
+     - 0.0044
+   * - l1_bank
+     - SRAM clock buffers, BUFx12f
+     - 4
+     - 0.0816
+     - 4
+     - 0.0171
+   * - l1_bank
+     - clock tree
+     - 172
+     - 1.4522
+     - 303
+     - 1.6044
+   * - espoo_tex
+     - SRAM clock gates
+     - 0
+     - 0
+     - 4
+     - 0.0076
+   * - espoo_tex
+     - SRAM clock buffers, BUFx12f
+     - 2
+     - 0.0672
+     - 4
+     - 0.0502
+   * - espoo_tex
+     - SRAM gate delay buffers
+     - 0
+     - 0
+     - 0
+     - 0
+   * - espoo_tex
+     - clock tree
+     - 835
+     - 2.8063
+     - 597
+     - 2.4604
+   * - espoo_tex
+     - clock trunk
+     - 56
+     - 0.2295
+     - 73
+     - 0.2634
+
+The new gates cost 4 to 8 µW a level. The SRAM buffers now switch only in gated cycles, so they draw less than release 1.4's, even at the top where each ROB pin has a buffer of its own. The top's netlist holds no ``sram_gate_delay_`` cell. The clock script adds one only where it brings a gate's pin nearer to its leaf's arrival, and in this layout it added none.
+
+The clock trees are built anew in both layouts, so their change is not the gates' alone. The bank's tree has 131 buffers more and draws 0.15 mW more. The top's tree has 238 fewer and draws 0.35 mW less, with 0.03 mW more in the trunk. The existing clock gates draw as before (0.0372 mW in the bank, 0.0702 mW in the top).
+
+Register gates
+--------------
+
+The flops of a gate are those its ``GCLK`` reaches through buffers. Before, they are the same registers in release 1.4 with their hold multiplexers, which the gates replace. After, they are the flops and the gate.
+
+.. list-table:: Register gates
+   :header-rows: 1
+
+   * - Level
+     - Gate
+     - Enable duty
+     - Flops
+     - 1.4 mW
+     - 1.5 mW with gate
+     - Gain mW
+     - Expected mW
+   * - l1_bank
+     - u_miss.g_entry[0..3].u_gate
+     - 0.2069, 0.4577, 0.0917, 0.2437
+     - 160
+     - 0.2138
+     - 0.0751
+     - 0.1386
+     - 0.105
+   * - espoo_tex
+     - u_control.u_counters.u_snapshot_gate
+     - 0.0022
+     - 32
+     - 0.0423
+     - 0.0013
+     - 0.0410
+     - 0.024
+
+The 160 hold cells of the miss queue drew 0.0036 mW and the snapshot's 32 nearly nothing. The miss queue entries load less often than the bounds of 0.25 to 0.5 that we used for the expected gain. The snapshot gains more than expected because the estimate charged one gate for each of its 32 enables, and one gate of 0.4 µW serves them all.
+
+SLVT share
+----------
+
+We count every standard cell of the power table except fill, decap and tap cells, so spare cells, hold and repair buffers count and the SRAMs and bank instances do not. This gives back the project's 22.5% for release 1.4's top.
+
+.. list-table:: SLVT share at TT
+   :header-rows: 1
+
+   * - Level
+     - Release
+     - Cells
+     - SLVT cells
+     - Share of cells
+     - SLVT mW
+     - Share of power
+   * - l1_bank
+     - 1.4
+     - 21893
+     - 263
+     - 1.2%
+     - 0.029
+     - 0.1%
+   * - l1_bank
+     - 1.5
+     - 23188
+     - 2822
+     - 12.2%
+     - 0.375
+     - 1.5%
+   * - espoo_tex own
+     - 1.4
+     - 22829
+     - 5134
+     - 22.5%
+     - 3.069
+     - 9.6%
+   * - espoo_tex own
+     - 1.5
+     - 24022
+     - 4391
+     - 18.3%
+     - 2.398
+     - 8.9%
+   * - espoo_tex with four banks
+     - 1.4
+     - 110401
+     - 6186
+     - 5.6%
+     - 3.186
+     - 1.9%
+   * - espoo_tex with four banks
+     - 1.5
+     - 116774
+     - 15679
+     - 13.4%
+     - 3.900
+     - 3.1%
+
+The top's share fell and stays below release 1.4's 22.5%. The bank's rose tenfold to 12.2% of its cells. Synthesis maps to RVT and LVT only, so the SLVT cells are repair's, 1491 synthesised cells resized and 1317 repair buffers, against 188 and 74 in release 1.4. They draw 0.37 mW of the bank's power.
+
+Where the power goes now
+------------------------
+
+The SRAMs still take 76% of a bank (19.07 mW, of which 16 mW is the allowance) and 58% of the top's own power (15.67 mW, of which 8 mW). Of the standard cells, flops draw 3.11 mW in a bank and 3.43 mW in the top, the clock buffers 1.62 mW and 2.77 mW, and the top's other logic 4.68 mW, of which 3.08 mW in repair buffers. In espoo_tex the allowance alone is 72 mW, 57% of the total, and no gate moves it.
+
+The SRAM gains are the kit's models'. They charge the same energy for every clock edge, with or without an access. A real SRAM draws less on an edge without an access, so on silicon the gates save less than the 41.76 mW measured here.
+
+What we could not measure in release 1.5
+----------------------------------------
+
+* The gain on silicon. The kit has no SRAM model that tells an edge with an access from one without.
+* The delay buffers' overhead, as this layout has none.
+* The part of each clock tree's change that the gates cause. Both trees were built anew for new netlists and placements.
+* Glitch power, as in the baseline.
+* The release run's own sign-off power of espoo_tex. When we finished, ``make signoff`` of the release run had written only l1_bank's sign-off, which has the bank run's DEF hash and gives the same 24.9616 mW. The release runs' own sign-off folders held no output yet.

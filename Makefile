@@ -19,6 +19,7 @@ include tools/tools.mk
 -include flow/spares.mk
 -include flow/pins.mk
 -include flow/sram_clocks.mk
+-include flow/power/power.mk
 -include flow/pictures.mk
 -include flow/flow.mk
 -include model/model.mk

@@ -33,7 +33,7 @@ are the worst over the bus's paths in both banks of the pair.
 
 .. Generated part buses, written by make bus-plan. Edit flow/bus_plan.py, not this part.
 
-The figures of this part come from release1.3, a clean checkout of 6b5217e, flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 1748 drivers have no parasitics in the flat run.
+The figures of this part come from release1.5, the layouts of commit 05e8131 (bank DEF aabf8443..., top DEF df6ec8d0...), flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 1760 drivers have no parasitics in the flat run.
 
 .. list-table::
    :header-rows: 1
@@ -51,203 +51,203 @@ The figures of this part come from release1.3, a clean checkout of 6b5217e, flat
    * - request, west pair
      - W to E
      - 52 and a valid per bank
-     - M2 23, M3 13, M4 22, M5 14, M6 16, M7 11 (3439 um)
+     - M2 19, M3 14, M4 26, M5 13, M6 17, M7 11 (3502 um)
      - ``u_request_station_west``
-     - 5
+     - 8
      - 0
-     - 275.4
-     - 76.0
+     - 189.6
+     - 90.1
    * - request, east pair
      - W to E
      - 52 and a valid per bank
-     - M2 20, M3 6, M4 20, M5 8, M6 33, M7 14 (9264 um)
+     - M2 18, M3 7, M4 24, M5 7, M6 28, M7 16 (9601 um)
      - ``u_request_station_east``
-     - 95
+     - 87
      - 0
-     - 168.3
-     - 105.6
+     - 188.5
+     - 120.6
    * - release, west pair
      - W to E
      - 6 and a valid per bank
-     - M2 27, M3 36, M4 23, M5 7, M6 6, M7 1 (229 um)
+     - M2 30, M3 29, M4 9, M5 13, M6 12, M7 6 (244 um)
      - ``u_request_station_west``
+     - 1
      - 0
-     - 0
-     - 467.8
-     - 63.0
+     - 435.2
+     - 82.1
    * - release, east pair
      - W to E
      - 6 and a valid per bank
-     - M2 13, M3 9, M4 19, M5 7, M6 32, M7 20 (855 um)
+     - M2 27, M3 10, M4 10, M5 4, M6 26, M7 23 (862 um)
      - ``u_request_station_east``
-     - 6
      - 0
-     - 281.8
-     - 107.8
+     - 0
+     - 334.8
+     - 129.4
    * - invalidate, west pair
      - W to E
      - 1 per bank
-     - M2 9, M3 21, M4 50, M5 20 (38 um)
+     - M2 31, M3 14, M4 5, M5 50 (22 um)
      - ``u_request_station_west``
      - 0
      - 0
-     - 513.3
-     - 84.4
+     - 503.4
+     - 89.4
    * - invalidate, east pair
      - W to E
      - 1 per bank
-     - M2 62, M3 11, M4 19, M5 7, M6 2 (111 um)
+     - M2 22, M3 8, M4 53, M5 14, M6 4 (120 um)
      - ``u_request_station_east``
      - 0
      - 0
-     - 420.2
-     - 137.2
+     - 329.7
+     - 165.4
    * - grant, west pair
      - W to E
      - 1 per bank
-     - M2 24, M3 22, M4 52, M5 2 (59 um)
+     - M2 48, M3 13, M4 38, M5 1 (48 um)
      - ``u_request_station_west``
      - 0
      - 0
-     - 510.7
-     - 74.4
+     - 481.2
+     - 88.7
    * - grant, east pair
      - W to E
      - 1 per bank
-     - M2 33, M3 6, M4 17, M5 3, M6 30, M7 11 (259 um)
+     - M2 52, M3 6, M4 21, M5 0, M6 18, M7 2 (229 um)
      - ``u_request_station_east``
-     - 1
      - 0
-     - 358.9
-     - 132.7
+     - 0
+     - 305.6
+     - 130.2
    * - dispatch credit, west pair
      - E to W
      - 1 per bank
-     - M2 20, M3 55, M4 20, M5 5 (24 um)
-     - ``u_return_station_west``
-     - 0
-     - 5
-     - 524.9
-     - 81.3
-   * - dispatch credit, east pair
-     - E to W
-     - 1 per bank
-     - M2 11, M3 6, M4 15, M5 2, M6 53, M7 13 (174 um)
-     - ``u_return_station_east``
-     - 0
-     - 0
-     - 529.0
-     - 71.3
-   * - miss credit, west pair
-     - E to W
-     - 1 per bank
-     - M2 58, M3 11, M4 24, M5 1, M6 6, M7 0 (121 um)
-     - ``u_fill_station_west``
-     - 0
-     - 0
-     - 425.9
-     - 111.2
-   * - miss credit, east pair
-     - E to W
-     - 1 per bank
-     - M2 1, M3 5, M4 2, M5 7, M6 64, M7 22 (247 um)
-     - none
-     - 0
-     - 0
-     - 456.3
-     - 93.4
-   * - fill, west pair
-     - E to W
-     - 264 and a valid per bank
-     - M2 19, M3 8, M4 19, M5 8, M6 31, M7 15 (31205 um)
-     - ``u_fill_station_west``
-     - 287
-     - 0
-     - 165.9
-     - 61.3
-   * - fill, east pair
-     - E to W
-     - 264 and a valid per bank
-     - M2 21, M3 4, M4 23, M5 6, M6 36, M7 10 (50098 um)
-     - none
-     - 387
-     - 0
-     - 167.2
-     - 62.6
-   * - return, west pair
-     - E to W
-     - 270 and a valid per bank
-     - M2 26, M3 10, M4 23, M5 8, M6 20, M7 13 (30967 um)
-     - ``u_return_station_west``
-     - 247
-     - 16
-     - 164.4
-     - 55.8
-   * - return, east pair
-     - E to W
-     - 270 and a valid per bank
-     - M2 24, M3 7, M4 28, M5 10, M6 25, M7 6 (32233 um)
-     - ``u_return_station_east``
-     - 300
-     - 80
-     - 178.8
-     - 49.6
-   * - miss, west pair
-     - W to E
-     - 40 and a valid per bank
-     - M2 18, M3 7, M4 16, M5 5, M6 33, M7 21 (9197 um)
-     - ``u_miss_station_west``
-     - 96
-     - 1
-     - 322.3
-     - 56.0
-   * - miss, east pair
-     - W to E
-     - 40 and a valid per bank
-     - M2 19, M3 9, M4 24, M5 10, M6 29, M7 10 (9614 um)
-     - none
-     - 160
-     - 0
-     - 334.1
-     - 45.6
-   * - want, west pair
-     - E to W
-     - 1 per bank
-     - M2 44, M3 37, M4 17, M5 2 (35 um)
+     - M2 19, M3 62, M4 15, M5 4 (15 um)
      - ``u_return_station_west``
      - 0
      - 4
-     - 526.1
-     - 77.7
+     - 564.6
+     - 53.0
+   * - dispatch credit, east pair
+     - E to W
+     - 1 per bank
+     - M2 1, M3 3, M4 16, M5 7, M6 55, M7 19 (200 um)
+     - ``u_return_station_east``
+     - 0
+     - 3
+     - 498.1
+     - 77.5
+   * - miss credit, west pair
+     - E to W
+     - 1 per bank
+     - M2 35, M3 6, M4 3, M5 1, M6 28, M7 27 (151 um)
+     - ``u_fill_station_west``
+     - 0
+     - 0
+     - 385.2
+     - 106.3
+   * - miss credit, east pair
+     - E to W
+     - 1 per bank
+     - M2 2, M3 2, M4 8, M5 3, M6 60, M7 25 (227 um)
+     - none
+     - 1
+     - 0
+     - 413.8
+     - 119.0
+   * - fill, west pair
+     - E to W
+     - 264 and a valid per bank
+     - M2 21, M3 9, M4 20, M5 8, M6 28, M7 14 (31139 um)
+     - ``u_fill_station_west``
+     - 303
+     - 0
+     - 152.4
+     - 69.9
+   * - fill, east pair
+     - E to W
+     - 264 and a valid per bank
+     - M2 23, M3 6, M4 23, M5 6, M6 32, M7 10 (53515 um)
+     - none
+     - 432
+     - 0
+     - 135.8
+     - 85.4
+   * - return, west pair
+     - E to W
+     - 270 and a valid per bank
+     - M2 29, M3 9, M4 21, M5 7, M6 20, M7 14 (32297 um)
+     - ``u_return_station_west``
+     - 224
+     - 30
+     - 162.3
+     - 53.4
+   * - return, east pair
+     - E to W
+     - 270 and a valid per bank
+     - M2 29, M3 9, M4 25, M5 8, M6 21, M7 8 (35905 um)
+     - ``u_return_station_east``
+     - 361
+     - 249
+     - 159.6
+     - 64.5
+   * - miss, west pair
+     - W to E
+     - 40 and a valid per bank
+     - M2 23, M3 7, M4 16, M5 4, M6 27, M7 23 (9430 um)
+     - ``u_miss_station_west``
+     - 108
+     - 0
+     - 310.9
+     - 53.1
+   * - miss, east pair
+     - W to E
+     - 40 and a valid per bank
+     - M2 22, M3 9, M4 20, M5 11, M6 26, M7 12 (10090 um)
+     - none
+     - 162
+     - 1
+     - 260.2
+     - 50.2
+   * - want, west pair
+     - E to W
+     - 1 per bank
+     - M2 29, M3 48, M4 22, M5 2 (43 um)
+     - ``u_return_station_west``
+     - 0
+     - 7
+     - 509.8
+     - 64.2
    * - want, east pair
      - E to W
      - 1 per bank
-     - M2 27, M3 3, M4 26, M5 6, M6 30, M7 9 (228 um)
+     - M2 53, M3 10, M4 12, M5 2, M6 17, M7 6 (239 um)
      - ``u_return_station_east``
-     - 0
-     - 0
-     - 535.4
-     - 74.4
+     - 1
+     - 2
+     - 415.2
+     - 74.7
    * - hit and miss counts, west pair
      - E to W
      - 2 per bank
-     - M2 23, M3 26, M4 24, M5 27 (62 um)
+     - M2 22, M3 53, M4 16, M5 9 (34 um)
      - ``u_return_station_west``
      - 0
-     - 10
-     - 507.6
-     - 72.7
+     - 11
+     - 536.6
+     - 56.2
    * - hit and miss counts, east pair
      - E to W
      - 2 per bank
-     - M2 18, M3 4, M4 25, M5 4, M6 37, M7 11 (445 um)
+     - M2 18, M3 4, M4 4, M5 3, M6 48, M7 24 (506 um)
      - ``u_return_station_east``
      - 1
-     - 0
-     - 537.3
-     - 75.1
+     - 8
+     - 426.3
+     - 81.0
 
-The tightest bus at SS is the return bus of the west pair with 164.4 ps of setup slack, and the tightest at FF the miss bus of the east pair with 45.6 ps of hold slack.
+The tightest bus at SS is the fill bus of the east pair with 135.8 ps of setup slack, and the tightest at FF the miss bus of the east pair with 50.2 ps of hold slack.
 
 Each station's registers are placed as follows (origins in um, the mean and the extent):
 
@@ -266,55 +266,56 @@ Each station's registers are placed as follows (origins in um, the mean and the 
      - 226.7
      - 59.3
      - 209.6 to 244.7
-     - 55.6 to 62.9
+     - 55.6 to 62.6
    * - ``u_miss_station_west``
      - 82
-     - 251.9
+     - 252.2
      - 59.3
-     - 246.8 to 256.6
-     - 55.6 to 62.6
+     - 246.7 to 256.6
+     - 55.6 to 62.9
    * - ``u_request_station_east``
      - 65
-     - 261.6
+     - 261.4
      - 59.3
      - 257.9 to 265.6
-     - 55.6 to 62.6
+     - 55.6 to 62.9
    * - ``u_request_station_west``
      - 65
-     - 132.8
-     - 59.3
+     - 132.6
+     - 59.5
      - 128.7 to 136.5
-     - 55.6 to 62.9
+     - 55.9 to 62.9
    * - ``u_return_station_east``
      - 279
-     - 287.2
-     - 59.2
-     - 267.5 to 304.5
+     - 286.4
+     - 59.3
+     - 267.4 to 304.5
      - 55.6 to 62.9
    * - ``u_return_station_west``
      - 279
-     - 156.8
-     - 59.2
+     - 156.6
+     - 59.3
      - 137.8 to 175.3
-     - 55.6 to 62.6
+     - 55.6 to 62.9
 
 .. End of generated part buses.
 
-The stations are not placed midway along their buses, and most sit next to
-the unit at the far end of the bus. A station's registers are not kept
-together either, and the extents of most stations cover much of the strip.
-So the east pair's request bus and the west pair's fill and miss buses cover
-most of the strip between the station and the bank pins, and they carry the
-most repeaters and wire.
+The stations are not placed midway along their buses. The west pair's
+stations stand over the west pair, and the east pair's request and return
+stations at the west end of the east pair, next to the pair channel. Each
+station's registers stay in the spine rows and spread over at most 38 um in
+x. The fill and return buses, 256 bits wide, carry most of the repeaters and
+wire. Of the narrow buses, the east pair's request bus and the two miss
+buses carry the most.
 
 The plan puts the long runs on M6 with M7 for the short runs down to the
 stations and bank pins. The layer shares show that the router follows it only
 in part, because M2 and M4 still carry a large share of most long buses, and
 the short hops from a station to the bank next to it run mainly on M2 to M4.
 
-Most repeaters of the return buses are hold buffers. A bank output comes
-straight from a register and the return station is close, so the hold repair
-pads these paths.
+Most of the hold buffers on the buses are on the return buses, above all on
+the east pair's. A bank output comes straight from a register and the return
+station is close, so the hold repair pads these paths.
 
 
 Where the return buses meet the fill bus
@@ -340,7 +341,7 @@ by the removed case.
 
 .. Generated part coupling, written by make bus-plan. Edit flow/bus_plan.py, not this part.
 
-The figures of this part come from release1.3, a clean checkout of 6b5217e, flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 1748 drivers have no parasitics in the flat run.
+The figures of this part come from release1.5, the layouts of commit 05e8131 (bank DEF aabf8443..., top DEF df6ec8d0...), flat timing of both levels with extracted parasitics (``6_final.spef`` for the top, ``l1_bank.spef`` on each bank instance) in the ``func`` mode, setup at SS and hold at FF, and the routed DEF (``espoo_tex.def``). 1760 drivers have no parasitics in the flat run.
 
 The wires of the two buses on each layer, from the routed DEF (lengths and extents in um, the band holding the middle 90% of the length of a layer's horizontal wires):
 
@@ -356,150 +357,150 @@ The wires of the two buses on each layer, from the routed DEF (lengths and exten
      - x extent
    * - return, west pair
      - M2
-     - 8056
-     - 40.6 to 64.8
-     - 54.7 to 64.3
-     - 57.2 to 255.6
+     - 9476
+     - 54.0 to 64.8
+     - 54.9 to 64.4
+     - 57.1 to 253.8
    * - return, west pair
      - M3
-     - 3109
-     - 40.3 to 64.8
+     - 2982
+     - 54.0 to 64.8
      - -
-     - 57.2 to 255.6
+     - 57.1 to 253.7
    * - return, west pair
      - M4
-     - 6977
-     - 40.3 to 64.7
-     - 54.5 to 64.2
-     - 56.8 to 256.0
+     - 6697
+     - 54.1 to 64.7
+     - 54.6 to 64.5
+     - 56.8 to 253.7
    * - return, west pair
      - M5
-     - 2460
-     - 33.9 to 64.8
+     - 2368
+     - 54.0 to 64.8
      - -
-     - 56.8 to 256.0
+     - 56.8 to 252.6
    * - return, west pair
      - M6
-     - 6334
-     - 16.3 to 107.0
-     - 25.6 to 93.8
-     - 56.8 to 256.0
+     - 6336
+     - 18.4 to 103.7
+     - 27.5 to 96.0
+     - 56.8 to 252.6
    * - return, west pair
      - M7
-     - 4031
-     - 16.3 to 107.0
+     - 4438
+     - 18.4 to 103.7
      - -
-     - 56.9 to 255.4
+     - 58.3 to 252.3
    * - fill, west pair
      - M2
-     - 5808
+     - 6668
      - 54.0 to 64.8
-     - 54.8 to 63.9
-     - 50.3 to 258.1
+     - 54.4 to 63.8
+     - 50.2 to 245.5
    * - fill, west pair
      - M3
-     - 2535
+     - 2885
      - 54.0 to 64.8
      - -
-     - 50.3 to 246.0
+     - 50.2 to 247.2
    * - fill, west pair
      - M4
-     - 5926
+     - 6103
      - 54.1 to 64.7
-     - 54.7 to 63.7
-     - 50.2 to 245.3
+     - 54.6 to 64.0
+     - 50.2 to 247.2
    * - fill, west pair
      - M5
-     - 2521
+     - 2380
      - 54.0 to 64.8
      - -
-     - 50.2 to 244.6
+     - 50.2 to 246.0
    * - fill, west pair
      - M6
-     - 9662
-     - 18.6 to 108.4
-     - 28.8 to 97.9
-     - 50.4 to 233.3
+     - 8804
+     - 19.1 to 107.8
+     - 29.5 to 96.6
+     - 50.7 to 246.0
    * - fill, west pair
      - M7
-     - 4753
-     - 18.6 to 108.4
+     - 4300
+     - 19.1 to 107.8
      - -
-     - 50.6 to 233.3
+     - 50.7 to 245.1
    * - return, east pair
      - M2
-     - 7849
+     - 10384
      - 54.0 to 64.8
-     - 55.8 to 63.5
-     - 268.6 to 464.5
+     - 56.1 to 63.9
+     - 268.9 to 464.6
    * - return, east pair
      - M3
-     - 2244
+     - 3207
      - 54.0 to 64.8
      - -
-     - 269.0 to 464.5
+     - 268.4 to 464.6
    * - return, east pair
      - M4
-     - 9103
+     - 9024
      - 54.1 to 64.7
-     - 56.1 to 63.7
-     - 269.0 to 464.6
+     - 55.9 to 64.0
+     - 268.4 to 464.6
    * - return, east pair
      - M5
-     - 3156
+     - 2881
      - 54.0 to 64.8
      - -
-     - 269.0 to 464.6
+     - 269.1 to 464.6
    * - return, east pair
      - M6
-     - 7941
-     - 32.5 to 96.3
-     - 51.0 to 77.2
-     - 268.2 to 461.0
+     - 7481
+     - 24.1 to 98.7
+     - 48.4 to 85.6
+     - 269.1 to 464.1
    * - return, east pair
      - M7
-     - 1940
-     - 32.5 to 96.3
+     - 2927
+     - 24.1 to 98.7
      - -
-     - 268.2 to 441.1
+     - 270.2 to 462.5
    * - fill, east pair
      - M2
-     - 10360
-     - 31.6 to 83.3
+     - 12219
+     - 35.3 to 82.9
+     - 54.1 to 64.1
+     - 210.7 to 478.6
+   * - fill, east pair
+     - M3
+     - 3014
+     - 20.1 to 100.1
+     - -
+     - 209.6 to 478.6
+   * - fill, east pair
+     - M4
+     - 12488
+     - 20.1 to 100.1
      - 54.2 to 64.3
-     - 210.6 to 478.6
-   * - fill, east pair
-     - M3
-     - 2128
-     - 15.5 to 83.3
-     - -
-     - 210.6 to 478.7
-   * - fill, east pair
-     - M4
-     - 11648
-     - 15.5 to 83.0
-     - 54.2 to 64.5
-     - 210.5 to 478.7
+     - 208.9 to 478.6
    * - fill, east pair
      - M5
-     - 3161
-     - 15.5 to 99.2
+     - 3046
+     - 20.1 to 100.2
      - -
-     - 210.5 to 477.9
+     - 208.9 to 478.3
    * - fill, east pair
      - M6
-     - 17881
-     - 18.6 to 99.2
-     - 40.6 to 72.9
-     - 209.2 to 477.4
+     - 17299
+     - 14.5 to 100.7
+     - 32.2 to 72.3
+     - 208.3 to 477.0
    * - fill, east pair
      - M7
-     - 4921
-     - 18.6 to 99.2
+     - 5449
+     - 14.5 to 100.7
      - -
-     - 209.2 to 476.4
+     - 208.3 to 472.1
 
-The top's parasitics hold 1,151,986 coupling entries, each written once for each of its two nets, and 60,928 of them join a return net to a fill net. The capacitance between the buses, each entry counted once:
+The top's parasitics hold 1,179,182 coupling entries, each written once for each of its two nets, and 71,170 of them join a return net to a fill net. The capacitance between the buses, each entry counted once:
 
 .. list-table::
    :header-rows: 1
@@ -512,19 +513,19 @@ The top's parasitics hold 1,151,986 coupling entries, each written once for each
      - Coupling (fF)
    * - return, west pair
      - fill, west pair
-     - 13163
-     - 1512
-     - 470.68
+     - 15808
+     - 1652
+     - 528.37
    * - return, west pair
      - fill, east pair
-     - 794
-     - 124
-     - 27.91
+     - 666
+     - 112
+     - 31.05
    * - return, east pair
      - fill, east pair
-     - 16507
-     - 2063
-     - 762.22
+     - 19111
+     - 2201
+     - 825.61
 
 For scale, the total capacitance of each bus's nets on the top, and the part of it that is coupling to any other net:
 
@@ -537,21 +538,21 @@ For scale, the total capacitance of each bus's nets on the top, and the part of 
      - Total (fF)
      - Coupling (fF)
    * - fill, west pair
-     - 791
-     - 6534.04
-     - 2943.73
+     - 787
+     - 6533.47
+     - 2925.23
    * - fill, east pair
-     - 846
-     - 11022.91
-     - 5718.53
+     - 880
+     - 11675.82
+     - 5900.10
    * - return, west pair
-     - 1079
-     - 6663.37
-     - 2963.14
+     - 1070
+     - 7076.28
+     - 3293.26
    * - return, east pair
-     - 1198
-     - 7183.69
-     - 3596.99
+     - 1426
+     - 8029.33
+     - 3865.88
 
 Worst slack of each bus with the coupling between the two buses removed, as extracted (grounded at its full value), and doubled, in ps:
 
@@ -567,35 +568,35 @@ Worst slack of each bus with the coupling between the two buses removed, as extr
      - Hold, grounded
      - Hold, doubled
    * - return, west pair
-     - 190.3
-     - 164.4
-     - 132.0
-     - 55.5
-     - 55.8
-     - 56.2
+     - 180.0
+     - 162.3
+     - 144.6
+     - 50.2
+     - 53.4
+     - 56.5
    * - return, east pair
-     - 213.7
-     - 178.8
-     - 125.8
-     - 49.6
-     - 49.6
-     - 49.6
+     - 183.3
+     - 159.6
+     - 113.4
+     - 63.2
+     - 64.5
+     - 65.9
    * - fill, west pair
-     - 202.6
-     - 165.9
-     - 83.6
-     - 61.3
-     - 61.3
-     - 61.3
+     - 176.1
+     - 152.4
+     - 102.9
+     - 69.9
+     - 69.9
+     - 69.9
    * - fill, east pair
-     - 187.7
-     - 167.2
-     - 119.8
-     - 62.6
-     - 62.6
-     - 62.6
+     - 137.5
+     - 135.8
+     - 124.5
+     - 85.4
+     - 85.4
+     - 85.4
 
-Doubling the coupling costs at most 82.3 ps of setup (fill, west pair), and removing it at most 0.3 ps of hold (return, west pair), and every bus keeps positive slack in every case.
+Doubling the coupling costs at most 49.5 ps of setup (fill, west pair), and removing it at most 3.2 ps of hold (return, west pair), and every bus keeps positive slack in every case.
 
 .. End of generated part coupling.
 

@@ -9,24 +9,31 @@ specified in *ESPOO-TEX ports and registers*, its structure in *ESPOO-TEX
 design specification*, and the files we deliver in *ESPOO-TEX hand-off
 views*.
 
-Release 1.4 delivers the top of the level ``espoo_tex_eco2``: release 1.3's
-top with STATUS.saturated added in the metal and via masks from M1 to M4
-(*ESPOO-TEX design specification*, Release 1.4 ECO). Its pins, outline,
-supply grid, bank instances and every cell stand where release 1.3 put them,
-so every table of these notes holds for it, and the figures below that
-differ are given for both. The chip sees one change: STATUS bit 2 (*ESPOO-TEX
-ports and registers*, Counters). The ECO's figures come from the release run
-``release1.4`` on commit ``da2b62d``, with the ECO's final DEF sha256
-``fe60ab5c...``.
+Release 1.5 delivers ``espoo_tex`` again, with both levels rebuilt. Every
+SRAM clock pin now has a clock gate of its own, four in each bank and four in
+the reorder buffer, each enabled by its SRAM's access, and the bank's miss
+queue entries and the top's counter snapshot have register clock gates
+(*ESPOO-TEX design specification*, Release 1.5). STATUS.saturated is now in
+the RTL. Release 1.4 delivered it as the ECO level ``espoo_tex_eco2``, which
+is gone, so the chip integrates ``espoo_tex`` as it did up to release 1.3.
+STATUS bit 2 works as in release 1.4 (*ESPOO-TEX ports and registers*,
+Saturated flag).
+
+Release 1.5 keeps release 1.4's outline, pins, bank placements, supply grid
+and spare plan, so the outline, the pin and pad tables and the keep-outs
+below hold as before. The bank's pins are now placed from a table of release
+1.4's bank pins. What differs for the chip is the power, the timing views of
+both levels, and the clock, crossing and scan figures, which are given below
+for release 1.5.
 
 Unless a figure names another run, the figures in these notes come from
-release 1.3's layouts: the bank of release 1.2, rebuilt with the same final
-DEF (sha256 ``b9db93a3...``), and the top of trial C5 of the clock plan
-(sha256 ``5b91b501...``), on the RTL of commit ``e13ada5``. They were
-rebuilt from a clean checkout of ``6b5217e`` and signed off by the whole
-runs of ``release1.3``, where both passed. ``make pin-table`` writes the
-generated tables, the signal pins from the top's committed pin table and
-the supply pins from the top's DEF.
+release 1.5's layouts, built at commit ``05e8131``, the bank with the final
+DEF sha256 ``aabf8443...`` and the top with ``df6ec8d0...``. The sign-off
+figures are those of the development runs power1-L6 (the bank) and
+power1-L10 (the top) on these layouts, where both levels passed (run record
+power1). The release run ``release1.5`` rebuilds the same layouts from the
+same commit. ``make pin-table`` writes the generated tables, the signal pins
+from the top's committed pin table and the supply pins from the top's DEF.
 
 
 Outline
@@ -416,10 +423,11 @@ Power
 
 The block has one supply, ``VDD``, and its ground, ``VSS``, at 0.70 V
 typical (0.63 V at SS, 0.77 V at FF). On the sign-off workload at the
-typical corner it takes 169.3 mW, about 242 mA, of which 157.4 mW is in
-macros: the four banks at 34.32 mW each from the bank's own run, and the two
-reorder buffer SRAMs at 10.06 mW each, 4 mW of that added by the limits. The
-top's own cells take 11.9 mW (``release1.3``).
+typical corner it takes 126.8 mW, about 181 mA, of which 115.5 mW is in
+macros. The four banks take 24.96 mW each, from the bank's own run, and the
+two reorder buffer SRAMs 7.83 mW each, 4 mW of that added by the limits. The
+top's own cells take 11.3 mW (sign-off of power1-L10). Release 1.4 took
+169.3 mW, and the SRAM clock gates make most of the difference.
 
 Each rail has 16 um bump pads at a 50 um pitch, and the VSS lattice is offset
 from the VDD lattice by half a pitch in x and in y. A 1.6 um M9 strap runs
@@ -431,7 +439,7 @@ other.
 
 .. Generated part supply, written by make pin-table. Edit flow/pin_table.py, not this part.
 
-The supply pins and bump pads below are those of release1.3 of the top (trial C5, commit 6b5217e), read from the top's DEF (espoo_tex.def) and the pad lattice of the floorplan. Each pad is 16 um square, centred on a strap of its own net.
+The supply pins and bump pads below are those of release1.5 of the top (commit 05e8131, DEF df6ec8d0...), read from the top's DEF (espoo_tex.def) and the pad lattice of the floorplan. Each pad is 16 um square, centred on a strap of its own net.
 
 .. list-table::
    :header-rows: 1
@@ -464,13 +472,14 @@ The supply pins and bump pads below are those of release1.3 of the top (trial C5
 
 .. End of generated part supply.
 
-From the pads down, the static drop is 1.93% on VDD and 2.34% on VSS
-against the top's limit of 2.5% (``release1.3``). The bank's own drop is
-0.21% on VDD and on VSS against its limit of 0.5% (release 1.2's bank, the
-same layout), which leaves the two levels 2.55% together against 3%. The top's worst point is on VSS
-at the upper reorder buffer SRAM in the west block, which has no VSS pad
-above it. The chip's own drop above the pads is not part of these figures,
-and the 3% budget of the block does not cover it.
+From the pads down, the static drop is 1.41% on VDD and 1.86% on VSS
+against the top's limit of 2.5% (sign-off of power1-L10). The bank's own
+drop is 0.20% on VDD and 0.22% on VSS against its limit of 0.5% (sign-off of
+power1-L6), which leaves the two levels 2.08% together against 3%. The
+top's worst point is on VSS at a clock buffer in the south-west corner of
+the west block, at (9.5, 23.2) um, to the west of and below the nearest VSS
+pad. The chip's own drop above the pads is not part of these figures, and
+the 3% budget of the block does not cover it.
 
 
 Clocks and resets
@@ -490,50 +499,56 @@ The block has two clocks and two resets, all entering on the north edge.
    * - ``clk``
      - 257.484
      - 909 ps
-     - 407.2 / 308.9 / 253.7 ps (the top's 5,484 registers)
-     - 45.9 ps at SS, 22.2 ps at FF, 8.6 fF pin
+     - 467.1 / 357.9 / 296.4 ps (the top's 5,485 registers)
+     - 46.6 ps at SS, 27.2 ps at FF, 8.5 fF pin
    * - ``hclk``
      - 4.140
      - 2.5 ns
-     - 175.5 / 133.6 / 110.4 ps (91 registers)
-     - 43.8 ps at SS, 21.3 ps at FF, 4.6 fF pin
+     - 166.4 / 126.1 / 103.2 ps (93 registers)
+     - 21.9 ps at SS, 11.3 ps at FF, 3.2 fF pin
    * - ``rst_n``
      - 257.772
      - asynchronous
      - to the reset synchronizer
-     - 81.4 ps at SS, 36.9 ps at FF, 9.0 fF pin
+     - 107.3 ps at SS, 64.5 ps at FF, 22.0 fF pin
    * - ``hresetn``
      - 4.332
      - ``hclk``
      - AHB input, 1.25 ns budget
      -
 
-The mean arrivals are the sign-off figures of release 1.3 (``release1.3``).
-The edges were read off release 1.3's layout with its extracted parasitics,
-every input driven by a BUFx4_ASAP7_75t_R cell as the constraints require;
-the pin loads are those of route2, whose north edge and first clock and
-reset cells release 1.3 keeps. The chip's tree should give ``clk`` an edge
-no slower than that, because a slower edge moves the insertion delay and
-with it every port budget.
+The mean arrivals are the sign-off figures of power1-L10. The edges are the
+slowest transitions at the first cells behind each pin, read off release
+1.5's top layout with its extracted parasitics, every input driven by a
+BUFx4_ASAP7_75t_R cell as the constraints require. The pin loads are those
+of the top's Liberty views at SS and equal the extracted load of each pin's
+net. ``rst_n`` runs 16.8 fF of wire to two inverters, which makes it the
+heaviest of the three. The chip's tree should give ``clk`` an edge no slower
+than the one above, because a slower edge moves the insertion delay and with
+it every port budget.
 
 ``clk`` runs from its pin down the pair channel to a root buffer in the
 spine, then west and east to eight taps (four bank pins and four regions),
 each branch aimed at one arrival and the west spine region 10 ps before it
-(*ESPOO-TEX design specification*, Release 1.3, Clock plan). In release 1.3
-the top's registers spread from 377.7 to 422.5 ps at SS (44.8 ps of skew)
-and from 234.0 to 267.5 ps at FF (33.4 ps), and the registers on port paths
-lie within 14.0 ps of the mean at SS and 11.7 ps at FF, against a limit of
-30 ps (``make check-clocks`` with the extracted parasitics; the sign-off's
-own clock check reports 47.4 ps of skew and port registers within 19.1 ps).
-Inside each bank the registers arrive on average 172.3 ps after the bank's
-clock pin at SS and 105.3 ps at FF, by the clock tree path tables of its
-Liberty views, which carry the insertion delay. The bank is release 1.2's,
-whose own clock report gave 14.9 and 12.3 ps of skew.
+(*ESPOO-TEX design specification*, Release 1.3, Clock plan). From release
+1.5 each SRAM clock pin hangs on this tree behind its clock gate and a
+BUFx12f, aimed at the arrival of the registers around it (*ESPOO-TEX design
+specification*, Release 1.5, Clocking the SRAM gates). The top's registers
+spread from 446.1 to 488.4 ps at SS (42.3 ps of skew) and from 275.5 to
+330.2 ps at FF (54.8 ps), and the registers on port paths lie within 21.0 ps
+of the mean at SS and 15.2 ps at FF, against a limit of 30 ps (``make
+check-clocks`` on the layouts above, with the extracted parasitics). The
+sign-off's own clock check reports 56.0 ps of skew and port registers within
+20.7 ps of the mean at SS (power1-L10). Inside each bank the registers
+arrive on average 181.4 ps after the bank's clock pin at SS and 106.1 ps at
+FF, by the clock tree path tables of its Liberty views, which carry the
+insertion delay. The bank's own clock report gives 21.3 ps of skew at SS and
+19.1 ps at FF.
 
 Every port budget counts from the block's mean register arrival, not from
 the pin. The chip's clock tree must therefore treat ``clk`` as a sink with
 the mean insertion delay above, so that the neighbours' port registers are
-clocked at the pin's arrival plus 374.7 ps at SS. Any offset between a
+clocked at the pin's arrival plus 467.1 ps at SS. Any offset between a
 neighbour's register and our mean is taken out of that port's budget.
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
@@ -555,11 +570,11 @@ AHB clock and crossings
 =======================
 
 ``hclk`` is the AHB fabric clock at 400 MHz and is asynchronous to ``clk``.
-The slave's 91 registers sit in the north-west corner of the strip, next to
-the AHB pins. Every path between the two clocks is bounded to one ``clk`` period
-(909 ps) without clock latency, and has no hold check. Each ends in a
-two-flop synchronizer or in a register that is held while a synchronized
-handshake stands.
+The 93 registers of the slave and of the STATUS.saturated synchronizer sit in
+the north-west corner of the strip, next to the AHB pins. Every path between
+the two clocks is bounded to one ``clk`` period (909 ps) without clock
+latency, and has no hold check. Each ends in a two-flop synchronizer or in a
+register that is held while a synchronized handshake stands.
 
 .. list-table::
    :header-rows: 1
@@ -595,20 +610,22 @@ handshake stands.
      - Four-phase handshakes from the core side
    * - Counter operation, index and write data
      - qualified
-     - 784
+     - 726
      - Held by the fabric side while its request stands
+   * - STATUS.saturated (``u_control.u_counters.counter_saturated`` to
+       ``u_control.u_saturated_sync``)
+     - synchronizer
+     - 1
+     - A sticky flag, read on the fabric side as STATUS bit 2
    * - Counter snapshot
      - qualified
      - 32
      - Held by the core side while its acknowledge stands
 
 The counts are the crossings that the sign-off ``crossings`` check found in
-the final netlist, 827 in all, each with the structure of its scheme
-(``release1.3``). Release 1.4 adds one: STATUS.saturated, from the flag
-``spare_c07_a_flop`` on ``clk`` through the two-flop synchronizer
-``spare_c17_a_flop`` and ``spare_c15_a_flop`` on ``hclk``, under the same
-bound; the ECO's hclk domain has 93 registers. The chip needs no constraint of its own between the two
-clocks, and no relation between their phases.
+the final netlist, 770 in all, each with the structure of its scheme
+(sign-off of power1-L10). The chip needs no constraint of its own between
+the two clocks, and no relation between their phases.
 
 
 Port budgets
@@ -648,20 +665,21 @@ difference in delay.
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps. Each input was closed
 with a BUFx4_ASAP7_75t_R driving it and each output with a 5 fF load. The
-sign-off ran with setup slack of +81.9 ps at SS and hold slack of +9.2 ps at
-FF (``release1.3``), timing the banks through their Liberty views. Timed
-flat across both levels with the extracted parasitics of each, the
-functional mode has setup slack of +39.4 ps at SS, inside a bank's lock
-counters, and hold slack of +7.6 ps at FF (``make check-flat-timing`` in
-``release1.3``). The worst hold paths rest on the minimum input delay of 0
-above.
+sign-off ran with setup slack of +71.0 ps at SS and hold slack of +9.8 ps at
+FF (power1-L10), timing the banks through their Liberty views. Timed flat
+across both levels with the extracted parasitics of each, the functional
+mode has setup slack of +72.7 ps at SS, into a bank's input unit, and hold
+slack of +10.0 ps at FF (``make check-flat-timing`` on the layouts above).
+The worst hold paths rest on the minimum input delay of 0 above.
 
 Inside the block, every bus group between the banks and the top meets its
-budget in flat timing of release 1.3 but one: the return bus of ``u_bank1``
-uses 545.8 ps of its 545 ps on the top side, because the west spine region
+budget in flat timing of release 1.5 but one. The return bus of ``u_bank0``
+uses 552.3 ps of its 545 ps on the top side, because the west spine region
 that captures it is clocked 10 ps early for the fill bus. The path keeps
-152 ps of slack, since the bank's side uses 211.9 of its 364 ps.
-*ESPOO-TEX port budgets* gives each group.
+162.3 ps of slack, since the bank's side uses 194.4 of its 364 ps, and no
+return path of the four banks has less than 159.6 ps. The dispatch bus is
+met with 1.4 ps left on the bank's side. *ESPOO-TEX port budgets* gives
+each group.
 
 
 Scan
@@ -669,13 +687,13 @@ Scan
 
 The block has 12 scan chains behind ``scan_en``, ``scan_in[11:0]`` and
 ``scan_out[11:0]``. No chain mixes the two clocks. The two flops of the core
-reset synchronizer are the only registers left out, and in release 1.4 the
-three spare flops of STATUS.saturated, whose scan inputs stay tied: the
-chains and their lengths are release 1.3's (shift check of ``release1.4``
-on the ECO's netlist). The lengths below are
-those of release 1.3, traced from ``scan_in`` to ``scan_out`` through the
-routed netlists of both levels by the shift check of ``release1.3``. Each of
-the top's ``clk`` chains takes the flops of one clock gate after another.
+reset synchronizer are the only registers left out. The flag of
+STATUS.saturated and its synchronizer are ordinary scan flops from release
+1.5, the flag on a ``clk`` chain and the synchronizer on chain 3. The
+lengths below are traced from ``scan_in`` to ``scan_out`` through the routed
+netlists of both levels by the shift check (``make check-shift`` on the
+layouts above). Each of the top's ``clk`` chains takes the flops of one
+clock gate after another.
 
 .. list-table::
    :header-rows: 1
@@ -687,12 +705,12 @@ the top's ``clk`` chains takes the flops of one clock gate after another.
      - Contents
    * - 0, 1, 2
      - ``clk``
-     - 1,828, 1,828, 1,826
+     - 1,828, 1,828, 1,827
      - The top's core registers
    * - 3
      - ``hclk``
-     - 91
-     - The AHB slave
+     - 93
+     - The AHB slave and the STATUS.saturated synchronizer
    * - 4 to 11
      - ``clk``
      - 2,430 each
@@ -702,9 +720,9 @@ In the shift mode ``scan_en`` is held high and both clocks run at 10 ns
 (100 MHz). Every port, scan pins included, has 3 ns (30% of the period)
 outside the block, from the same mean arrivals as in the functional mode,
 and ``rst_n`` and the crossings are bounded to one shift period. Sign-off
-passed the shift mode with setup slack of +6.46 ns at SS and hold slack of
-+9.2 ps at FF (``release1.3``). Flat timing gives +6.46 ns of setup slack as
-well, and +7.6 ps of hold slack. A full load of the longest chain
+passed the shift mode with setup slack of +6.50 ns at SS and hold slack of
++9.8 ps at FF (power1-L10). Flat timing gives +6.50 ns of setup slack as
+well, and +10.0 ps of hold slack. A full load of the longest chain
 takes 2,430 shifts, 24.3 us.
 
 ``scan_en`` is held low in the functional mode, and the block is not timed

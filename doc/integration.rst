@@ -673,9 +673,10 @@ slack of +10.0 ps at FF (``make check-flat-timing`` on the layouts above).
 The worst hold paths rest on the minimum input delay of 0 above.
 
 Inside the block, every bus group between the banks and the top meets its
-budget in flat timing of release 1.5 but one. The return bus of ``u_bank0``
-uses 552.3 ps of its 545 ps on the top side, because the west spine region
-that captures it is clocked 10 ps early for the fill bus. The path keeps
+budget in flat timing of release 1.5 but the return bus. The return of
+``u_bank0`` uses 552.3 ps of its 545 ps on the top side, because the west
+spine region that captures it is clocked 10 ps early for the fill bus, and
+the return of ``u_bank3`` uses 549.4 ps. The path of ``u_bank0`` keeps
 162.3 ps of slack, since the bank's side uses 194.4 of its 364 ps, and no
 return path of the four banks has less than 159.6 ps. The dispatch bus is
 met with 1.4 ps left on the bank's side. *ESPOO-TEX port budgets* gives

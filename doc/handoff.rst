@@ -13,9 +13,9 @@ in *ESPOO-TEX integration notes*.
 Building the hand-off
 =====================
 
-``make handoff`` fills one folder for each level, ``build/handoff/l1_bank``,
-``build/handoff/espoo_tex`` and, from release 1.4,
-``build/handoff/espoo_tex_eco2``. It first builds the views of both levels
+``make handoff`` fills one folder for each level, ``build/handoff/l1_bank``
+and ``build/handoff/espoo_tex`` (release 1.4 added
+``build/handoff/espoo_tex_eco2``, which stays at its commit). It first builds the views of both levels
 (``views-l1_bank``, ``views-espoo_tex``), which rebuild every layout stage
 whose inputs changed, and then only copies files and hashes them. Each folder
 holds the files below, named after the level, and a manifest.

@@ -117,3 +117,15 @@ release1.4,l1_bank,sign-off,35.7,0,7.9,0,0,3545.3,"make signoff from a clean che
 release1.4,espoo_tex,sign-off,81.9,0,9.2,0,0,3856.7,"same checkout: SIGNOFF PASS, 30 checks; then --release: SIGNOFF PASS (31 min); final DEF equal to release 1.3's (5b91b501...); skew 44.9 ps (clock report)"
 release1.4,espoo_tex_eco2,sign-off,79.5,0,9.3,0,0,3856.7,"same checkout: SIGNOFF PASS, 32 checks (frozen: 0 cells added/removed/moved/resized, 48 nets rerouted, V4 to M9 unchanged; faults 8/8); then --release: SIGNOFF PASS (36 min); DEF fe60ab5c... as eco2-3; IR 2.34% VSS; skew 44.9 ps with the spare flops; mutants 29/30, 18/20"
 release1.4-attempt1,espoo_tex_eco2,sign-off,79.5,0,9.3,0,0,3856.7,"clean checkout of 18687c1: make signoff failed only on the ECO's faults check, all eight ended in an error as the disk filled while the check copied the project; every other check passed; not counted"
+power1-L1,l1_bank,final,23.4,0,8.8,0,0,,"first layout with the SRAM clock gates (setup margin 5 ps): sign-off +23.3 ps at SS on dsp_tag into the head register, 25.06 mW"
+power1-L1,espoo_tex,final,63.6,0,11.6,0,0,,"first top with the SRAM gates on the tree: skew 76.7 ps at SS, port registers 45.1 ps from the mean"
+power1-L2,espoo_tex,final,63.2,0,11.6,0,0,,"gates evened out on the extracted routes: skew 63.6 ps, port registers 24.3 ps"
+power1-L3,l1_bank,final,46.4,0,1.2,0,0,,"bank setup repaired to 40 ps; one fill_data input left with 1.2 ps of hold at FF after detailed routing"
+power1-L4,l1_bank,final,46.4,0,12.5,0,0,,"hold repaired on the extracted routes (666 buffers); sign-off PASS but record: +40.1 ps, +12.0 ps, 25.02 mW"
+power1-L5,espoo_tex,final,100.4,0,11.5,0,96,,"BUFx2 ahead of a late ROB SRAM gate (+37.9 -> +13.5 ps); west block one step wider than release 1.4's: 96 V6 markers on VSS"
+power1-L6,l1_bank,final,31.0,0,12.8,0,0,,"bank pins from release 1.4's table; default draw left 1 edge in the reserve, draw 1 none; DEF aabf8443...; sign-off PASS with --record: +46.5 ps, +12.5 ps, 24.96 mW"
+power1-L7,espoo_tex,final,45.3,0,5.4,0,0,,"west block held at release 1.4's width (die 481.68 um, markers gone); skew 66.2 ps, port registers 37.1 ps"
+power1-L8,espoo_tex,final,20.3,0,5.6,0,0,,"gates held to their regions' aims on the extracted routes: skew 77.9 ps, port registers 58.1 ps; not kept"
+power1-L9,espoo_tex,final,48.1,0,5.8,0,0,,"no gate balance on the extracted routes, default placer seed: skew 50.6 ps, port registers 27.7 ps; repeat run of L10"
+power1-L10,espoo_tex,final,76.2,0,10.0,0,0,,"placer seed 2, kept: skew 42.3 ps, port registers 20.9 ps, 2,904 hold buffers, 13 edges in the route reserve; DEF df6ec8d0...; sign-off PASS with --record: +71.0 ps, +9.8 ps, 126.82 mW"
+faults-gates,espoo_tex,sign-off,,,,,,,"signoff --only faults on 4d460b2: 4 of 4 planted faults of the clock gates caught"

@@ -57,7 +57,7 @@ What was learned
 - Bank setup. With a setup margin of 5 ps the bank's worst sign-off path
   was ``dsp_tag[4]`` into the head register with three hold buffers on it,
   +23.3 ps at SS against the project's 30 ps. Repaired to 40 ps, the
-  bank's sign-off setup is +40.1 ps (L4) and +46.5 ps (L9).
+  bank's sign-off setup is +40.1 ps (L4) and +46.5 ps (L6 on).
 - Bank hold. L3's bank kept 1.2 ps of hold at FF on ``fill_data[115]``
   after detailed routing, where global route had given it 10 ps. The hold
   hook after detailed routing added 666 buffers and left +12.5 ps.
@@ -69,8 +69,12 @@ What was learned
   reserve, so the bank takes none. In the top's shallower west block tree
   one ROB SRAM came 21 ps after its leaf's registers on the nearest net
   and far before them one level up. The BUFx2 brought it to +13.5 ps (L5).
-  With the bank's pins of release 1.4 (L6 on), the level choice alone put
-  the bank SRAMs at +0.2, +0.9, -5.9 and +23.6 ps at SS.
+  A third try joined each bank gate to the input net of another leaf near
+  it, or up to two levels above one, where the arrival promised to bring
+  the SRAM 3 ps nearer: it found such a net for one SRAM only, and that
+  SRAM came out no nearer. With the bank's pins of release 1.4 (L6 on),
+  the level choice alone put the bank SRAMs at +0.2, +0.9, -5.9 and +23.6
+  ps at SS, and ``g_ram[3]`` stays 3.6 ps over its region's 20 ps.
 - Bank pins. The rebuilt bank had 134 of its 651 pins elsewhere than
   release 1.4's, because the router placed the control pins within their
   stretch (L1 to L5). From L6 every pin is placed from the table. With
@@ -102,8 +106,11 @@ What was learned
 Not kept or not checked
 =======================
 
-- No sign-off ran on the tops before L9. The banks of L1, L4 (the same as
-  L5's) and L6 had full sign-off runs: L1's passed but for ``record`` at
+- No full sign-off ran on the tops before L10. Runs started on L5 and L9
+  were stopped when the layout changed; L9's had passed every check it had
+  reached but the crossings check, which lacked the entry of STATUS.saturated's
+  synchronizer, added for L10. The banks of L1, L4 (the same as L5's) and L6
+  had full sign-off runs: L1's passed but for ``record`` at
   +23.3 ps of setup, L4's at +40.1 ps and 25.02 mW, and L6's, the kept
   bank, passed with ``--record``. The top of L10 had a full run with
   ``--record`` (see the release record).

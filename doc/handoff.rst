@@ -80,6 +80,16 @@ of 194,839,278 and 80,650,029 bytes, with DEFs equal to release 1.3's. The
 chip integrates the ECO's top; the top of release 1.3 stays in the hand-off
 as the start of the metal-only change.
 
+Release 1.5 is handed off in the same two folders by ``make handoff
+HANDOFF_RUN="release1.5"`` in the clean checkout of ``05e8131`` after its
+release runs (run ``release1.5``): 11 files and 81,934,977 bytes for
+``l1_bank``, 11 files and 198,401,515 bytes for ``espoo_tex``, with the
+final DEFs of the release run (``aabf8443...`` and ``df6ec8d0...``). In the
+top's GDS the script found the 4 placements of ``l1_bank`` with 195,903
+shapes and 273,566 cell placements, the same records as the bank's own GDS.
+The manifests name ``05e8131`` with a clean work tree. The chip integrates
+``espoo_tex`` again; release 1.4's ``espoo_tex_eco2`` stays at its commit.
+
 The file counts leave out the manifest and ``SHA256SUMS``. In the top's GDS
 the script found 4 placements of ``l1_bank``, whose structure has 195,937
 shapes and 269,542 cell placements, the same records as the bank's GDS and

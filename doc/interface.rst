@@ -41,7 +41,9 @@ Ports
      - in
      - 1
      -
-     - AHB fabric clock, 2.5 ns, asynchronous to ``clk``.
+     - AHB fabric clock, 2.5 ns, asynchronous to ``clk``. It may stop while
+       ``clk`` runs. The core keeps serving requests, and an AHB transfer in
+       progress ends once ``hclk`` runs again.
    * - ``hresetn``
      - in
      - 1
@@ -121,7 +123,8 @@ Ports
      - out
      - 1
      - ``clk``
-     - High at every edge outside core reset.
+     - High from the fourth ``clk`` edge after ``rst_n`` rises (fifth with a
+       late synchronizer) until ``rst_n`` falls.
    * - ``fill_data``
      - in
      - 256
@@ -399,17 +402,26 @@ Throughput:
 - A stream of hits from any mix of banks and of L0 and L1 hits keeps one
   request accepted and one quad returned every cycle while ``ret_ready`` is
   high.
-- After back-pressure on ``ret_ready`` or after misses, one cycle without a
-  return can occur when the quads held in the reorder buffer run out and
-  newly arriving quads take over.
+- After back-pressure on ``ret_ready`` or after misses, the quads held in
+  the reorder buffer run out and newly arriving quads take over. One cycle
+  without a return can occur at that change.
 - The fill port takes one beat a cycle and the miss port sends at most one
   miss a cycle.
-- A fill beat written in a bank takes that bank's SRAM for the cycle. A return
-  that wanted it waits for a later free cycle.
 - Quads that waited for a fill go out in cycles in which no request is
   dispatched. When a bank has had such a quad waiting for 8 cycles without
   being given one, the unit holds one request for a cycle to make room for it
   (the fairness hold).
+- A fill beat written in a bank takes that bank's SRAM for the cycle. A hit
+  whose read it displaces waits in its bank like a quad that waited for a
+  fill. While a request is dispatched every cycle, the fairness hold gives
+  it a slot if nothing else does, and its quad comes at most 14 cycles late.
+  The bank's request for a slot reaches the dispatcher two edges after the
+  displaced read, the hold takes the ninth cycle of asking, and the slot
+  reaches the bank three edges later. Every return behind that quad waits
+  for it, so the returns can stop for up to 14 cycles. The bound grows by 9
+  cycles for each quad that the bank reads first and for each fill beat that
+  takes the slot given, and by one for each hold given first to another
+  bank.
 
 
 Registers
@@ -467,15 +479,25 @@ listed read as 0 and are ignored on writes.
 CTRL is reset only by ``hresetn`` and keeps its value over a core reset.
 
 - CTRL, CMD and STATUS answer with zero wait states.
-- A counter read or write crosses to ``clk`` and inserts wait states until
-  the crossing is complete and back to idle, then ends OKAY. The number is
-  not fixed. The testbench run ``ahb`` saw 8 to 10 wait states, and up to 13
-  for an access behind a clear.
-- A write to CTRL takes effect in the core two to three ``clk`` cycles later
-  (the CTRL window).
-- STATUS.busy is high from a CMD write that sets a bit until that command is
-  done in the core, so a STATUS read right after the CMD write sees 1.
-- STATUS.core_reset is high while the AHB side sees the core in reset.
+- A counter read or write crosses to ``clk`` in a four-phase handshake and
+  inserts wait states until the handshake is back to idle, then ends OKAY.
+  The request and the core's acknowledge each cross a two-flop synchronizer
+  as they rise and as they fall, and each crossing ends at the second or
+  third edge of the receiving clock. At the clock periods of the Ports table
+  an access takes 7 to 11 wait states. An access behind a clear waits for
+  the clear's handshake first and takes at most 20. It never waits behind
+  more than one clear, nor for an invalidate.
+- The core takes a value written to CTRL at the second or third ``clk`` edge
+  after the ``hclk`` edge that ends the write (the CTRL window).
+  ``req_ready`` is registered and follows CTRL.enable one edge later, so a
+  request can still be taken at the third ``clk`` edge after that ``hclk``
+  edge (the fourth with a late synchronizer).
+- STATUS.busy is high from a CMD write that starts a command until that
+  command is done in the core, so a STATUS read right after the CMD write
+  sees 1.
+- STATUS.core_reset is high while ``rst_n`` is low. It crosses to ``hclk``
+  through a two-flop synchronizer and follows each change of ``rst_n`` at the
+  second or third ``hclk`` edge after it.
 - STATUS.saturated is high from a count that stopped at 0xFFFF_FFFF until a
   clear or a core reset (see Saturated flag).
 - CMD bits written 0 do nothing. A write with both bits set runs both
@@ -488,9 +510,12 @@ Counters
 The counters are 32 bits on ``clk``. They are cleared by CMD clear and by a
 core reset. An invalidate and a fabric reset leave them alone.
 
-- Every event is registered once before it is added, so it is counted one
-  cycle after it happens, and only if count_enable is 1 in the core at that
-  point.
+- Every event passes two registers at the top before it is added, and is
+  counted only if count_enable is 1 in the core at that edge. A request is
+  counted two ``clk`` edges after the edge at which it is taken, and an L0
+  hit two edges after its dispatch. A bank lookup is counted four edges
+  after it completes, since its pulse first crosses the bank's output
+  register and the return station.
 - L1_HITS and L1_MISSES can add up to four in one cycle, one for each bank.
   A bank counts each request once, when its lookup completes. L0_HITS and
   REQUESTS add at most one a cycle.
@@ -598,11 +623,12 @@ STATUS after a clear
 ~~~~~~~~~~~~~~~~~~~~
 
 The first STATUS read that shows busy at 0 after a CMD clear also shows the
-flag at 0, and outside a core reset it returns 0. The clear and the core's
-counter acknowledge change at the same ``clk`` edge C. The flag's fall then
-needs one crossing into ``hclk``, while busy falls only after three: the
-acknowledge into ``hclk``, the fall of the request into ``clk``, and the fall of
-the acknowledge back into ``hclk``. The table counts the edges with one late
+flag at 0, unless a counter written after the clear has clamped since, and
+outside a core reset it then returns 0. The clear and the core's counter
+acknowledge change at the same ``clk`` edge C. The flag's fall then needs one
+crossing into ``hclk``, while busy falls only after three: the acknowledge
+into ``hclk``, the fall of the request into ``clk``, and the fall of the
+acknowledge back into ``hclk``. The table counts the edges with one late
 resolution allowed in each synchronizer. The worst case for the order has the
 flag's synchronizer late and every step of busy's path on time.
 
@@ -644,11 +670,11 @@ H4 at the earliest and the second at H5. In the worst case the flag reads 0
 from H3 and busy still reads 1 until H5, two ``hclk`` edges of margin. Any
 other late resolution only delays busy.
 
-Nor can the flag be set again before that read. The counters restart from 0,
-and no access can load one near the top before busy falls. A counter read or
-write waits with wait states until the channel is idle, and a CMD write while
-busy is high ends in ERROR. The testbench run ``ahb`` reads STATUS back to
-back after each clear, and every first read with busy at 0 returned 0.
+The counters restart from 0, so events alone cannot set the flag again
+before that read. A counter access waits only for the clear, not for an
+invalidate, and its wait states hold the bus. A counter written right behind
+the clear is therefore loaded before any STATUS read can be issued, and a
+count that it clamps can set the flag before that read.
 
 
 AHB errors
@@ -662,7 +688,9 @@ start no command:
 - an access to an unmapped offset (0x0C, or 0x20 and above),
 - a write to STATUS,
 - a CMD write while STATUS.busy is high, or with its address phase in the
-  data phase of a CMD write that sets a bit, whatever the data,
+  data phase of a CMD write that starts a command, whatever the data (a
+  write with STATUS.core_reset high in its data phase, or one that ends in
+  ERROR, starts none),
 - a counter read or write whose address phase comes while STATUS.core_reset
   is high,
 - a counter read or write that is still waiting when the core reset reaches
@@ -692,6 +720,10 @@ fill and the acceptance order of the returns.
    * - A lookup in the cycle in which the last beat of the line's fill is
        written
      - The request is ready at once, like those that arrived earlier.
+   * - A request and L0
+     - A request is looked up in L0 one edge after it is taken, or later
+       while dispatch holds. An L0 hit returns the quad that L0 holds then,
+       also ahead of older requests still waiting in its bank.
    * - Requests to a line and quad whose L0 entry is pending
      - They go plain to the bank and are not L0 hits. A request looked up in
        L0 at the edge at which the entry becomes valid goes plain, and one
@@ -714,8 +746,11 @@ fill and the acceptance order of the returns.
    * - Misses of two banks in one cycle
      - Both are sent, one after the other, in an order that is free.
    * - An invalidate against traffic
-     - Acceptance stops. Requests already accepted return normally, their
-       fills are taken, and the last quad must be taken on the return port.
+     - Acceptance stops within four ``clk`` edges of the ``hclk`` edge that
+       ends the CMD write (five with a late synchronizer), and a request
+       taken up to then is served before the invalidate. These requests
+       return normally, their fills are taken, and the last quad must be
+       taken on the return port.
        Then L0 is cleared without giving locks back, and every L1 line state,
        lock count and pseudo-LRU is cleared in one cycle. Acceptance resumes
        and STATUS.busy falls. Every later request misses both levels.
@@ -775,10 +810,11 @@ Core reset alone:
   edge with ``req_ready`` high is taken and handled normally.
 - CTRL keeps its value, and the AHB side keeps working. STATUS.core_reset
   shows the reset, and counter accesses end as listed in AHB errors.
-- A CMD write while STATUS.core_reset is high ends OKAY and the command is
-  dropped. A command still running in the core when the reset starts ends
-  with it. The reset leaves L0, L1 and the counters cleared in any case, and
-  from release 1.4 STATUS.saturated at 0.
+- A CMD write with STATUS.core_reset high in its data phase ends OKAY, the
+  command is dropped, and STATUS.busy does not rise for it. A command still
+  running in the core when the reset starts ends with it. The reset leaves
+  L0, L1 and the counters cleared in any case, and from release 1.4
+  STATUS.saturated at 0.
 
 A core reset belongs to the whole texture path. The texture address and
 filter unit and this unit's L2 crossbar port are reset with it, so no return

@@ -771,10 +771,10 @@ the strip's core is reached at the first placement (52.2%).
 Release 1.1 ECO
 ===============
 
-Release 1.1 made the four event counters saturate (see *ESPOO-TEX
-interface*, Counters) as a functional ECO on release 1.0's routed top: 199
-combinational cells legalized into sites freed from fill, 474 nets
-rerouted on M1 to M5, the bank untouched. Its RTL, bench and model changes
+Release 1.1 made the four event counters saturate (see *ESPOO-TEX ports and
+registers*, Counters) as a functional ECO on release 1.0's routed top: 199
+combinational cells legalized into sites freed from fill, 474 nets rerouted
+on M1 to M5, the bank untouched. Its RTL, bench and model changes
 stood as patches, and its stage and sign-off configuration live at commit
 ``50a2436`` (see the README's release table). Release 1.2 carries the same
 function in the RTL.

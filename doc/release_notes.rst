@@ -297,7 +297,7 @@ Release 1.2
 ===========
 
 Release 1.2 rebuilds both levels from an RTL with release 1.1's saturating
-counters (*ESPOO-TEX interface*, Counters), frozen at commit ``e13ada5``,
+counters (*ESPOO-TEX ports and registers*, Counters), frozen at commit ``e13ada5``,
 and puts spare cells into both, so that the next functional change can be
 made in metal alone. The bank's RTL is release 1.0's. The layouts are
 route8 of both levels.
@@ -393,7 +393,7 @@ Release 1.1
 ===========
 
 Release 1.1 makes the four event counters saturate at 0xFFFF_FFFF instead
-of wrapping (*ESPOO-TEX interface*, Counters). It is made as a functional
+of wrapping (*ESPOO-TEX ports and registers*, Counters). It is made as a functional
 ECO on release 1.0's routed top, and the bank is release 1.0's. The design
 of release 1.0 is frozen: ``rtl/``, the model and the flow are unchanged,
 and the change stands as patches in ``eco/``. The bench of release 1.0

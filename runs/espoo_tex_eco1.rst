@@ -2,7 +2,7 @@
 espoo_tex_eco1: saturating counters as an ECO on route7
 =======================================================
 
-Release 1.1 makes the event counters saturate (*ESPOO-TEX interface*,
+Release 1.1 makes the event counters saturate (*ESPOO-TEX ports and registers*,
 Counters). The change is made by ``flow/espoo_tex_eco1/eco.tcl`` on release
 1.0's final top database, which ``make`` rebuilt here from commit
 ``4838582`` with the same final DEF as release 1.0 (sha256 ``1ff0c6ab...``).

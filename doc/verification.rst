@@ -482,8 +482,9 @@ New cases
 
 Each check of the flag waits three ``hclk`` cycles and then compares the whole
 STATUS word, with unknown bits failing. After each clear the bench reads
-STATUS eight times back to back. Busy must be high at the first read, and the
-first read with busy at 0 must return 0.
+STATUS eight times back to back, with no counter access in between. Busy
+must be high at the first read, and the first read with busy at 0 must
+return 0.
 
 .. list-table::
    :header-rows: 1

@@ -130,5 +130,8 @@ power1-L9,espoo_tex,final,48.1,0,5.8,0,0,,"no gate balance on the extracted rout
 power1-L10,espoo_tex,final,76.2,0,10.0,0,0,,"placer seed 2, kept: skew 42.3 ps, port registers 20.9 ps, 2,904 hold buffers, 13 edges in the route reserve; DEF df6ec8d0...; sign-off PASS with --record: +71.0 ps, +9.8 ps, 126.82 mW"
 faults-gates,espoo_tex,sign-off,,,,,,,"signoff --only faults on 4d460b2: 4 of 4 planted faults of the clock gates caught"
 drc-seeds-1.5,espoo_tex,drc,,,,,0,,"signoff --only drc --seed 1, 2, 3 on power1-L10's GDS (df6ec8d0...): PASS each; with the default draw 208 of 588 windows"
+drc-seeds-1.5,l1_bank,drc,,,,,0,,"signoff --only drc --seed 1 to 7 on the bank rebuilt by make signoff from 117b337 (DEF aabf8443..., as release 1.5): PASS each; with the default draw 83 of 126 windows (36, 56, 64, 72, 76, 80, 82, 83 after each draw)"
 release1.5,l1_bank,sign-off,46.5,0,12.5,0,0,3619.9,"make signoff from a clean checkout of 05e8131 with an empty home (51 min for both levels and the project checks): SIGNOFF PASS, 29 checks; then signoff run --release: SIGNOFF PASS; DEF aabf8443... as power1-L6; 24.96 mW at TT"
 release1.5,espoo_tex,sign-off,71.0,0,9.8,0,0,3821.5,"same checkout: SIGNOFF PASS, 31 checks (faults 4/4, record); then --release: SIGNOFF PASS (26 min side by side with the bank); DEF df6ec8d0... as power1-L10; 126.82 mW at TT, top's own 26.98 mW; skew 42.3 ps (clock report)"
+rebuild-1.5,l1_bank,sign-off,46.5,0,12.5,0,0,3619.9,"make signoff with an empty build on a new machine from 117b337 (RTL and flow of release 1.5; 2 h 10 min, the bank's DRC seeds running beside it): SIGNOFF PASS, 29 checks, every project check passes; DEF aabf8443..., equal to release 1.5's"
+rebuild-1.5,espoo_tex,sign-off,71.0,0,9.8,0,0,3821.5,"same run: SIGNOFF PASS, 31 checks (faults 4/4, record); DEF df6ec8d0..., equal to release 1.5's"
